@@ -46,11 +46,13 @@ foreach net [$block getNets] {
 }
 
 # Join a pin to the register tree
-# The tap scores its arrival's distance from the target plus 3 ps for each um to the pin, so that a near
-# tap wins over a far one of a slightly better arrival. A buffer at the tap drives the new branch, so that
-# its wire does not slow the tree below the tap. The target allows for that buffer.
+# The tap scores its arrival's distance from the target plus a weight in ps for each um to the pin, so that
+# a near tap wins over a far one of a slightly better arrival. A buffer at the tap drives the new branch, so
+# that its wire does not slow the tree below the tap. The target allows for that buffer. At 3 ps/um a tap
+# 30 um away cost as much as 90 ps of arrival, and the lockups took late leaves beside the tiles, so the
+# SRAMs and lockups are weighted at 1 ps/um and 0.5 ps/um, still above what the buffered branch's own wire costs.
 set ::tap_buffer_delay 25.0
-proc hang_on_tree {term target} {
+proc hang_on_tree {term target {weight 3.0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     lassign [term_centre $term] x y
@@ -59,7 +61,7 @@ proc hang_on_tree {term target} {
     set best_score 1e9
     foreach tap $::tree_taps {
         lassign $tap net tap_x tap_y arrival
-        set score [expr {abs($arrival - $target) + 3.0 * (abs($tap_x - $x) + abs($tap_y - $y))}]
+        set score [expr {abs($arrival - $target) + $weight * (abs($tap_x - $x) + abs($tap_y - $y))}]
         if {$score < $best_score} {
             set best $tap
             set best_score $score
@@ -116,7 +118,7 @@ foreach inst [$block getInsts] {
         utl::error FLW 951 "post-CTS: no register drives $name"
     }
     set mean [mean_arrival $drivers]
-    set tap [hang_on_tree [$inst findITerm clk] [expr {$mean - $sram_lead}]]
+    set tap [hang_on_tree [$inst findITerm clk] [expr {$mean - $sram_lead}] 1.0]
     utl::info FLW 953 [format "post-CTS: %s clock on %s, its drivers at %.1f ps" $name $tap $mean]
 }
 
@@ -140,7 +142,7 @@ foreach inst [$block getInsts] {
     }
     lassign [term_centre $tile_pin] x y
     $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-    set tap [hang_on_tree [$inst findITerm CLK] [expr {$register_mean - $lockup_lead}]]
+    set tap [hang_on_tree [$inst findITerm CLK] [expr {$register_mean - $lockup_lead}] 0.5]
     utl::info FLW 955 "post-CTS: [$inst getName] moved to [[$tile_pin getInst] getName]/[[$tile_pin getMTerm] getName], clock on $tap"
 }
 estimate_parasitics -placement

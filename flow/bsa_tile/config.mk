@@ -25,6 +25,13 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.10
 
+# Repair
+# Sign-off's extraction reads slews up to 8% above the flow's estimate, so the flow repairs to 15% under the
+# Liberty limit. Hold inside the tile reads 4 to 6 ps worse in flat timing at the top than alone, so the tile
+# keeps 15 ps of hold margin.
+export SLEW_MARGIN = 15
+export HOLD_SLACK_MARGIN = 15
+
 # Scan chains
 # Stitched by placement once the cells have places and before the pins are placed, so that the pin placer
 # and the timing-driven placement see the chains.

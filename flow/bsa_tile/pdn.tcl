@@ -7,11 +7,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps
-# M6 straps are the tile's supply pins, and the top crosses them with M7.
+# M6 straps are the tile's supply pins, and the top crosses them with M7. The M5 straps stand 2.16 um
+# apart, so that the rails reach a via stack every 1.08 um and the static drop stays within the tile's share.
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Vias between layers
