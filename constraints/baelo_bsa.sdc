@@ -119,9 +119,18 @@ set_output_delay {*}$core -max 470 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {res_valid res_data[*]}]
 
 # Register port
+# The flow's post-CTS session reads this file once for each mode, and OpenSTA can't move an input delay
+# that has a reference pin to another clock. With BSA_FLOW_SESSION set, the register inputs therefore
+# count from the clock's mean arrival as a number, the slow corner's for -max and the fast one's for -min.
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$register -max 2000 $register_inputs
-set_input_delay {*}$register -min 0 $register_inputs
+if {[info exists ::env(BSA_FLOW_SESSION)]} {
+    set register_clock [lindex $register 1]
+    set_input_delay -clock $register_clock -max [expr {2000 + [mean_clock_arrival $register_clock slow]}] $register_inputs
+    set_input_delay -clock $register_clock -min [mean_clock_arrival $register_clock fast] $register_inputs
+} else {
+    set_input_delay {*}$register -max 2000 $register_inputs
+    set_input_delay {*}$register -min 0 $register_inputs
+}
 set_output_delay {*}$register -max 2000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
 

@@ -8,8 +8,10 @@ set dbu [$block getDbUnitsPerMicron]
 write_db $::env(OBJECTS_DIR)/4_cts_tree.odb
 
 # Read the constraints again with the tree built
-# Port budgets count from the registers' mean clock arrival, which exists only now.
+# Port budgets count from the registers' mean clock arrival, which exists only now. This session reads
+# every mode in turn, so the register port takes its budget as a number (BSA_FLOW_SESSION in the SDC).
 set ::clock_tree_built 1
+set ::env(BSA_FLOW_SESSION) 1
 read_sdc $::env(BSA_SDC)
 estimate_parasitics -placement
 
@@ -173,8 +175,16 @@ utl::info FLW 956 [format "post-CTS: register domain at %.1f ps in scan, test cl
 unset ::env(SIGNOFF_MODE)
 read_sdc $::env(BSA_SDC)
 
-# Repair setup and hold in func
+# Repair setup in func
 repair_timing_helper -setup
+
+# Repair hold in func with the smallest delay cell
+# Hold repair picks one buffer for the whole design by delay per area (BUFx2 here). Most endpoints need one
+# buffer, so HB1xp67, the kit's smallest cell, is the only buffer left to it. The platform bars it with
+# every *xp* cell.
+set other_buffers [get_lib_cells {*/BUF* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+set_dont_use $other_buffers
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_*}]
 repair_timing_helper -hold
 
 # Repair hold in the other modes
@@ -188,6 +198,8 @@ foreach mode {shift capture bist} {
 }
 unset ::env(SIGNOFF_MODE)
 read_sdc $::env(BSA_SDC)
+unset_dont_use $other_buffers
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Legalize and report
 detailed_placement
