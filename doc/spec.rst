@@ -598,8 +598,9 @@ tile_01_placement). At 58% this needs 6,038 um2 of core, a square of side
 77.7 um, which is rounded up to whole steps of 2.16 um (eight rows, so that a
 mirrored copy keeps its rails on the same tracks). The core is therefore
 77.76 x 77.76 um and the die, with 1.08 um on every side, 79.92 x 79.92 um.
-Synthesized cells fill 57.9% of that core. The outline is frozen at RTL
-freeze.
+Synthesized cells fill 57.9% of that core. The outline is frozen with the
+RTL at commit a4dfa9b: the tile's die is 79.92 x 79.92 um (6,387.2 um2) with
+a core of 77.76 x 77.76 um.
 
 The broadcast, clk, rst_n and scan pins are on the tile's inner edge, which
 faces the spine. The weight inputs and the unload port are on the outer edge,
@@ -619,6 +620,8 @@ east edges holds the register port, the TAP and the scan ports. With a
 2.16 um margin all round and the sides rounded up to whole sites and rows,
 the die is 376.92 x 314.28 um (run record top_01_placement), slightly under
 the plan's 390 x 320 um because the tile came out smaller than estimated.
+This die, 118,458 um2, is frozen with the RTL at commit a4dfa9b, since it
+follows from the tile's outline at 58% utilization.
 The top's own cells fit in the logic bands, the channels and the space
 between the macros, at about 6% of the free area.
 
@@ -747,7 +750,7 @@ COLS, the number of output columns per tile, sets the size of the block. It
 is 8 in the plan, and any value from 6 to 8 is accepted. COLS is chosen from
 the first synthesis as the value whose cell counts come nearest to 26,000 per
 tile and 16,000 at the top, and it is set in rtl/bsa_config.vh. The outline is
-then derived from it and frozen at RTL freeze. Tile cells scale almost
+then derived from it and frozen at RTL freeze (commit a4dfa9b). Tile cells scale almost
 linearly with COLS, since the products, weight banks, accumulators and unload
 register all grow with it.
 

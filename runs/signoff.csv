@@ -2,15 +2,15 @@ name,figure,value
 bsa_tile,bench_block_cycles,512
 bsa_tile,bench_block_cycles_from_ns,2539.4
 bsa_tile,bench_block_cycles_to_ns,4472.7
-bsa_tile,cell_area_um2,4390.94
+bsa_tile,cell_area_um2,4317.53
 bsa_tile,core_area_um2,6046.62
 bsa_tile,die_area_um2,6387.21
 bsa_tile,excepted_endpoints,0
 bsa_tile,exceptions,6
-bsa_tile,hold_slack_ns,0.006022
+bsa_tile,hold_slack_ns,0.002595
 bsa_tile,period_ns,0.9434
-bsa_tile,power_mw,9.16755
-bsa_tile,setup_slack_ns,0.00428
+bsa_tile,power_mw,9.13288
+bsa_tile,setup_slack_ns,0.002901
 bsa_tile,synth_cells,23031
 bsa_tile,timed_endpoints,29931
-bsa_tile,wire_length_um,120608
+bsa_tile,wire_length_um,119671

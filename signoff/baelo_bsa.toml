@@ -101,6 +101,14 @@ what = "latch"
 names = ["chain*_lockup*"]
 reason = "scan lockup latches (DLLx1) where a chain passes from one clock tree to another"
 
+# Register read data
+# Every register but ID is 16 bits wide or less, so these read-data bits are 0 wherever ID has a 0.
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[18]", "reg_rdata[19]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[24]",
+         "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "no register has these bits and ID (0x42534101) reads 0 there; unused bits read 0 by the register map"
+
 # Clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -112,10 +120,12 @@ scheme = "qualified"
 from = ["u_reg_cdc.write_in", "u_reg_cdc.addr_in", "u_reg_cdc.wdata_in", "u_regs.*"]
 reason = "the command is held while the request is high, and the read data while the acknowledge is high"
 
+# BIST mode from the TAP passes the same synchronizer as the toggles, but case analysis holds it in every
+# mode, so no timed crossing starts from it.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_mode", "u_tap.bist_start_toggle", "u_tap.bist_abort_toggle"]
-reason = "BIST mode and the start and abort toggles from the TAP"
+from = ["u_tap.bist_start_toggle", "u_tap.bist_abort_toggle"]
+reason = "BIST start and abort toggles from the TAP, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "static"
