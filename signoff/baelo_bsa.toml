@@ -91,10 +91,10 @@ lib = { slow = "build/flow/results/asap7/bsa_tile/base/bsa_tile_slow.lib", typic
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "bsa_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement"
+reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement, through the tiles' scan_in pins, which the tiles read only while scan_en is high"
 
 [[allow]]
 what = "latch"
