@@ -109,6 +109,15 @@ names = ["reg_rdata[18]", "reg_rdata[19]", "reg_rdata[21]", "reg_rdata[23]", "re
          "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
 reason = "no register has these bits and ID (0x42534101) reads 0 there; unused bits read 0 by the register map"
 
+# Merged registers
+# Synthesis merges registers that always hold equal values, and the RTL comparison then pairs some of them
+# by the wrong name: the eight weight fetch units' identical start pipes, the paired store_write bits and
+# their sram_write copies, the replicated unload_shift bits, and the read-data bits where ID reads 1.
+[[retimed]]
+registers = ["u_weight_fetch*.start_pipe.*", "u_weight_fetch*.sram_write", "u_wgt_port.store_write",
+             "u_merge.unload_shift", "u_regs.read_data", "u_reg_cdc.reg_rdata", "u_issue.go"]
+reason = "flat synthesis merges registers with equal next states; equiv proves the final netlist equal to the synthesized one"
+
 # Clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
