@@ -54,7 +54,10 @@ The tile's write-window assertions are active in every run.
      - test=sparse, with the write-window assertions in every tile. Placed
        and clock-tree timing of the top (run records top_02_placement and
        top_03_clock_tree, WNS -12.1 ps and -0.2 ps over every path, the
-       fetch start pipeline among them). Signed-off timing: not yet run.
+       fetch start pipeline among them). Sign-off timing of the routed top
+       in func and bist (run record top_06_signoff): the fetch start
+       pipeline meets setup, and the only setup misses are the BIST hold
+       select into the SRAMs' write data (-30.5 ps).
    * - DR5
      - With trst_n low at power-up and tck stopped, synchronously reset TAP
        flops keep their power-up state, so MODE can start in BIST or scan.
@@ -82,8 +85,9 @@ The tile's write-window assertions are active in every run.
        tile, and make check-floorplan-top on the stitched top, which finds
        no first stage feeding more than its second), sign-off crossings on
        the tile
-       (run record tile_06_signoff). Sign-off crossings at the top: not yet
-       run.
+       (run record tile_08_rebuild) and at the top (run record
+       top_06_signoff, 13 of 13 items after the crossing entries were
+       corrected).
    * - DR8
      - Nine SRAMs at 5 mW in a 50 um band give 2.3 W/mm2 before logic, which
        scales to 1.9 to 3.9% drop against a top share of 2.0%. Abutted pairs
@@ -91,7 +95,10 @@ The tile's write-window assertions are active in every run.
      - serious
      - No abutted SRAMs, wider M8 and M9 over the SRAM rows, bumps as spread
        sources, and a split of 0.3% in the tile and 2.1% at the top.
-     - Sign-off IR drop on the first top floorplan: not yet run.
+     - Sign-off IR drop of the routed top with the bumps as sources (run
+       record top_06_signoff): 3.83% on VDD and 3.54% on VSS at the bitmap
+       SRAM against the top's 2.1% share. The fault is not yet mended and
+       stands in the pending list.
    * - DR9
      - Of the activation port's 300 ps, flop setup, skew and derate leave
        about 220 ps, and a skid enable from act_valid to 130 flops needs
@@ -100,8 +107,9 @@ The tile's write-window assertions are active in every run.
      - Register act_data directly, enabled only by the registered act_ready,
        with all logic behind that register.
      - Placed and clock-tree timing of the top in func (run records
-       top_02_placement and top_03_clock_tree). Signed-off timing in func
-       and bist: not yet run.
+       top_02_placement and top_03_clock_tree). Sign-off timing in func
+       and bist (run record top_06_signoff): no activation-port path is
+       among the misses.
    * - DR10
      - The 924 SRAM inputs need 50 ps of hold at every corner, which costs 3
        to 14% of the top's cell area in hold buffers against a limit of 8%.

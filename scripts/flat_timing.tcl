@@ -261,8 +261,14 @@ if {$top_spef ne "" && $tile_spef ne ""} {
 
 # Count the port budgets from the top's own registers
 # The top SDC measures its mean clock arrival at the registers that sign-off sees at the top. Flat, the tiles'
-# registers and the SRAMs would join that mean, so both are left out of it here.
+# registers and the SRAMs would join that mean, so both are left out of it here. The SDC sources the helper
+# again, which restores its own procedure, so the replacement is put back after every source of it.
 source /opt/signoff/sdc.tcl
+proc top_latencies {command code result operation} {
+    if {[string match */opt/signoff/sdc.tcl* $command]} {
+        proc ::clock_arrival::latencies {{skip {}}} $::top_latencies_body
+    }
+}
 proc ::clock_arrival::latencies {{skip {}}} {
     sta::worst_slack_cmd max
     set found {}
@@ -292,8 +298,12 @@ foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $code SIGNOFF_ROLE 
 }
 set here [pwd]
 cd $root
+set top_latencies_body [info body ::clock_arrival::latencies]
+trace add execution source leave top_latencies
 source constraints/baelo_bsa.sdc
+trace remove execution source leave top_latencies
 cd $here
+say [format "port budgets count from clk at %.1f ps, the mean of the top's own registers" [mean_clock_arrival clk]]
 foreach clock [all_clocks] {
     set_propagated_clock $clock
 }
