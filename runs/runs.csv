@@ -13,3 +13,9 @@ tile_04_clock_tree_route,grt,-1.0,-1.0,9.8,0,not routed,4420
 tile_04_clock_tree_route,final,4.3,0.0,6.0,0,0,4420
 top_04_global_route,grt,-10.6,-36.3,10.0,0,not routed,3639
 top_04_global_route_test_mode,grt,-54.4,-254.6,10.0,0,not routed,3648
+tile_08_rebuild,grt,-3.9,-,-,0,not routed,-
+tile_08_rebuild,final,2.9,0.0,2.6,0,0,4317.5
+top_05_rebuild,cts,0.0,0.0,8.6,-,not routed,-
+top_05_rebuild,grt,0.0,0.0,9.7,0,not routed,-
+top_05_rebuild,final,-30.5,-1238.5,-,0,0,3605.5
+top_06_signoff,final,-30.5,-1231.0,-9.1,0,0,3605.5
