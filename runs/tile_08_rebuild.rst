@@ -56,7 +56,11 @@ The sign-off verdict::
     SIGNOFF FAIL bsa_tile (not signed off): 24 passed; failed: ir; open: electrical
 
 The ir check failed only because its pending row had become stale (``nothing fails under the pending row
-bsa_tile:ir: remove the row``). The row was removed.
+bsa_tile:ir: remove the row``). The row was removed, and a second full run
+(``--out build/signoff_tile_v3``) gave::
+
+    SIGNOFF OPEN bsa_tile (not signed off): 25 passed; open: electrical; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
 
 Open
 ----

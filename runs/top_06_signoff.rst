@@ -2,7 +2,7 @@ Top sign-off, first full run
 ============================
 
 ``signoff run signoff/baelo_bsa.toml -j 8 --record --out build/signoff_top_v1`` was run on the routed top of
-``top_05_rebuild``, with the rebuilt tile's views and GDS (``tile_08_rebuild``). It took about 50 minutes on
+``top_05_rebuild``, with the rebuilt tile's views and GDS (``tile_08_rebuild``). It took 69 minutes on
 eight threads, most of it in the mutants and the DRC deck. The project's own scripts were then run on the
 final databases.
 
@@ -11,7 +11,12 @@ Verdict
 
 ::
 
-    VERDICT_LINE
+    SIGNOFF FAIL baelo_bsa (not signed off): 20 passed; failed: equiv, rtl, structure, crossings, ir,
+    slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC passed on the 244 windows that the deck drew of the die's 1,216, LVS and routing passed, and so did
+the bench, gate simulation, coverage and mutants. The levels check failed because the tile's report of
+that moment said FAIL, for its stale ir row (``tile_08_rebuild``).
 
 Four checks failed on the configuration, not on the design, and were mended and run again with ``--only``:
 
@@ -114,4 +119,10 @@ tiles.
 Not run
 -------
 
-The ECO stage was not run on these databases, so every miss above is open.
+A second full run with the mended configuration (``--out build/signoff_top_v2``) was started, but its DRC
+had covered 21 of 244 windows when the session ended, so there is no verdict of the whole configuration
+yet. The tile was signed off again meanwhile with its stale row removed, so that the levels check can read
+its open verdict.
+
+The ECO stage was not run on these databases, so every design miss above is open. It repairs slew,
+capacitance and hold but not setup.
