@@ -492,3 +492,63 @@ signoff-top:
 .PHONY: readme-image
 readme-image:
 	convert runs/baelo_bsa_placed.png -resize 600x runs/baelo_bsa_small.png
+
+# ---------------------------------------------------------------------------
+# ECO on the routed database
+
+# Repairs the slew, capacitance and hold misses that sign-off finds on a level's 6_final.odb, with the
+# parasitics of that sign-off run (ECO_PARASITICS), and routes the changes without a rebuild. The result is
+# FLOW_VARIANT ECO_VARIANT of the same design. ORFS then writes its final report, SPEF and GDS, and the
+# same figures are reported again on the variant's own SPEF. Earlier stages are linked from ECO_BASE, so
+# that ORFS finds its whole chain of results and rebuilds none of them.
+ECO_BASE ?= base
+ECO_VARIANT ?= eco
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN ?= 10
+# Sign-off's parasitics leave no estimate to cover, only the 4 to 6 ps of hold that a block loses in flat
+# timing at the top, so the hold margin is below the flow's.
+ECO_HOLD_MARGIN ?= 10
+ECO_SPLIT_LOADS ?= 24
+ECO_SPLIT_BUFFER ?= BUFx12f_ASAP7_75t_L
+ECO_SCRIPT = $(PROJECT_ROOT)/flow/common/eco.tcl
+ECO_SETTINGS = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER)
+ECO_LINKED = [1-5]_* clock_period.txt mem.json scan_chains.json
+tile-eco top-eco: ECO_PARASITICS ?= $(SIGNOFF_OUT)/$(ECO_DESIGN)/parasitics
+tile-eco tile-eco-negative: ECO_DESIGN = bsa_tile
+top-eco: ECO_DESIGN = baelo_bsa
+
+# ECO stage of one level: $(1) its ORFS command, $(2) its results folder without the variant
+define eco_stage
+	@test "$(ECO_VARIANT)" != "$(ECO_BASE)" || { echo "$@: ECO_VARIANT must differ from ECO_BASE ($(ECO_BASE))"; exit 1; }
+	@mkdir -p $(2)/$(ECO_VARIANT)
+	rm -f $(2)/$(ECO_VARIANT)/6_*
+	@echo "$@: repair on $(2)/$(ECO_BASE)/6_final.odb with $(ECO_PARASITICS)"
+	$(1) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
+		ECO_DB=$(2)/$(ECO_BASE)/6_final.odb ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) $(ECO_SETTINGS) run
+	cd $(2)/$(ECO_VARIANT) && for file in $(addprefix ../$(ECO_BASE)/,$(ECO_LINKED)); do \
+		test ! -e $$file || ln -sfn $$file .; \
+	done
+	cp $(2)/$(ECO_VARIANT)/6_1_fill.sdc $(2)/$(ECO_VARIANT)/6_final.sdc
+	@echo "$@: final report and GDS of $(2)/$(ECO_VARIANT)"
+	$(1) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	@for file in 6_final.odb 6_final.gds 6_final.spef 6_final.v; do \
+		test -s $(2)/$(ECO_VARIANT)/$$file || { echo "$@: $(2)/$(ECO_VARIANT)/$$file was not written"; exit 1; }; \
+	done
+	@echo "$@: figures on $(2)/$(ECO_VARIANT)/6_final.spef"
+	$(1) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_report ECO_REPORT_ONLY=1 \
+		ECO_DB=$(2)/$(ECO_VARIANT)/6_final.odb ECO_PARASITICS=$(2)/$(ECO_VARIANT)/6_final.spef run
+endef
+
+.PHONY: tile-eco top-eco tile-eco-negative
+tile-eco:
+	$(call eco_stage,$(TILE_ORFS),$(WORK_HOME)/results/asap7/bsa_tile)
+
+top-eco: top-views
+	$(call eco_stage,$(TOP_ORFS),$(WORK_HOME)/results/asap7/baelo_bsa)
+
+# ECO without sign-off's parasitics, which must stop before the database is read
+tile-eco-negative:
+	$(call expect_failure,ECO on bsa_tile with a missing parasitics folder,$(TILE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) \
+		RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_negative ECO_DB=$(TILE_RESULTS)/6_final.odb \
+		ECO_PARASITICS=$(OWN_SCRATCH)/missing_parasitics run,no parasitics for corner slow)

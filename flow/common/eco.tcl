@@ -1,0 +1,291 @@
+# ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# Report timing and electrical figures per corner
+proc report_eco {stage} {
+    foreach corner $::env(CORNERS) {
+        sta::redirect_string_begin
+        report_check_types -scenes $corner -max_slew -violators -max_count 100000
+        set slews [regexp -all {VIOLATED} [sta::redirect_string_end]]
+        sta::redirect_string_begin
+        report_check_types -scenes $corner -max_capacitance -violators -max_count 100000
+        set caps [regexp -all {VIOLATED} [sta::redirect_string_end]]
+        set setup [format %.1f [sta::worst_slack -max -scene $corner]]
+        set hold [format %.1f [sta::worst_slack -min -scene $corner]]
+        puts "eco $stage: $corner setup $setup ps, hold $hold ps, $slews slew and $caps capacitance violators"
+    }
+    report_check_types -max_slew -max_capacitance -violators -max_count 10
+}
+
+# Find the parasitics of each corner
+# ECO_PARASITICS is sign-off's parasitics folder (SS.spef, FF.spef) or one SPEF for every corner, such as
+# the flow's own 6_final.spef, since the kit has a single set of extraction rules.
+set parasitics $::env(ECO_PARASITICS)
+set corner_codes {slow SS fast FF typical TT}
+set spef_files [dict create]
+foreach corner $::env(CORNERS) {
+    if {[file isdirectory $parasitics]} {
+        set spef $parasitics/[dict get $corner_codes $corner].spef
+    } else {
+        set spef $parasitics
+    }
+    if {![file readable $spef]} {
+        error "eco: no parasitics for corner $corner, $spef cannot be read"
+    }
+    dict set spef_files $corner $spef
+}
+
+# Load the routed database with both corners
+source_env_var_if_exists PLATFORM_TCL
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $library
+    }
+}
+log_cmd read_db $::env(ECO_DB)
+set ::clock_tree_built 1
+read_sdc $::env(BSA_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+
+# Annotate the parasitics
+dict for {corner spef} $spef_files {
+    log_cmd read_spef -corner $corner $spef
+}
+
+# Check that every loaded net is annotated
+# A SPEF of another database leaves nets bare, and bare nets read as fast and clean. Only outputs that drive
+# nothing (the tree's dummy loads) may stay unannotated, and no net may be annotated in part.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation all bare]} {
+    error "eco: the parasitic annotation report cannot be read"
+}
+set block [ord::get_db_block]
+set unannotated [string range $annotation 0 [string first partially $annotation]]
+foreach {line name} [regexp -all -inline -line {^ (\S+)$} $unannotated] {
+    set name [string map {\\ {}} $name]
+    set term [$block findITerm $name]
+    if {$term eq "NULL"} {
+        set term [$block findBTerm $name]
+    }
+    if {$term eq "NULL" || ([$term getNet] ne "NULL" && [[$term getNet] getTermCount] > 1)} {
+        puts "eco: $name drives loads without parasitics"
+        incr bare
+    }
+}
+if {$bare} {
+    error "eco: $bare drivers without full parasitics in $parasitics"
+}
+
+if {[env_var_equals ECO_REPORT_ONLY 1]} {
+    report_eco result
+    exit
+}
+report_eco before
+
+# List each net's pins with their cells and places
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set terms {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            lappend terms [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+# Record the cells and pins before the changes
+log_cmd remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins $block]
+
+log_cmd source $::env(FASTROUTE_TCL)
+log_cmd global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Estimate only what changes
+# Untouched nets keep sign-off's parasitics, and every net that the repair creates or changes gets a
+# placement estimate.
+est::set_parasitics_src placement
+
+# Split high-fanout nets that break the slew limit
+# The flow's wire estimate reads such long, resistive nets at about half their extracted slew, so repair_design
+# puts a single repeater at the driver that keeps every load. Their loads are split by place into groups of at
+# most ECO_SPLIT_LOADS, each behind a buffer at its centre. The buffers and their nets take different names,
+# because a SPEF net that shares its name with an instance is read as that instance's pins and left bare.
+proc split_groups {terms size} {
+    if {[llength $terms] <= $size} {
+        return [list $terms]
+    }
+    set places [lmap term $terms {list $term {*}[lrange [$term getAvgXY] 1 2]}]
+    set xs [lmap place $places {lindex $place 1}]
+    set ys [lmap place $places {lindex $place 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lmap place [lsort -integer -index $axis $places] {lindex $place 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 $half-1] $size] [split_groups [lrange $sorted $half end] $size]]
+}
+
+set slew_margin $::env(ECO_SLEW_MARGIN)
+set split_loads $::env(ECO_SPLIT_LOADS)
+set split_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    set loads [lmap term [$net getITerms] {if {[$term isInputSignal]} {set term} else continue}]
+    if {[llength $loads] <= $split_loads} {
+        continue
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -net [sta::find_net [$net getName]] -max_count 1 -digits 2
+    set check [sta::redirect_string_end]
+    if {![regexp {\n\S+\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \((?:VIOLATED|MET)\)} $check all limit slew]
+        || $slew <= $limit * (1 - $slew_margin / 100.0)} {
+        continue
+    }
+    set groups [split_groups $loads $split_loads]
+    puts "eco: splitting [$net getName] ([llength $loads] loads, $slew ps against $limit ps) into [llength $groups] groups"
+    foreach group $groups {
+        set x 0
+        set y 0
+        foreach term $group {
+            lassign [$term getAvgXY] valid term_x term_y
+            set x [expr {$x + $term_x}]
+            set y [expr {$y + $term_y}]
+        }
+        set location [list [ord::dbu_to_microns [expr {$x / [llength $group]}]] \
+            [ord::dbu_to_microns [expr {$y / [llength $group]}]]]
+        set pins [lmap term $group {sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]}]
+        insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins $pins -location $location \
+            -buffer_name eco_split -net_name eco_split_net
+    }
+    incr split_nets
+}
+puts "eco: $split_nets nets split"
+
+# Repair slew, capacitance and hold
+log_cmd repair_design -slew_margin $slew_margin -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Legalize only new and resized cells
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "eco: $added cells added, $resized resized, [llength $locked] locked"
+log_cmd detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Remove the wires of every net whose pins changed or moved
+set rerouted 0
+dict for {name pins} [net_pins $block] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+        continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: wires of $rerouted changed nets removed"
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Route with the flow's detailed route settings
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    set route_args $::env(DETAILED_ROUTE_ARGS)
+}
+set route_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
+lappend route_args -output_drc $route_report -verbose 1
+
+# Route again where untouched pins lose their access
+# On a routed block the router can stop with DRT-1231 on nets that were not changed. Their wires are
+# removed as well, and the route is run again.
+set route_command [list log_cmd detailed_route {*}$route_args]
+for {set attempt 1} {[catch {tee -variable route_log $route_command} message]} {incr attempt} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {![string match *DRT-1231* $message] || $attempt == 3 || ![llength $pins]} {
+        error "eco: detailed route failed: $message"
+    }
+    foreach {all pin} $pins {
+        set term [$block findITerm $pin]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            error "eco: detailed route failed at $pin, which has no net"
+        }
+        set net [$term getNet]
+        puts "eco: DRT-1231 at $pin, removing the wires of [$net getName]"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# Repair antennas where a diode can be placed
+if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+    set antenna_rounds 0
+    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {
+        log_cmd detailed_route {*}$route_args
+        incr antenna_rounds
+    }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# Stop on route violations
+set report [open $route_report]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "eco: detailed route left $violations violations"
+if {$violations || ![design_is_routed]} {
+    write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+    error "eco: the route is not clean, see $route_report"
+}
+
+# Fill and connect
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+report_eco "after (changed nets estimated)"
+
+# Save as the fill step of the ECO variant
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
