@@ -120,8 +120,8 @@ Not run
 -------
 
 A second full run with the mended configuration (``--out build/signoff_top_v2``) was started, but its DRC
-had covered 21 of 244 windows when the session ended, so there is no verdict of the whole configuration
-yet. The tile was signed off again meanwhile with its stale row removed, so that the levels check can read
+had covered 129 of 244 windows when it was stopped at the end of the session, so there is no verdict of the
+whole configuration yet. The tile was signed off again meanwhile with its stale row removed, so that the levels check can read
 its open verdict.
 
 The ECO stage was not run on these databases, so every design miss above is open. It repairs slew,
