@@ -14,8 +14,9 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/baelo_bsa.sdc
 export BSA_SDC = $(SDC_FILE)
 
 # Macros
-# The tile's abstract comes from its own flow. SRAMs have a typical view only, which serves both corners.
-export TILE_VIEWS ?= $(PROJECT_ROOT)/build/flow/results/asap7/bsa_tile/base
+# The tile's abstract comes from its own flow, from the ECO variant that is handed to the top. SRAMs have a
+# typical view only, which serves both corners.
+export TILE_VIEWS ?= $(PROJECT_ROOT)/build/flow/results/asap7/bsa_tile/eco
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/bsa_tile.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -73,6 +74,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/baelo_bsa/scan_stitc
 # The tiles' clk pins are balanced by the insertion delay in the tile's Liberty view.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/baelo_bsa/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/baelo_bsa/post_cts.tcl
+
+# Repair margins
+# The first routed top read 50 slew misses on long nets, setup misses of up to 30 ps on the SRAM write-data
+# paths and hold misses of up to 9 ps against sign-off's extraction, with every one met by the global-route
+# estimate. Repair after the tree and after global routing works to these margins instead.
+export SLEW_MARGIN = 20
+export SETUP_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 15
 
 # Global routing
 # The scan enable and test_mode are buffered here, after the clock tree, because case analysis holds them

@@ -83,8 +83,22 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAM connection
 # The SRAMs' supply pins are M4 stripes across the macro. M5 straps at half the core pitch cross them.
-define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_64x28} -voltage_domains CORE \
-    -halo {1.0 1.0 1.0 1.0}
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Bitmap SRAM connection
+# The bitmap SRAM draws as much as a weight SRAM through a seventh of its area: on the grid above, only one
+# M6 strap and one M7 strap of each net crossed it, and its static drop was 3.8% where the other SRAMs read
+# about 1%. Its own M5, M6 and M7 straps take the current down from M8 over its whole face. With only the
+# SRAMs drawing (scripts/sram_drop.tcl), the drop at the bitmap SRAM went from 20.4 to 5.4 mV, against 4.1
+# to 4.5 mV at the others.
+define_pdn_grid -name bitmap_sram -macro -cells fakeram7_64x28 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid bitmap_sram -layer M5 -width 0.12 -spacing 0.33 -pitch 0.9 -offset 0.3
+add_pdn_stripe -grid bitmap_sram -layer M6 -width 0.288 -spacing 0.096 -pitch 0.768 -offset 0.2
+add_pdn_stripe -grid bitmap_sram -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid bitmap_sram -layers {M4 M5}
+add_pdn_connect -grid bitmap_sram -layers {M5 M6}
+add_pdn_connect -grid bitmap_sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid bitmap_sram -layers {M7 M8}

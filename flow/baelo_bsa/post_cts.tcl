@@ -47,42 +47,93 @@ foreach net [$block getNets] {
     }
 }
 
-# Join a pin to the register tree
-# The tap scores its arrival's distance from the target plus a weight in ps for each um to the pin, so that
-# a near tap wins over a far one of a slightly better arrival. A buffer at the tap drives the new branch, so
-# that its wire does not slow the tree below the tap. The target allows for that buffer. At 3 ps/um a tap
-# 30 um away cost as much as 90 ps of arrival, and the lockups took late leaves beside the tiles, so the
-# SRAMs and lockups are weighted at 1 ps/um and 0.5 ps/um, still above what the buffered branch's own wire costs.
+# Keep a point out of the macros
+# A repeater that lands on a tile or an SRAM is moved to the nearest edge of that macro, 1 um outside, so that
+# the legalizer finds a site in the channel beside it.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+}
+proc free_point {x y} {
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {$x <= $left - 1.0 || $x >= $right + 1.0 || $y <= $bottom - 1.0 || $y >= $top + 1.0} {
+            continue
+        }
+        set moves [list [list [expr {$left - 1.0}] $y [expr {$x - $left}]] \
+            [list [expr {$right + 1.0}] $y [expr {$right - $x}]] \
+            [list $x [expr {$bottom - 1.0}] [expr {$y - $bottom}]] \
+            [list $x [expr {$top + 1.0}] [expr {$top - $y}]]]
+        lassign [lindex [lsort -real -index 2 $moves] 0] x y
+    }
+    return [list $x $y]
+}
+
+# Drive a clock pin over a buffered branch
+# A buffer at the source point keeps the branch's wire off the net it taps, and repeaters at most
+# branch_reach apart along the straight line to the pin keep the clock slew at the pin within sign-off's 60 ps
+# (typical corner). One unbuffered branch of 100 to 200 um read up to 277 ps there.
+set ::branch_reach 60.0
 set ::tap_buffer_delay 25.0
-proc hang_on_tree {term target {weight 3.0}} {
+proc branch_repeaters {distance} {
+    return [expr {max(0, int(ceil($distance / $::branch_reach)) - 1)}]
+}
+proc build_branch {net source_x source_y term} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     lassign [term_centre $term] x y
-    set target [expr {$target - $::tap_buffer_delay}]
+    set name [string map {\\ {} . _ / _ [ _ ] _} "[[$term getInst] getName]_[[$term getMTerm] getName]"]
+    set repeaters [branch_repeaters [expr {abs($source_x - $x) + abs($source_y - $y)}]]
+    if {[$term getNet] ne "NULL"} {
+        $term disconnect
+    }
+    set input $net
+    for {set stage 0} {$stage <= $repeaters} {incr stage} {
+        set fraction [expr {double($stage) / ($repeaters + 1)}]
+        lassign [free_point [expr {$source_x + $fraction * ($x - $source_x)}] \
+            [expr {$source_y + $fraction * ($y - $source_y)}]] buffer_x buffer_y
+        set suffix [expr {$stage ? "_$stage" : ""}]
+        set buffer [odb::dbInst_create $block $master clkbuf_tap_$name$suffix]
+        $buffer setLocation [expr {int($buffer_x * $dbu)}] [expr {int($buffer_y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input
+        set input [odb::dbNet_create $block clknet_tap_$name$suffix]
+        $input setSigType CLOCK
+        [$buffer findITerm Y] connect $input
+    }
+    $term connect $input
+    return $repeaters
+}
+
+# Join a pin to the register tree
+# The tap scores its arrival's distance from the target plus a weight in ps for each um to the pin, so that
+# a near tap wins over a far one of a slightly better arrival. The branch's buffers count into the arrival
+# at the pin, and the target allows for them. At 3 ps/um a tap 30 um away cost as much as 90 ps of arrival,
+# and the lockups took late leaves beside the tiles, so the SRAMs and lockups are weighted at 1 ps/um and
+# 0.5 ps/um, still above what the buffered branch's own wire costs.
+proc hang_on_tree {term target {weight 3.0}} {
+    lassign [term_centre $term] x y
     set best {}
     set best_score 1e9
     foreach tap $::tree_taps {
         lassign $tap net tap_x tap_y arrival
-        set score [expr {abs($arrival - $target) + $weight * (abs($tap_x - $x) + abs($tap_y - $y))}]
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        set buffers [expr {1 + [branch_repeaters $distance]}]
+        set score [expr {abs($arrival + $buffers * $::tap_buffer_delay - $target) + $weight * $distance}]
         if {$score < $best_score} {
             set best $tap
             set best_score $score
         }
     }
     lassign $best net tap_x tap_y arrival
-    set name [string map {\\ {} . _ / _ [ _ ] _} "[[$term getInst] getName]_[[$term getMTerm] getName]"]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_tap_$name]
-    $buffer setLocation [expr {int($tap_x * $dbu)}] [expr {int($tap_y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set branch [odb::dbNet_create $block clknet_tap_$name]
-    $branch setSigType CLOCK
-    [$buffer findITerm Y] connect $branch
-    if {[$term getNet] ne "NULL"} {
-        $term disconnect
-    }
-    $term connect $branch
-    return [format "%s at %.1f ps, %.1f um away" [$net getName] $arrival [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    set repeaters [build_branch $net $tap_x $tap_y $term]
+    return [format "%s at %.1f ps, %.1f um away, %d repeaters" [$net getName] $arrival \
+        [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $repeaters]
 }
 
 # Mean arrival at the clk registers
@@ -146,6 +197,38 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
     set tap [hang_on_tree [$inst findITerm CLK] [expr {$register_mean - $lockup_lead}] 0.5]
     utl::info FLW 955 "post-CTS: [$inst getName] moved to [[$tile_pin getInst] getName]/[[$tile_pin getMTerm] getName], clock on $tap"
+}
+estimate_parasitics -placement
+
+# Buffer the tiles' clock branches
+# The tree builder drove two tiles' clk pins over about 150 um of wire from one buffer, with 270 ps of slew
+# at the pins. Each tile clk pin further than branch_reach from its driver gets a buffer beside the driver
+# and repeaters along the way. They take about as long as the slow wire did, and the tile's own root buffer
+# then sees a fast edge.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "bsa_tile"} {
+        continue
+    }
+    set term [$inst findITerm clk]
+    set net [$term getNet]
+    set driver NULL
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver $other
+        }
+    }
+    if {$driver eq "NULL"} {
+        utl::error FLW 957 "post-CTS: no cell drives [$inst getName]/clk"
+    }
+    lassign [term_centre $driver] driver_x driver_y
+    lassign [term_centre $term] x y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance <= $::branch_reach} {
+        continue
+    }
+    set repeaters [build_branch $net $driver_x $driver_y $term]
+    utl::info FLW 958 [format "post-CTS: %s/clk %.1f um from %s, buffered with %d repeaters" \
+        [$inst getName] $distance [[$driver getInst] getName] $repeaters]
 }
 estimate_parasitics -placement
 
