@@ -116,13 +116,22 @@ At the slow corner the single hold miss is ``scan_in[8]``, as in sign-off. Setup
 (``u_merge.unload_shift[0]`` to ``u_tile4``, -19.3 ps): the merged unload-shift flop drives all eight
 tiles.
 
-Not run
--------
+Full run with the mended configuration
+--------------------------------------
 
-A second full run with the mended configuration (``--out build/signoff_top_v2``) was started, but its DRC
-had covered 129 of 244 windows when it was stopped at the end of the session, so there is no verdict of the
-whole configuration yet. The tile was signed off again meanwhile with its stale row removed, so that the levels check can read
-its open verdict.
+A second full run (``--out build/signoff_top_v2``) was stopped at the end of a session after 129 of 244 DRC
+windows. A third, ``signoff run signoff/baelo_bsa.toml -j 8 --record --out build/signoff_top_v3``, ran to
+the end on the same databases with the configuration of commit 44364cf, in 64 minutes beside other jobs:
+
+::
+
+    SIGNOFF OPEN baelo_bsa (not signed off): 24 passed; open: ir, slack, clocks, electrical, levels;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC passed on the same 244 windows. The open items carry the figures above, unchanged: setup -30.5 ps
+(76 endpoints, func and bist), res_valid -5.7 ps, hold -9.1 ps (SS) and -5.7 ps (FF), 50 slew pins up to
+442.8 ps, 23 clock pins up to 277.5 ps, static drop 3.83% and 3.54%. levels reads the tile's OPEN verdict
+(its slew row). Every open item is in ``signoff/pending``.
 
 The ECO stage was not run on these databases, so every design miss above is open. It repairs slew,
 capacitance and hold but not setup.
