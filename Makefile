@@ -27,7 +27,14 @@ help:
 # Tile (bsa_tile)
 
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/bsa_tile/config.mk
-TILE_RESULTS = $(WORK_HOME)/results/asap7/bsa_tile/base
+TILE_BASE_RESULTS = $(WORK_HOME)/results/asap7/bsa_tile/base
+
+# Hand-off variant
+# The routed tile is repaired once more by the ECO stage (FLOW_VARIANT eco, section "ECO on the routed
+# database"), and that variant is the one that is signed off and that the top takes. Its stages up to the
+# route are links to base.
+TILE_HANDOFF ?= eco
+TILE_RESULTS = $(WORK_HOME)/results/asap7/bsa_tile/$(TILE_HANDOFF)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final
 tile-synth:
@@ -50,20 +57,21 @@ tile-final:
 
 .PHONY: tile-early
 tile-early: tile-place
-	signoff run signoff/bsa_tile.toml --early $(TILE_RESULTS)/3_place.odb
+	signoff run signoff/bsa_tile.toml --early $(TILE_BASE_RESULTS)/3_place.odb
 
 .PHONY: tile-image
 tile-image: tile-place
-	IMAGE_ODB=$(TILE_RESULTS)/3_place.odb IMAGE_DEF=$(TILE_RESULTS)/3_place.def \
+	IMAGE_ODB=$(TILE_BASE_RESULTS)/3_place.odb IMAGE_DEF=$(TILE_BASE_RESULTS)/3_place.def \
 		$(OPENROAD) -no_init -exit $(PROJECT_ROOT)/flow/common/image_def.tcl
-	IMAGE_DEF=$(TILE_RESULTS)/3_place.def IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_PNG=$(PROJECT_ROOT)/runs/bsa_tile_placed.png \
+	IMAGE_DEF=$(TILE_BASE_RESULTS)/3_place.def IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_PNG=$(PROJECT_ROOT)/runs/bsa_tile_placed.png \
 		klayout -zz -r $(PROJECT_ROOT)/flow/common/placed_image.py
 
-# Abstract views for the top: LEF, then one Liberty view per corner, each in a session of its own
-TILE_VIEW_RUN = $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl
+# Abstract views for the top: LEF, then one Liberty view per corner, each in a session of its own, of the
+# hand-off variant
+TILE_VIEW_RUN = $(TILE_ORFS) FLOW_VARIANT=$(TILE_HANDOFF) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl
 
 .PHONY: tile-views
-tile-views: tile-final
+tile-views: tile-handoff
 	rm -f $(TILE_RESULTS)/bsa_tile.lef $(TILE_RESULTS)/bsa_tile_*.lib
 	@for view in lef slow typical fast; do \
 		echo "tile-views: $$view"; \
@@ -74,7 +82,7 @@ tile-views: tile-final
 	done
 
 .PHONY: tile-route-image
-tile-route-image: tile-final
+tile-route-image: tile-handoff
 	IMAGE_DEF=$(TILE_RESULTS)/6_final.def IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_PNG=$(PROJECT_ROOT)/runs/bsa_tile_routed.png \
 		klayout -zz -r $(PROJECT_ROOT)/flow/common/placed_image.py
 
@@ -137,16 +145,25 @@ top-route-image: top-final
 	IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(PROJECT_ROOT)/runs/baelo_bsa_routed.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit $(PROJECT_ROOT)/flow/baelo_bsa/image.tcl
 
+# Supply drop at each SRAM with only the SRAMs drawing, on the routed top; SRAM_DROP_PDN=file judges
+# another grid script in place of the database's grid
+.PHONY: top-sram-drop
+top-sram-drop:
+	mkdir -p $(OWN_SCRATCH)
+	cd $(OWN_SCRATCH) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SRAM_DROP_DB=$(TOP_RESULTS)/6_final.odb \
+		$(if $(SRAM_DROP_PDN),SRAM_DROP_PDN=$(abspath $(SRAM_DROP_PDN))) \
+		$(OPENROAD) -no_init -exit $(PROJECT_ROOT)/scripts/sram_drop.tcl
+
 # Floorplan and scan targets of both levels
 .PHONY: check-floorplan check-floorplan-tile check-floorplan-top
 check-floorplan: check-floorplan-tile check-floorplan-top
 
 check-floorplan-tile:
-	$(FLOORPLAN_CHECK) $(TILE_RESULTS)/3_place.odb --config $(PROJECT_ROOT)/flow/bsa_tile/config.mk
+	$(FLOORPLAN_CHECK) $(TILE_BASE_RESULTS)/3_place.odb --config $(PROJECT_ROOT)/flow/bsa_tile/config.mk
 
 check-floorplan-top:
 	$(FLOORPLAN_CHECK) $(TOP_RESULTS)/3_place.odb --config $(PROJECT_ROOT)/flow/baelo_bsa/config.mk \
-		--tile-db $(TILE_RESULTS)/3_place.odb
+		--tile-db $(TILE_BASE_RESULTS)/3_place.odb
 
 .PHONY: top-clean-%
 top-clean-%:
@@ -404,7 +421,7 @@ TOP_STAGE ?= 3_place
 own-estimate: own-estimate-flat own-estimate-skew own-estimate-mix
 
 own-estimate-views:
-	$(OWN_ENV) VIEW_DB=$(TILE_RESULTS)/$(TILE_STAGE).odb VIEW_RC=$(PROJECT_ROOT)/flow/common/set_rc.tcl \
+	$(OWN_ENV) VIEW_DB=$(TILE_BASE_RESULTS)/$(TILE_STAGE).odb VIEW_RC=$(PROJECT_ROOT)/flow/common/set_rc.tcl \
 		VIEW_NETLIST=$(OWN_SCRATCH)/views/bsa_tile.v VIEW_SPEF=$(OWN_SCRATCH)/views/bsa_tile.spef \
 		$(OPENROAD) -no_init -no_splash -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/estimate_views.tcl
 	$(OWN_ENV) VIEW_DB=$(TOP_RESULTS)/$(TOP_STAGE).odb VIEW_RC=$(PROJECT_ROOT)/flow/baelo_bsa/set_rc.tcl \
@@ -418,12 +435,12 @@ own-estimate-flat: own-estimate-views
 		$(STA) -no_init -no_splash -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl
 
 own-estimate-skew:
-	$(OWN_ENV) SKEW_ESTIMATE=1 SIGNOFF_MODE=func SKEW_CORNER=slow SKEW_DB=$(TILE_RESULTS)/$(TILE_STAGE).odb \
+	$(OWN_ENV) SKEW_ESTIMATE=1 SIGNOFF_MODE=func SKEW_CORNER=slow SKEW_DB=$(TILE_BASE_RESULTS)/$(TILE_STAGE).odb \
 		$(OPENROAD) -no_init -no_splash -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/port_skew.tcl
 
 own-estimate-mix:
 	$(OWN_ENV) $(OPENROAD) -python -no_init -no_splash $(PROJECT_ROOT)/scripts/cell_mix.py \
-		$(TILE_RESULTS)/$(TILE_STAGE).odb $(TOP_RESULTS)/$(TOP_STAGE).odb
+		$(TILE_BASE_RESULTS)/$(TILE_STAGE).odb $(TOP_RESULTS)/$(TOP_STAGE).odb
 
 # Each script on a bad input from tests/cases, which must fail
 # The run must also name the fault, so that a script that stops for another reason does not count.
@@ -439,7 +456,7 @@ define expect_failure
 endef
 
 CASES = $(PROJECT_ROOT)/tests/cases
-NEGATIVE_DB ?= $(TILE_RESULTS)/4_cts.odb
+NEGATIVE_DB ?= $(TILE_BASE_RESULTS)/4_cts.odb
 FLAT_NEGATIVE = FLAT_ESTIMATE=1 FLAT_TOP_SPEF=none FLAT_TILE_SPEF=none \
 	FLAT_TOP_NETLIST=$(CASES)/flat_timing_seven_tiles.v FLAT_TILE_NETLIST=$(CASES)/flat_timing_seven_tiles.v \
 	$(STA) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl
@@ -514,7 +531,8 @@ ECO_SCRIPT = $(PROJECT_ROOT)/flow/common/eco.tcl
 ECO_SETTINGS = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER)
 ECO_LINKED = [1-5]_* clock_period.txt mem.json scan_chains.json
-tile-eco top-eco: ECO_PARASITICS ?= $(SIGNOFF_OUT)/$(ECO_DESIGN)/parasitics
+tile-eco: ECO_PARASITICS ?= $(SIGNOFF_OUT)/bsa_tile.base/parasitics
+top-eco: ECO_PARASITICS ?= $(SIGNOFF_OUT)/baelo_bsa/parasitics
 tile-eco tile-eco-negative: ECO_DESIGN = bsa_tile
 top-eco: ECO_DESIGN = baelo_bsa
 
@@ -540,9 +558,18 @@ define eco_stage
 		ECO_DB=$(2)/$(ECO_VARIANT)/6_final.odb ECO_PARASITICS=$(2)/$(ECO_VARIANT)/6_final.spef run
 endef
 
-.PHONY: tile-eco top-eco tile-eco-negative
+.PHONY: tile-eco top-eco tile-eco-negative tile-eco-parasitics tile-handoff
 tile-eco:
 	$(call eco_stage,$(TILE_ORFS),$(WORK_HOME)/results/asap7/bsa_tile)
+
+# Sign-off's extraction of the routed base tile, which the tile's ECO repairs against
+tile-eco-parasitics: tile-final
+	signoff run signoff/bsa_tile.toml -D variant=base --only parasitics -j $(NUM_CORES) \
+		--out $(SIGNOFF_OUT)/bsa_tile.base
+
+# The tile that is handed to the top
+tile-handoff: tile-eco-parasitics
+	$(MAKE) tile-eco ECO_VARIANT=$(TILE_HANDOFF)
 
 top-eco: top-views
 	$(call eco_stage,$(TOP_ORFS),$(WORK_HOME)/results/asap7/baelo_bsa)
@@ -550,5 +577,5 @@ top-eco: top-views
 # ECO without sign-off's parasitics, which must stop before the database is read
 tile-eco-negative:
 	$(call expect_failure,ECO on bsa_tile with a missing parasitics folder,$(TILE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) \
-		RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_negative ECO_DB=$(TILE_RESULTS)/6_final.odb \
+		RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_negative ECO_DB=$(TILE_BASE_RESULTS)/6_final.odb \
 		ECO_PARASITICS=$(OWN_SCRATCH)/missing_parasitics run,no parasitics for corner slow)

@@ -2,6 +2,11 @@ include = ["signoff/baelo_bsa.limits.toml", "signoff/baelo_bsa.bumps.toml"]
 design = "designs/baelo_bsa.json"
 patience = 3
 
+# Tile variant
+# The top takes the tile's ECO variant (its views and GDS).
+[vars]
+tile_variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/baelo_bsa/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/baelo_bsa/base/6_final.odb"
@@ -85,9 +90,9 @@ model = ["rtl/models/fakeram7_64x28.v"]
 # Each view is written in a session with one corner loaded.
 [[macro]]
 name = "bsa_tile"
-lef = "build/flow/results/asap7/bsa_tile/base/bsa_tile.lef"
-gds = "build/flow/results/asap7/bsa_tile/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/bsa_tile/base/bsa_tile_slow.lib", typical = "build/flow/results/asap7/bsa_tile/base/bsa_tile_typical.lib", fast = "build/flow/results/asap7/bsa_tile/base/bsa_tile_fast.lib" }
+lef = "build/flow/results/asap7/bsa_tile/$tile_variant/bsa_tile.lef"
+gds = "build/flow/results/asap7/bsa_tile/$tile_variant/6_final.gds"
+lib = { slow = "build/flow/results/asap7/bsa_tile/$tile_variant/bsa_tile_slow.lib", typical = "build/flow/results/asap7/bsa_tile/$tile_variant/bsa_tile_typical.lib", fast = "build/flow/results/asap7/bsa_tile/$tile_variant/bsa_tile_fast.lib" }
 
 # Scan
 [[inserted]]

@@ -1,10 +1,16 @@
 include = "signoff/bsa_tile.limits.toml"
 design = "designs/bsa_tile.json"
 
+# Flow variant
+# The tile is signed off and handed to the top as the ECO variant of the routed base; -D variant=base reads
+# the base itself, whose extraction the ECO repairs against.
+[vars]
+variant = "eco"
+
 [files]
-synth = "build/flow/results/asap7/bsa_tile/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bsa_tile/base/6_final.odb"
-gds = "build/flow/results/asap7/bsa_tile/base/6_final.gds"
+synth = "build/flow/results/asap7/bsa_tile/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/bsa_tile/$variant/6_final.odb"
+gds = "build/flow/results/asap7/bsa_tile/$variant/6_final.gds"
 
 # Modes, all from one SDC
 [[mode]]
