@@ -461,6 +461,7 @@ FLAT_NEGATIVE = FLAT_ESTIMATE=1 FLAT_TOP_SPEF=none FLAT_TILE_SPEF=none \
 	FLAT_TOP_NETLIST=$(CASES)/flat_timing_seven_tiles.v FLAT_TILE_NETLIST=$(CASES)/flat_timing_seven_tiles.v \
 	$(STA) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl
 MIX_NEGATIVE = $(OPENROAD) -python -no_init -no_splash $(PROJECT_ROOT)/scripts/cell_mix.py $(CASES)/cell_mix_unknown_cell.v
+MIX_HOLD_NEGATIVE = $(OPENROAD) -python -no_init -no_splash $(PROJECT_ROOT)/scripts/cell_mix.py $(CASES)/cell_mix_hold_not_buffer.v
 SKEW_NEGATIVE = SKEW_DB=$(NEGATIVE_DB) SKEW_SPEF=$(CASES)/port_skew_clock_only.spef.txt \
 	$(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/port_skew.tcl
 IR_NEGATIVE = python3 $(PROJECT_ROOT)/scripts/ir_target.py --tile $(CASES)/ir_target_unread_rail.json
@@ -473,6 +474,7 @@ own-flat-timing-negative:
 
 own-cell-mix-negative:
 	$(call expect_failure,cell mix of a netlist with a cell that no Liberty file has,$(MIX_NEGATIVE),no Liberty area for DFFHQNx1_ASAP7_75t_Q)
+	$(call expect_failure,cell mix of a netlist with a gate named like a hold buffer,$(MIX_HOLD_NEGATIVE),hold7 is named like a hold buffer but is a AND2x2_ASAP7_75t_R)
 
 own-port-skew-negative:
 	$(call expect_failure,port skew with a SPEF of the clock net alone,$(SKEW_NEGATIVE),loaded drivers without parasitics)

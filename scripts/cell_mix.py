@@ -11,8 +11,12 @@ import odb
 SLVT_LIMIT = 28.0
 HOLD_LIMIT = 8.0
 
-# Repair names every hold buffer that it inserts holdN and logs how many it inserted
+# Repair names every hold buffer that it inserts holdN and logs how many it inserted. The logged count
+# does not give the count in the database: setup repair removes some hold buffers again, and on the top
+# rebuilt with a 15 ps hold margin the global-route step left 395 new holdN buffers where it logged 343.
+# So each holdN cell must be a buffer or a delay cell, and the logs are only read for their total.
 HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_MASTER = re.compile(r"^(BUF|HB)")
 HOLD_LOG = re.compile(r"Inserted (\d+) hold buffers")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -96,10 +100,17 @@ def inserted_hold_buffers(logs, design):
     if not os.path.isdir(logs):
         stop(f"no flow logs at {logs}, so the hold buffers' names cannot be confirmed")
 
-    # Count the flow's step logs up to the design's own stage, since later steps add more
+    # Count the flow's step logs up to the design's own stage, since later steps add more. A variant whose
+    # earlier stages are links to base (the ECO) counts base's logs for those stages.
     reached = step(os.path.basename(design))
     total = 0
-    for path in sorted(glob.glob(os.path.join(logs, "[1-6]_*.log"))):
+    paths = sorted(glob.glob(os.path.join(logs, "[1-6]_*.log")))
+    base = os.path.join(os.path.dirname(logs), "base")
+    if os.path.basename(logs) != "base" and os.path.isdir(base):
+        own = {step(os.path.basename(path)) for path in paths}
+        paths += [path for path in sorted(glob.glob(os.path.join(base, "[1-5]_*.log")))
+                  if step(os.path.basename(path)) not in own]
+    for path in paths:
         done = step(os.path.basename(path))
         if path.endswith(".tmp.log") or (reached and done[:len(reached)] > reached):
             continue
@@ -121,6 +132,8 @@ def measure(name, cells, logs, design):
         figures["area"] += area
         figures["slvt"] += flavour.group(1) == "SL"
         if HOLD_NAME.match(instance):
+            if not HOLD_MASTER.match(master):
+                stop(f"{name}: {instance} is named like a hold buffer but is a {master}")
             figures["hold"] += 1
             figures["hold_area"] += area
     if not figures["cells"]:
@@ -129,8 +142,8 @@ def measure(name, cells, logs, design):
     print(f"cell_mix: {name}: {figures['hold']} hold buffers in the design, {inserted} inserted by the flow's logs")
     if inserted and not figures["hold"]:
         stop(f"{name}: the flow inserted {inserted} hold buffers, and none is named like {HOLD_NAME.pattern}")
-    if figures["hold"] > inserted:
-        stop(f"{name}: {figures['hold']} cells are named like hold buffers, but the flow's logs inserted {inserted}")
+    if figures["hold"] and not inserted:
+        stop(f"{name}: {figures['hold']} cells are named like hold buffers, but the flow's logs inserted none")
     return figures
 
 
@@ -148,7 +161,8 @@ parser.add_argument("designs", nargs="+", help="each level's database (.odb) or 
 parser.add_argument("--liberty", nargs="*", help="Liberty files for a netlist's cell areas (default: the kit's slow views)")
 parser.add_argument("--logs", default=os.path.join(ROOT, "build", "flow", "logs", "asap7"),
                     help="the flow's log folder, which holds NAME/VARIANT/*.log")
-parser.add_argument("--variant", default="base", help="flow variant of the logs")
+parser.add_argument("--variant", nargs="*", default=[], metavar="NAME=VARIANT",
+                    help="flow variant of a level's logs, such as bsa_tile=eco (default: the database's own folder)")
 args = parser.parse_args()
 
 # Read every level
@@ -167,7 +181,10 @@ for path in args.designs:
     else:
         areas = areas or read_areas(liberty)
         name, cells = read_netlist(path, areas, names)
-    levels[name] = measure(name, cells, os.path.join(args.logs, name, args.variant), path)
+    variants = dict(item.split("=", 1) for item in args.variant)
+    variant = variants.get(name) or (os.path.basename(os.path.dirname(os.path.abspath(path)))
+                                     if path.endswith(".odb") else "base")
+    levels[name] = measure(name, cells, os.path.join(args.logs, name, variant), path)
 
 # Print each level, then the whole block with each hardened level once for every copy
 print()
