@@ -570,8 +570,10 @@ tile-eco-parasitics: tile-final
 		--out $(SIGNOFF_OUT)/bsa_tile.base
 
 # The tile that is handed to the top
+# Its ECO splits the nets over the slew limit and repairs only hold misses, with no margin: the tile's hold
+# passes at sign-off, and with a 10 ps margin 149 hold buffers left a route that stayed at 585 violations.
 tile-handoff: tile-eco-parasitics
-	$(MAKE) tile-eco ECO_VARIANT=$(TILE_HANDOFF)
+	$(MAKE) tile-eco ECO_VARIANT=$(TILE_HANDOFF) ECO_HOLD_MARGIN=0
 
 top-eco: top-views
 	$(call eco_stage,$(TOP_ORFS),$(WORK_HOME)/results/asap7/baelo_bsa)

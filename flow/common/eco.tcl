@@ -238,23 +238,40 @@ set route_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
 lappend route_args -output_drc $route_report -verbose 1
 
 # Route again where untouched pins lose their access
-# On a routed block the router can stop with DRT-1231 on nets that were not changed. Their wires are
-# removed as well, and the route is run again.
+# On a routed block the router can stop with DRT-1231 on nets that were not changed. The first time, the
+# wires of every net on that pin's cell are removed as well. If it stops again, every signal wire is removed
+# and the whole block is routed afresh from its global-route guides, which the changed nets got anew above.
+# On the tile the first kind of retry met DRT-1231 again on another scan-enable pin after 70 minutes.
+proc remove_wires {net} {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 set route_command [list log_cmd detailed_route {*}$route_args]
 for {set attempt 1} {[catch {tee -variable route_log $route_command} message]} {incr attempt} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {![string match *DRT-1231* $message] || $attempt == 3 || ![llength $pins]} {
         error "eco: detailed route failed: $message"
     }
+    if {$attempt == 2} {
+        puts "eco: DRT-1231 again, removing every signal wire and routing the block afresh"
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} {
+                remove_wires $net
+            }
+        }
+        continue
+    }
     foreach {all pin} $pins {
         set term [$block findITerm $pin]
         if {$term eq "NULL" || [$term getNet] eq "NULL"} {
             error "eco: detailed route failed at $pin, which has no net"
         }
-        set net [$term getNet]
-        puts "eco: DRT-1231 at $pin, removing the wires of [$net getName]"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        foreach other [[$term getInst] getITerms] {
+            if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+                puts "eco: DRT-1231 at $pin, removing the wires of [[$other getNet] getName]"
+                remove_wires [$other getNet]
+            }
         }
     }
 }
