@@ -30,11 +30,13 @@ TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/bsa_tile/config.mk
 TILE_BASE_RESULTS = $(WORK_HOME)/results/asap7/bsa_tile/base
 
 # Hand-off variant
-# The routed tile is repaired once more by the ECO stage (FLOW_VARIANT eco, section "ECO on the routed
-# database"), and that variant is the one that is signed off and that the top takes. Its stages up to the
-# route are links to base.
-TILE_HANDOFF ?= eco
+# The tile that is signed off and that the top takes: base, or with TILE_HANDOFF=eco the routed base
+# repaired once more by the ECO stage (section "ECO on the routed database"), whose stages up to the route
+# are links to base. The ECO of the bank-select nets has not routed clean yet (run record tile_09_eco), so
+# base is handed off.
+TILE_HANDOFF ?= base
 TILE_RESULTS = $(WORK_HOME)/results/asap7/bsa_tile/$(TILE_HANDOFF)
+TILE_HANDOFF_TARGET = $(if $(filter base,$(TILE_HANDOFF)),tile-final,tile-handoff)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final
 tile-synth:
@@ -71,7 +73,7 @@ tile-image: tile-place
 TILE_VIEW_RUN = $(TILE_ORFS) FLOW_VARIANT=$(TILE_HANDOFF) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl
 
 .PHONY: tile-views
-tile-views: tile-handoff
+tile-views: $(TILE_HANDOFF_TARGET)
 	rm -f $(TILE_RESULTS)/bsa_tile.lef $(TILE_RESULTS)/bsa_tile_*.lib
 	@for view in lef slow typical fast; do \
 		echo "tile-views: $$view"; \
@@ -82,7 +84,7 @@ tile-views: tile-handoff
 	done
 
 .PHONY: tile-route-image
-tile-route-image: tile-handoff
+tile-route-image: $(TILE_HANDOFF_TARGET)
 	IMAGE_DEF=$(TILE_RESULTS)/6_final.def IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_PNG=$(PROJECT_ROOT)/runs/bsa_tile_routed.png \
 		klayout -zz -r $(PROJECT_ROOT)/flow/common/placed_image.py
 
@@ -502,10 +504,10 @@ signoff-clean:
 	rm -rf $(WORK_HOME)/objects/asap7/bsa_tile $(WORK_HOME)/objects/asap7/baelo_bsa
 
 signoff-tile:
-	signoff run signoff/bsa_tile.toml -j $(NUM_CORES)
+	signoff run signoff/bsa_tile.toml -D variant=$(TILE_HANDOFF) -j $(NUM_CORES)
 
 signoff-top:
-	signoff run signoff/baelo_bsa.toml -j $(NUM_CORES)
+	signoff run signoff/baelo_bsa.toml -D tile_variant=$(TILE_HANDOFF) -j $(NUM_CORES)
 
 # Small picture for the README, from the placed top's picture
 .PHONY: readme-image
@@ -569,7 +571,7 @@ tile-eco-parasitics: tile-final
 	signoff run signoff/bsa_tile.toml -D variant=base --only parasitics -j $(NUM_CORES) \
 		--out $(SIGNOFF_OUT)/bsa_tile.base
 
-# The tile that is handed to the top
+# The tile's ECO variant for the hand-off (TILE_HANDOFF=eco)
 # Its ECO splits the nets over the slew limit and repairs only hold misses, with no margin: the tile's hold
 # passes at sign-off, and with a 10 ps margin 149 hold buffers left a route that stayed at 585 violations.
 tile-handoff: tile-eco-parasitics

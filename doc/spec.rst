@@ -649,6 +649,13 @@ flops that drive them. The 924 SRAM inputs need about 50 ps of hold at every
 corner, which would otherwise cost several hold buffers each. The read paths
 gain the same 50 ps, and the short paths into the SRAMs pay it.
 
+Every clock pin that is joined to a tree after it is built (the SRAMs, the
+lockup latches beside the tiles' ``scan_in`` pins, the register domain's test
+clock) and every tile clk pin further than 60 um from its driver is reached
+over a buffered branch: a buffer at the tap and repeaters no more than 60 um
+apart, so that no clock pin hangs on a long unbuffered wire. The clock slew
+limit is 60 ps at the typical corner.
+
 Power
 -----
 
@@ -660,6 +667,13 @@ bumps as source points spread over each pad's footprint on the M9 straps.
 The south SRAM row holds nine macros at 5 mW in a band of about 390 x 50 um,
 which is 2.3 W/mm2 from the macros alone. M8 and M9 are therefore widened over
 both SRAM rows, and IR drop is checked from the first floorplan on.
+
+Each SRAM takes its supply on M4 stripes across the macro, crossed by M5
+straps at a 2.7 um pitch. The bitmap SRAM (64 x 28) draws about as much as
+a weight SRAM through a seventh of the area, so it has a grid of its own:
+M5 straps at 0.9 um, M6 at 0.768 um and M7 at 2.16 um, joined to the M8
+straps above it. ``make top-sram-drop`` compares the drop at each SRAM with
+only the SRAMs drawing.
 
 Routing
 -------

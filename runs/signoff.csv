@@ -5,19 +5,19 @@ baelo_bsa,bench_block_cycles_to_ns,4472.7
 baelo_bsa,bench_sparse_block_cycles,256
 baelo_bsa,bench_sparse_block_cycles_from_ns,2058
 baelo_bsa,bench_sparse_block_cycles_to_ns,3024.6
-baelo_bsa,cell_area_um2,3605.55
+baelo_bsa,cell_area_um2,3669.64
 baelo_bsa,core_area_um2,115491
 baelo_bsa,die_area_um2,118458
 baelo_bsa,excepted_endpoints,2456
 baelo_bsa,exceptions,22
-baelo_bsa,hold_slack_ns,-0.00914
+baelo_bsa,hold_slack_ns,-0.006837
 baelo_bsa,max_delays_ns,0.9434
 baelo_bsa,period_ns,0.9434
-baelo_bsa,power_mw,194.05
-baelo_bsa,setup_slack_ns,-0.030486
+baelo_bsa,power_mw,194.299
+baelo_bsa,setup_slack_ns,0.025368
 baelo_bsa,synth_cells,20462
 baelo_bsa,timed_endpoints,43416
-baelo_bsa,wire_length_um,355736
+baelo_bsa,wire_length_um,359583
 bsa_tile,bench_block_cycles,512
 bsa_tile,bench_block_cycles_from_ns,2539.4
 bsa_tile,bench_block_cycles_to_ns,4472.7

@@ -3,9 +3,9 @@ design = "designs/baelo_bsa.json"
 patience = 3
 
 # Tile variant
-# The top takes the tile's ECO variant (its views and GDS).
+# The top takes the tile's views and GDS from this flow variant (base, or eco with make TILE_HANDOFF=eco).
 [vars]
-tile_variant = "eco"
+tile_variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/baelo_bsa/base/1_2_yosys.v"

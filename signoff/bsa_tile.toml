@@ -2,10 +2,11 @@ include = "signoff/bsa_tile.limits.toml"
 design = "designs/bsa_tile.json"
 
 # Flow variant
-# The tile is signed off and handed to the top as the ECO variant of the routed base; -D variant=base reads
-# the base itself, whose extraction the ECO repairs against.
+# The tile that is signed off and handed to the top: base, or with -D variant=eco the ECO variant of the
+# routed base (make TILE_HANDOFF=eco). tile-eco-parasitics reads base for the extraction the ECO repairs
+# against.
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/bsa_tile/$variant/1_2_yosys.v"

@@ -14,9 +14,9 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/baelo_bsa.sdc
 export BSA_SDC = $(SDC_FILE)
 
 # Macros
-# The tile's abstract comes from its own flow, from the ECO variant that is handed to the top. SRAMs have a
-# typical view only, which serves both corners.
-export TILE_VIEWS ?= $(PROJECT_ROOT)/build/flow/results/asap7/bsa_tile/eco
+# The tile's abstract comes from its own flow, from the variant that is handed to the top (the root Makefile
+# passes it). SRAMs have a typical view only, which serves both corners.
+export TILE_VIEWS ?= $(PROJECT_ROOT)/build/flow/results/asap7/bsa_tile/base
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/bsa_tile.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
