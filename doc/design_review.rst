@@ -57,7 +57,9 @@ The tile's write-window assertions are active in every run.
        fetch start pipeline among them). Sign-off timing of the routed top
        in func and bist (run record top_06_signoff): the fetch start
        pipeline meets setup, and the only setup misses are the BIST hold
-       select into the SRAMs' write data (-30.5 ps).
+       select into the SRAMs' write data (-30.5 ps). After the top's
+       rebuild with repair margins (run record top_07_rebuild) every setup
+       path meets, worst +25.4 ps.
    * - DR5
      - With trst_n low at power-up and tck stopped, synchronously reset TAP
        flops keep their power-up state, so MODE can start in BIST or scan.
@@ -95,10 +97,11 @@ The tile's write-window assertions are active in every run.
      - serious
      - No abutted SRAMs, wider M8 and M9 over the SRAM rows, bumps as spread
        sources, and a split of 0.3% in the tile and 2.1% at the top.
-     - Sign-off IR drop of the routed top with the bumps as sources (run
-       record top_06_signoff): 3.83% on VDD and 3.54% on VSS at the bitmap
-       SRAM against the top's 2.1% share. The fault is not yet mended and
-       stands in the pending list.
+     - Sign-off IR drop of the routed top with the bumps as sources. The
+       first routed top (run record top_06_signoff) read 3.83% on VDD and
+       3.54% on VSS at the bitmap SRAM against the top's 2.1% share; with a
+       grid of its own over that SRAM (run record top_07_rebuild) the top
+       reads 1.83% and 1.29%, within its share.
    * - DR9
      - Of the activation port's 300 ps, flop setup, skew and derate leave
        about 220 ps, and a skid enable from act_valid to 130 flops needs
@@ -117,7 +120,9 @@ The tile's write-window assertions are active in every run.
      - Tap the SRAM clock pins about 50 ps ahead of the flops that drive
        them.
      - Hold-buffer area at the top, scripts/cell_mix.py after the clock
-       tree: 5.2% of the cell area (run record top_03_clock_tree).
+       tree: 5.2% of the cell area (run record top_03_clock_tree); 5.71% on
+       the rebuilt top at global route, with a 15 ps hold margin (run record
+       top_07_rebuild).
    * - DR11
      - The broadcast stage from the spine to the farthest tile pin is about
        170 um, beyond the plan's own rule of 150 um.

@@ -19,3 +19,7 @@ top_05_rebuild,cts,0.0,0.0,8.6,-,not routed,-
 top_05_rebuild,grt,0.0,0.0,9.7,0,not routed,-
 top_05_rebuild,final,-30.5,-1238.5,-,0,0,3605.5
 top_06_signoff,final,-30.5,-1231.0,-9.1,0,0,3605.5
+top_07_rebuild,cts,-4.6,-4.6,9.0,-,not routed,-
+top_07_rebuild,grt,25.6,0.0,5.5,0,not routed,-
+top_07_rebuild,final,32.0,0.0,-8.2,0,0,3669.6
+top_07_rebuild_signoff,final,25.4,0.0,-6.8,0,0,3669.6

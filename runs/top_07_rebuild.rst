@@ -106,3 +106,41 @@ write-data pins of ``u_sram_weight4`` (-6.8, -2.3 and -2.0 ps), ``scan_in[8]`` t
 ``u_issue.descriptors[2][2]`` (-4.8 ps), a tile-unload path from ``u_tile3`` (-3.9 ps) and one more, 21.2 ps
 in all. The three slew pins are ``u_broadcast_spine.out_data[14]`` and ``[19]`` and one other load of the
 spine, at the slow corner only. Both call for the ECO stage on this database, which was not run.
+
+Full run with the new pending list: ``signoff run signoff/baelo_bsa.toml -D tile_variant=base -j 8 --record
+--out build/signoff_top_v5`` on the same databases (commit 50156ff), 50 minutes:
+
+::
+
+    SIGNOFF OPEN baelo_bsa (not signed off): 26 passed; open: slack, electrical, levels;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+slack holds the six hold misses at the fast corner, electrical the three slew pins at the slow corner, and
+levels the tile's open verdict (its slew row); each is in ``signoff/pending``. DRC passed on the same 244
+sampled windows.
+
+Own scripts
+-----------
+
+``make -k -j 3 own-checks netsim-final TILE_HANDOFF=base OWN_THREADS=2`` on the rebuilt top (sign-off's layout
+and parasitics of ``build/signoff_top_v4``) and the base tile (``build/signoff_tile_v3``):
+
+==============================  =========================================================  =======
+script                          result                                                     verdict
+==============================  =========================================================  =======
+flat timing, slow, 4 modes      setup +2.0 ps (func, bist; inside a tile), hold +4.3 ps    PASS
+flat timing, fast, 4 modes      hold -8.8 ps on 16 endpoints (TNS -63.2 ps), 11 of them    FAIL
+                                tile-unload paths into ``u_merge``; setup +147.4 ps
+port-register skew, 14 runs     core ports 29.7 ps at most (limit 47.2 ps), tile 15.9 ps   PASS
+cell mix                        SLVT 14.4%, hold buffers 5.71% of the cell area            PASS
+IR target over both levels      VDD 2.53%, VSS 1.90% at 1.25 times the power (limit 3%)    PASS
+reset x-check, final netlists   no control output unknown after reset                      PASS
+BIST through the TAP            all 13 SRAMs pass                                          PASS
+scan shift, tile                4 chains of 1,239 to 1,240 cells load and unload           PASS
+scan shift, top                 16 chains of 2,750 to 2,753 cells load and unload          PASS
+==============================  =========================================================  =======
+
+Flat timing reads the hold misses inside the tiles of ``top_06_signoff`` (202 endpoints in ``u_tile3`` and
+``u_tile7``, from the slow clock edge at their pins) no more. The tile-unload path from ``u_tile3`` to
+``u_merge.south_unload_q[75]`` reads -8.8 ps flat and -3.9 ps at sign-off, which times the tile by its
+Liberty view.
