@@ -188,10 +188,12 @@ log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set locked {}
 set added 0
 set resized 0
+set added_names {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
         incr added
+        lappend added_names $name
     } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
         incr resized
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
@@ -200,6 +202,15 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $added cells added, $resized resized, [llength $locked] locked"
+
+# Keep new cells off their neighbours
+# With ECO_PAD_SITES set, each added cell keeps that many empty sites on both sides, so that it does not
+# abut a routed cell whose pins the router must reach again (the tile's ECO stopped twice with DRT-1231 on a
+# scan-enable pin that it had not touched).
+if {[env_var_exists_and_non_empty ECO_PAD_SITES] && $::env(ECO_PAD_SITES) > 0 && [llength $added_names]} {
+    set_placement_padding -instances [get_cells $added_names] -left $::env(ECO_PAD_SITES) -right $::env(ECO_PAD_SITES)
+    puts "eco: $::env(ECO_PAD_SITES) sites of padding on each side of the $added added cells"
+}
 log_cmd detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
