@@ -23,12 +23,12 @@ Changes since ``top_05_rebuild``
   routed database of ``top_05_rebuild`` and solved the drop with only the SRAMs drawing, 8 mW each, the
   M9 straps as sources and the platform's sheet resistances (the same as sign-off's):
 
-  =====================  ===============  ===============
-  grid                   bitmap SRAM      other 12 SRAMs
-  =====================  ===============  ===============
-  shared SRAM grid       20.36 mV         4.06 to 4.52 mV
-  bitmap grid of its own 5.40 mV          4.06 to 4.52 mV
-  =====================  ===============  ===============
+  ========================  ===============  ===============
+  grid                      bitmap SRAM      other 12 SRAMs
+  ========================  ===============  ===============
+  shared SRAM grid          20.36 mV         4.06 to 4.52 mV
+  bitmap grid of its own    5.40 mV          4.06 to 4.52 mV
+  ========================  ===============  ===============
 
   Sign-off read 26.8 mV (3.83%) at the bitmap SRAM with the whole design drawing, so the grid was expected
   to bring it to about 12 mV (1.7%), under the top's 2.1% share.
@@ -87,18 +87,18 @@ ir, slack and clocks failed only on pending rows under which nothing fails any m
 and the other two rewritten with the new figures. DRC (244 sampled windows), LVS, routing, equivalence, the
 bench, gate simulation, coverage and mutants pass.
 
-==========================================  ==================  ==================  ================
-figure                                      limit               top_06_signoff      this rebuild
-==========================================  ==================  ==================  ================
-setup, func and bist, SS                    0                   -30.5 ps (76)       +25.4 ps
-output budgets, SS                          0                   -5.7 ps (res_valid) +25.4 ps
-hold, SS                                    0                   -9.1 ps (1)         +4.3 ps
-hold, FF                                    0                   -5.7 ps (5)         -6.8 ps (6)
-data slew, SS                               320 ps              442.8 ps (50 pins)  386.0 ps (3 pins)
-data slew, TT and FF                        320 ps              423.4 ps (16, 14)   318.0 ps (none)
-clock-pin slew, TT                          60 ps               277.5 ps (23 pins)  52.0 ps
-static drop, VDD and VSS                    2.1%                3.83%, 3.54%        1.83%, 1.29%
-==========================================  ==================  ==================  ================
+==============================  ==========  =====================  ==================
+figure                          limit       top_06_signoff         this rebuild
+==============================  ==========  =====================  ==================
+setup, func and bist, SS        0           -30.5 ps (76)          +25.4 ps
+output budgets, SS              0           -5.7 ps (res_valid)    +25.4 ps
+hold, SS                        0           -9.1 ps (1)            +4.3 ps
+hold, FF                        0           -5.7 ps (5)            -6.8 ps (6)
+data slew, SS                   320 ps      442.8 ps (50 pins)     386.0 ps (3 pins)
+data slew, TT and FF            320 ps      423.4 ps (16, 14)      318.0 ps (none)
+clock-pin slew, TT              60 ps       277.5 ps (23 pins)     52.0 ps
+static drop, VDD and VSS        2.1%        3.83%, 3.54%           1.83%, 1.29%
+==============================  ==========  =====================  ==================
 
 The worst VDD drop is still at the bitmap SRAM (12.8 mV), now under the top's share; the worst VSS drop
 moved to a clock load in the logic south of the tiles. The six hold misses at the fast corner are three
