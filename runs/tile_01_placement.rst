@@ -13,14 +13,14 @@ before the floorplan, sums the cell area of the synthesized netlist, takes the s
 the planned utilization and rounds the side up to 2.16 um (eight rows, 40 sites, 45 M5 tracks). The die adds
 1.08 um on every side. Its report is ``2_outline.txt`` in the level's reports folder.
 
-=========================  ==========
-synthesized cells          23,031
-synthesized area           3,502.3 um2
-planned utilization        58%
-core side                  77.76 um
-die side                   79.92 um
-utilization at the outline 57.92%
-=========================  ==========
+==========================  ============
+synthesized cells           23,031
+synthesized area            3,502.3 um2
+planned utilization         58%
+core side                   77.76 um
+die side                    79.92 um
+utilization at the outline  57.92%
+==========================  ============
 
 The scan swap then replaces 4,958 DFFHQNx1 with SDFHx1 (1.35 um against 1.08 um wide), and taps and
 endcaps are added, so the placed design stands at 64% of the core (3,880 um2).
@@ -30,16 +30,16 @@ Threshold voltages
 
 Two runs differ only in ``ASAP7_USE_VT``. With LVT first, flops and clock buffers are LVT in both.
 
-======================  ===========  ==============
-figure                  LVT RVT SLVT LVT RVT
-======================  ===========  ==============
-cells (taps aside)      22,589       23,518
-SLVT share              23.2%        0%
-placed area             3,880 um2    3,953 um2
-WNS, slow               +68.4 ps     -25.5 ps
-TNS, slow               0            -1,741.7 ps
-hold WNS, fast (ideal)  +0.8 ps      +3.1 ps
-======================  ===========  ==============
+======================  ============  ==============
+figure                  LVT RVT SLVT  LVT RVT
+======================  ============  ==============
+cells (taps aside)      22,589        23,518
+SLVT share              23.2%         0%
+placed area             3,880 um2     3,953 um2
+WNS, slow               +68.4 ps      -25.5 ps
+TNS, slow               0             -1,741.7 ps
+hold WNS, fast (ideal)  +0.8 ps       +3.1 ps
+======================  ============  ==============
 
 LVT RVT SLVT is kept. It closes the placed tile with 68 ps to spare, and its SLVT share stays under the
 28% limit. Without SLVT the same worst paths miss by 25 ps before any timing repair.

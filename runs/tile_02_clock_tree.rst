@@ -10,16 +10,16 @@ clocks and placement parasitics.
 Results
 -------
 
-============================  =============  ==============
-figure                        placed (run 1) clock tree
-============================  =============  ==============
-WNS, slow                     +68.4 ps       +3.3 ps
-worst register path, slow     +68.4 ps       +32.1 ps
-hold WNS, fast                +0.8 ps        +9.0 ps
-area                          3,880 um2      4,144 um2
-utilization                   64%            69%
-SLVT share (taps aside)       23.2%          22.6%
-============================  =============  ==============
+============================  ==============  ==============
+figure                        placed (run 1)  clock tree
+============================  ==============  ==============
+WNS, slow                     +68.4 ps        +3.3 ps
+worst register path, slow     +68.4 ps        +32.1 ps
+hold WNS, fast                +0.8 ps         +9.0 ps
+area                          3,880 um2       4,144 um2
+utilization                   64%             69%
+SLVT share (taps aside)       23.2%           22.6%
+============================  ==============  ==============
 
 The hold repair inserted 267 buffers for 727 endpoints, most of them broadcast and weight inputs with a
 minimum input delay of 0.
