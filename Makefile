@@ -586,3 +586,7 @@ tile-eco-negative:
 	$(call expect_failure,ECO on bsa_tile with a missing parasitics folder,$(TILE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) \
 		RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_negative ECO_DB=$(TILE_BASE_RESULTS)/6_final.odb \
 		ECO_PARASITICS=$(OWN_SCRATCH)/missing_parasitics run,no parasitics for corner slow)
+
+# ---------------------------------------------------------------------------
+# Hand-off and test definitions
+include $(sort $(wildcard mk/*.mk))

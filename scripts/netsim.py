@@ -160,14 +160,22 @@ def netlist_from(path, level, folder):
         fail(f"cannot run: openroad is not installed ({OPENROAD})")
     stage = os.path.basename(path)[:-4]
     netlist = os.path.join(folder, f"{level}_{stage}.v")
-    if os.path.isfile(netlist) and os.path.getmtime(netlist) > os.path.getmtime(path):
-        return netlist
+
+    # Reuse a written netlist only if it came from this very database
+    source = os.path.abspath(path)
+    record = netlist + ".source"
+    if os.path.isfile(netlist) and os.path.isfile(record) and os.path.getmtime(netlist) > os.path.getmtime(path):
+        with open(record) as handle:
+            if handle.read().strip() == source:
+                return netlist
     step(f"write {os.path.relpath(netlist, ROOT)} from {os.path.relpath(os.path.abspath(path), ROOT)}")
     script = os.path.join(folder, f"write_{level}.tcl")
     with open(script, "w") as handle:
         handle.write(f"read_db {os.path.abspath(path)}\nwrite_verilog {netlist}\n")
     run([OPENROAD, "-no_init", "-no_splash", "-exit", script], os.path.join(folder, f"write_{level}.log"), quiet=True)
     need_file(netlist, "written netlist")
+    with open(record, "w") as handle:
+        handle.write(source + "\n")
     return netlist
 
 

@@ -3,7 +3,7 @@
 
 module scan_shift_tb;
 
-  // Chain lengths, inversions and scan cell taps of the netlist under test
+  // Chain lengths, ports, polarities and scan cell taps from the chain definitions
   `include "scan_chains.vh"
 
   localparam real SHIFT_HALF = 5.0;
@@ -13,6 +13,7 @@ module scan_shift_tb;
 
   reg               clk = 1'b0;
   reg  [CHAINS-1:0] scan_in = {CHAINS{1'b0}};
+  reg  [CHAINS-1:0] scan_out_chain;
   wire [CHAINS-1:0] scan_out;
   reg  [CHAINS-1:0] pattern [0:CYCLES-1];
 
@@ -21,7 +22,7 @@ module scan_shift_tb;
   reg          trst_n = 1'b1;
   reg          tms = 1'b1;
   reg          tdi = 1'b0;
-  reg          scan_en = 1'b0;
+  reg          scan_en = ~SCAN_SHIFT;
   wire         tdo;
   wire         act_ready;
   wire         wgt_ready;
@@ -75,25 +76,21 @@ module scan_shift_tb;
   // Load MODE with scan from Test-Logic-Reset
   task select_scan_mode;
     integer index;
-    reg [3:0] code;
-    reg [1:0] mode;
     begin
-      code = 4'b0010;
-      mode = 2'b10;
       tap_step(1'b0, 1'b0);
       tap_step(1'b1, 1'b0);
       tap_step(1'b1, 1'b0);
       tap_step(1'b0, 1'b0);
       tap_step(1'b0, 1'b0);
-      for (index = 0; index < 4; index = index + 1)
-        tap_step(index == 3, code[index]);
+      for (index = 0; index < IR_LENGTH; index = index + 1)
+        tap_step(index == IR_LENGTH - 1, MODE_OPCODE[index]);
       tap_step(1'b1, 1'b0);
       tap_step(1'b0, 1'b0);
       tap_step(1'b1, 1'b0);
       tap_step(1'b0, 1'b0);
       tap_step(1'b0, 1'b0);
-      for (index = 0; index < 2; index = index + 1)
-        tap_step(index == 1, mode[index]);
+      for (index = 0; index < MODE_LENGTH; index = index + 1)
+        tap_step(index == MODE_LENGTH - 1, MODE_SCAN[index]);
       tap_step(1'b1, 1'b0);
       tap_step(1'b0, 1'b0);
       @(negedge tck);
@@ -118,8 +115,8 @@ module scan_shift_tb;
     .weight_data     (64'h0),
     .unload_shift    (1'b0),
     .unload_data     (unload_data),
-    .scan_en         (1'b1),
-    .test_mode       (1'b1),
+    .scan_en         (SCAN_SHIFT),
+    .test_mode       (TEST_MODE),
     .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
@@ -136,9 +133,10 @@ module scan_shift_tb;
   reg     expected;
 
   // Compare every scan cell with the shifted pattern after edge number last_edge
-  task check_cell(input integer chain_index, input integer position, input actual, input integer last_edge);
+  task check_cell(input integer chain_index, input integer position, input actual, input flip,
+                  input integer last_edge);
     begin
-      expected = pattern[last_edge - position + 1][chain_index] ^ position[0];
+      expected = pattern[last_edge - position + 1][chain_index] ^ flip;
       if (actual !== expected) begin
         errors = errors + 1;
         cell_errors[chain_index] = cell_errors[chain_index] + 1;
@@ -164,28 +162,31 @@ module scan_shift_tb;
     trst_n = 1'b1;
     select_scan_mode;
     $display("%0.1f ns: MODE = scan", $realtime);
-    scan_en = 1'b1;
+    scan_en = SCAN_SHIFT;
 `endif
 
     // Shift the pattern in and out
     $display("shift %0d cycles through %0d chains of up to %0d cells", CYCLES, CHAINS, MAX_LENGTH);
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
       #(SHIFT_HALF - 1.0);
-      scan_in = pattern[cycle];
+      for (chain = 0; chain < CHAINS; chain = chain + 1)
+        scan_in[chain_in(chain)] = pattern[cycle][chain];
       #1.0;
       clk = 1'b1;
       #1.0;
+      for (chain = 0; chain < CHAINS; chain = chain + 1)
+        scan_out_chain[chain] = scan_out[chain_out(chain)];
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
         offset = cycle - chain_length(chain) + 1;
         if (offset >= 0) begin
           compared = compared + 1;
           expected = pattern[offset][chain] ^ chain_inversion(chain);
-          if (scan_out[chain] !== expected) begin
+          if (scan_out_chain[chain] !== expected) begin
             errors = errors + 1;
             chain_errors[chain] = chain_errors[chain] + 1;
             if (chain_errors[chain] <= REPORT_LIMIT)
-              $display("OUT MISMATCH chain %0d after edge %0d: scan_out %b, expected %b", chain, cycle, scan_out[chain],
-                       expected);
+              $display("OUT MISMATCH chain %0d after edge %0d: scan_out %b, expected %b", chain, cycle,
+                       scan_out_chain[chain], expected);
           end
         end
       end
