@@ -31,25 +31,23 @@ Second attempt: no hold margin
 ``make tile-eco ECO_PARASITICS=build/signoff_tile_v3/parasitics ECO_HOLD_MARGIN=0 NUM_CORES=6``: the same two
 nets split, no hold buffer, 8 cells added and 27,255 locked, the wires of the two split nets removed.
 
-It started at 22:27. Detailed routing stopped with DRT-1231 at the same pin as the first attempt's first
+Detailed routing stopped with DRT-1231 at the same pin as the first attempt's first
 route (``u_weights.bank_word[5].word_data[35]`` SE), 30% into its first pass, so the pin's trouble does not
 come from the hold buffers. The stage removed the wires of the five nets on that flop (its gated clock, data, scan
 enable, scan input and output) and routed again: the first pass ended at 624 violations. The run was stopped in its
-second pass at 23:27, to leave the machine to the top's sign-off, since a clean route could not have been
-signed off at both levels within the session.
+second pass, so whether that route would have come clean is not known.
 
 Third attempt: padding round the new cells
 ------------------------------------------
 
 To test whether the new cells block the pin, the stage got ``ECO_PAD_SITES`` (sites kept empty on both sides
-of every added cell while they are legalized) and ran into a variant of its own, while the top's sign-off
-had ended: ``make tile-eco ECO_VARIANT=eco_pad ECO_PARASITICS=build/signoff_tile_v3/parasitics
+of every added cell while they are legalized) and ran into a variant of its own: ``make tile-eco ECO_VARIANT=eco_pad ECO_PARASITICS=build/signoff_tile_v3/parasitics
 ECO_HOLD_MARGIN=0 ECO_PAD_SITES=2 NUM_CORES=6``. The 8 split buffers were placed with 2 sites on each side,
 and the first route stopped with DRT-1231 at the same SE pin as before. So the new cells are not the cause:
 the router cannot reach that pin again on the routed base, whatever the change.
 The stage then removed the wires of the flop's five nets, and the next route's first pass ended at 667
-violations (624 in the second attempt). That run was stopped in its second pass when the session's results
-were landed, so whether it comes clean is not known. A next attempt should compare the ECO's route with the
+violations (624 in the second attempt). That run too was stopped in its second pass, so whether it comes clean
+is not known. A next attempt should compare the ECO's route with the
 flow's on that pin: a detailed route of the unchanged base database would show whether any reroute of the
 routed tile meets the same DRT-1231.
 
