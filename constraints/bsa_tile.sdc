@@ -62,6 +62,12 @@ if {!$scan_free} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Fanout bound
+# A bank-select net of 92 loads behind one BUFx24 broke the Liberty slew limit at the fast corner once routed,
+# while the placement estimate passed it. Repair splits every net above 32 loads. Clock leaves stay under
+# the bound (23 loads at most).
+set_max_fanout 32 [current_design]
+
 # Port budgets
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -420,6 +420,21 @@ puts [format "%-6s %-13s %10s %12s %10s  %s" check paths "worst ps" "TNS ps" fai
 puts [join $table \n]
 puts ""
 
+# Write the worst paths with their clock arrivals
+set paths_file [setting FLAT_PATHS ""]
+if {$paths_file ne ""} {
+    set count [setting FLAT_PATH_COUNT 20]
+    set report [open $paths_file w]
+    foreach side {max min} {
+        sta::redirect_string_begin
+        report_checks -path_delay $side -group_path_count $count -endpoint_path_count 1 -format full_clock_expanded \
+            -fields {slew cap input_pins} -digits 1
+        puts $report [sta::redirect_string_end]
+    }
+    close $report
+    say "worst paths written to $paths_file"
+}
+
 # Give the verdict
 if {$unannotated > 0 && !$estimate} {
     stop "$unannotated drivers have no parasitics"

@@ -2,15 +2,18 @@ include = ["signoff/baelo_bsa.limits.toml", "signoff/baelo_bsa.bumps.toml"]
 design = "designs/baelo_bsa.json"
 patience = 3
 
-# Tile variant
-# The top takes the tile's views and GDS from this flow variant (base, or eco with make TILE_HANDOFF=eco).
+# Flow variants
+# The top that is signed off: base, or with -D variant=eco the ECO variant of the routed base
+# (make TOP_HANDOFF=eco). The top takes the tile's views and GDS from the tile's variant (base, or eco with
+# make TILE_HANDOFF=eco).
 [vars]
+variant = "base"
 tile_variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/baelo_bsa/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/baelo_bsa/base/6_final.odb"
-gds = "build/flow/results/asap7/baelo_bsa/base/6_final.gds"
+odb = "build/flow/results/asap7/baelo_bsa/$variant/6_final.odb"
+gds = "build/flow/results/asap7/baelo_bsa/$variant/6_final.gds"
 
 # Modes, all from one SDC
 [[mode]]

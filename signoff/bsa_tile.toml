@@ -8,6 +8,10 @@ design = "designs/bsa_tile.json"
 [vars]
 variant = "base"
 
+# Fanout bound that the SDC sets for repair
+[timing]
+max_fanout = 32
+
 [files]
 synth = "build/flow/results/asap7/bsa_tile/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/bsa_tile/$variant/6_final.odb"

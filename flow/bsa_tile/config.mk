@@ -35,6 +35,7 @@ export SLEW_MARGIN = 15
 # The repair after global routing found every hold endpoint at 8.6 ps or more and added 162 buffers for the
 # last 1.4 ps of margin, after which the incremental route ended with congestion (GRT-0116). It is skipped.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/bsa_tile/pre_grt.tcl
 
 # Scan chains
 # Stitched by placement once the cells have places and before the pins are placed, so that the pin placer

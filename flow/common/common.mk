@@ -42,3 +42,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Final report
+# The stock report reads its SPEF once, which misreads the fast corner, so the hook reads it at each.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final_spef.tcl
