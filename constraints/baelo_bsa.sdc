@@ -52,9 +52,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # Test modes
 # The TAP's MODE register drives test_mode and bist_mode from flops that have only QN, so the case value is
-# put on each flop's QN, inverted.
-set test_mode_qn [get_pins -of_objects [get_cells -hierarchical {u_tap.test_mode*}] -filter "direction == output"]
-set bist_mode_qn [get_pins -of_objects [get_cells -hierarchical {u_tap.bist_mode*}] -filter "direction == output"]
+# put on each flop's QN, inverted. The tie cells that synthesis names after these flops match the pattern too,
+# so only QN pins are taken.
+set test_mode_qn [get_pins -of_objects [get_cells -hierarchical {u_tap.test_mode*}] -filter "direction == output && name == QN"]
+set bist_mode_qn [get_pins -of_objects [get_cells -hierarchical {u_tap.bist_mode*}] -filter "direction == output && name == QN"]
 switch $mode {
     func {
         # Hold the functional mode, with scan and BIST off and reg_clk through the clock mux.

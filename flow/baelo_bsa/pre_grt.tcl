@@ -5,7 +5,7 @@
 # scan enable's 4,400 loads and test_mode's 13 loads across the die on single drivers. The case values are
 # lifted while the design is repaired, and set again after.
 set mode_pins [get_pins -of_objects [get_cells -hierarchical {u_tap.test_mode* u_tap.bist_mode*}] \
-    -filter "direction == output"]
+    -filter "direction == output && name == QN"]
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis $mode_pins

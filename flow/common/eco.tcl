@@ -45,12 +45,18 @@ foreach corner $::env(CORNERS) {
     }
 }
 log_cmd read_db $::env(ECO_DB)
+source $::env(LAYER_PARASITICS_FILE)
+
+# Annotate the parasitics, then read the constraints
+# The port budgets take their reference registers from the clock arrivals when the SDC is read, so the
+# extraction comes first, as in sign-off. A net that the SDC has timed keeps its reduced model, so the SPEF is
+# read again after it.
+dict for {corner spef} $spef_files {
+    log_cmd read_spef -corner $corner $spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(BSA_SDC)
-source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
-
-# Annotate the parasitics
 dict for {corner spef} $spef_files {
     log_cmd read_spef -corner $corner $spef
 }
@@ -205,8 +211,7 @@ puts "eco: $added cells added, $resized resized, [llength $locked] locked"
 
 # Keep new cells off their neighbours
 # With ECO_PAD_SITES set, each added cell keeps that many empty sites on both sides, so that it does not
-# abut a routed cell whose pins the router must reach again (the tile's ECO stopped twice with DRT-1231 on a
-# scan-enable pin that it had not touched).
+# abut a routed cell whose pins the router must reach again.
 if {[env_var_exists_and_non_empty ECO_PAD_SITES] && $::env(ECO_PAD_SITES) > 0 && [llength $added_names]} {
     set_placement_padding -instances [get_cells $added_names] -left $::env(ECO_PAD_SITES) -right $::env(ECO_PAD_SITES)
     puts "eco: $::env(ECO_PAD_SITES) sites of padding on each side of the $added added cells"
@@ -231,6 +236,67 @@ dict for {name pins} [net_pins $block] {
 }
 puts "eco: wires of $rerouted changed nets removed"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Remove the wires that end on a pin at a global-route cell edge
+# On a routed block the router's first three passes take each routed net as it stands, cut it at the edges
+# of their routing windows (7 global-route cells, offset by 0, 2 and 5 cells), and give a window every pin
+# that a wire end inside it touches. The flow's own route leaves wire ends on those edges, some of them on
+# the M2 bar of a scan pin (SDFH SE and SI), whose access points all lie in the next window. Such a pin
+# stops the router with DRT-1231 although nothing near it changed, so its net is routed again from its
+# guides.
+set gcell_x [dict create]
+set gcell_y [dict create]
+foreach x [[$block getGCellGrid] getGridX] {
+    dict set gcell_x $x 1
+}
+foreach y [[$block getGCellGrid] getGridY] {
+    dict set gcell_y $y 1
+}
+set decoder [odb::dbWireDecoder]
+set edge_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set ends {}
+    set x 0
+    set y 0
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            set layers [list [[$decoder getLayer] getName]]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+            continue
+        }
+        if {[dict exists $gcell_x $x] || [dict exists $gcell_y $y]} {
+            foreach layer $layers {
+                lappend ends $layer $x $y
+            }
+        }
+    }
+    set pin ""
+    foreach term [$net getITerms] {
+        foreach shape [$term getGeometries] {
+            lassign $shape layer rect
+            foreach {end_layer x y} $ends {
+                if {$end_layer eq [$layer getName] && $x >= [$rect xMin] && $x <= [$rect xMax]
+                    && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+                    set pin [$term getName]
+                }
+            }
+        }
+    }
+    if {$pin ne ""} {
+        puts "eco: [$net getName] ends on $pin at a global-route cell edge, removing its wires"
+        odb::dbWire_destroy [$net getWire]
+        incr edge_nets
+    }
+}
+puts "eco: wires of $edge_nets nets ending on a pin at a cell edge removed"
 
 # Route with the flow's detailed route settings
 set route_args {}
