@@ -14,9 +14,11 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/baelo_bsa.sdc
 export BSA_SDC = $(SDC_FILE)
 
 # Macros
-# The tile's abstract comes from its own flow, from the variant that is handed to the top (the root Makefile
-# passes it). SRAMs have a typical view only, which serves both corners.
-export TILE_VIEWS ?= $(PROJECT_ROOT)/build/flow/results/asap7/bsa_tile/base
+# The tile's LEF and Liberty views are the committed ones, and its GDS comes from the tile's build of the
+# variant that is handed to the top (the root Makefile passes both). SRAMs have a typical view only, which
+# serves both corners.
+export TILE_VIEWS ?= $(PROJECT_ROOT)/views/bsa_tile
+export TILE_GDS ?= $(TILE_VIEWS)/6_final.gds
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/bsa_tile.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -24,7 +26,7 @@ export ADDITIONAL_LEFS = $(TILE_VIEWS)/bsa_tile.lef \
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/bsa_tile_slow.lib $(SRAM_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(TILE_VIEWS)/bsa_tile_slow.lib $(SRAM_LIBS)
 export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/bsa_tile_fast.lib $(SRAM_LIBS)
-export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
 
 # Synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 943.4
@@ -71,7 +73,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/baelo_bsa/scan_stitc
 
 # Clock tree
 # The SRAM clock pins stay off the tree while it is built and are joined to the register tree afterwards.
-# The tiles' clk pins are balanced by the insertion delay in the tile's Liberty view.
+# The tiles' clk pins are joined to it again after the build, each where the tile's registers meet the top's
+# mean arrival, and the tile's insertion delay is its sign-off figure at the slow corner
+# (clock_arrival_clk_func_SS_ns of the tile's run).
+export BSA_TILE_LATENCY = 226
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/baelo_bsa/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/baelo_bsa/post_cts.tcl
 

@@ -114,8 +114,9 @@ proc build_branch {net source_x source_y term} {
 # The tap scores its arrival's distance from the target plus a weight in ps for each um to the pin, so that
 # a near tap wins over a far one of a slightly better arrival. The branch's buffers count into the arrival
 # at the pin, and the target allows for them. At 3 ps/um a tap 30 um away cost as much as 90 ps of arrival,
-# and the lockups took late leaves beside the tiles, so the SRAMs and lockups are weighted at 1 ps/um and
-# 0.5 ps/um, still above what the buffered branch's own wire costs.
+# and the lockups took late leaves beside the tiles, so the SRAMs, the lockups and the clock mux's test input
+# are weighted at 0.5 ps/um, still above what the buffered branch's own wire costs. At 1 ps/um three SRAMs
+# took taps with a lead of 28 to 36 ps instead of 100 ps, and weight4 missed hold at the fast corner.
 proc hang_on_tree {term target {weight 3.0}} {
     lassign [term_centre $term] x y
     set best {}
@@ -171,7 +172,7 @@ foreach inst [$block getInsts] {
         utl::error FLW 951 "post-CTS: no register drives $name"
     }
     set mean [mean_arrival $drivers]
-    set tap [hang_on_tree [$inst findITerm clk] [expr {$mean - $sram_lead}] 1.0]
+    set tap [hang_on_tree [$inst findITerm clk] [expr {$mean - $sram_lead}] 0.5]
     utl::info FLW 953 [format "post-CTS: %s clock on %s, its drivers at %.1f ps" $name $tap $mean]
 }
 
@@ -200,42 +201,52 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
-# Buffer the tiles' clock branches
-# The tree builder drove two tiles' clk pins over about 150 um of wire from one buffer, with 270 ps of slew
-# at the pins. Each tile clk pin further than branch_reach from its driver gets a buffer beside the driver
-# and repeaters along the way. They take about as long as the slow wire did, and the tile's own root buffer
-# then sees a fast edge.
+# Hang the tiles' clock pins on the register tree
+# The tree builder takes a tile's clk pin for a sink without the tile's own insertion delay. It drove two
+# tiles from high in the tree over 150 um of wire, and flat timing then read the tiles' registers 40 to 70 ps
+# ahead of the top's, which broke hold on the unload paths into the merge unit. Each tile's clk pin joins
+# the tap where the tile's registers, BSA_TILE_LATENCY (slow corner) behind the pin, meet the top's mean
+# arrival.
+set tile_latency $::env(BSA_TILE_LATENCY)
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "bsa_tile"} {
-        continue
+    if {[[$inst getMaster] getName] eq "bsa_tile"} {
+        set tap [hang_on_tree [$inst findITerm clk] [expr {$register_mean - $tile_latency}] 0.5]
+        utl::info FLW 958 "post-CTS: [$inst getName]/clk on $tap"
     }
-    set term [$inst findITerm clk]
-    set net [$term getNet]
-    set driver NULL
-    foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-            set driver $other
+}
+
+# Remove the tree buffers that drive nothing now
+set removed 0
+while 1 {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1
+            && [llength [$net getBTerms]] == 0} {
+            lappend idle $inst $net
         }
     }
-    if {$driver eq "NULL"} {
-        utl::error FLW 957 "post-CTS: no cell drives [$inst getName]/clk"
+    if {![llength $idle]} {
+        break
     }
-    lassign [term_centre $driver] driver_x driver_y
-    lassign [term_centre $term] x y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance <= $::branch_reach} {
-        continue
+    foreach {inst net} $idle {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
     }
-    set repeaters [build_branch $net $driver_x $driver_y $term]
-    utl::info FLW 958 [format "post-CTS: %s/clk %.1f um from %s, buffered with %d repeaters" \
-        [$inst getName] $distance [[$driver getInst] getName] $repeaters]
 }
+utl::info FLW 959 "post-CTS: $removed clock buffers without loads removed"
 estimate_parasitics -placement
 
 # Balance the register domain's test clock
 # In scan, clk reaches the register domain through the clock mux and a short tree of its own, about 350 ps
 # before it reaches the core registers, and every crossing then needs hold buffers in shift and capture.
-# The mux's test input is moved to a tap of the register tree that evens out the two.
+# The mux's test input is moved to a tap of the register tree that evens out the two. Weighted at 3 ps/um,
+# the nearest taps were too late, and the domain stayed 106 ps behind the core registers, which cost 290
+# hold buffers in shift.
 set mux_input [[$block findInst u_reg_clk_mux.u_mux] findITerm B1]
 set register_domain {}
 foreach inst [$block getInsts] {
@@ -251,7 +262,7 @@ read_sdc $::env(BSA_SDC)
 set domain_mean [mean_arrival $register_domain]
 set mux_arrival [get_property [sta_pin $mux_input] arrival_max_rise]
 set target [expr {$register_mean - ($domain_mean - $mux_arrival)}]
-set tap [hang_on_tree $mux_input $target]
+set tap [hang_on_tree $mux_input $target 0.5]
 estimate_parasitics -placement
 utl::info FLW 956 [format "post-CTS: register domain at %.1f ps in scan, test clock moved to %s, now %.1f ps" \
     $domain_mean $tap [mean_arrival $register_domain]]
