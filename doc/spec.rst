@@ -642,12 +642,22 @@ One tree is built from clk at the south centre. A trunk runs north through
 the centre channel, between the second and third tile columns, to the middle
 channel, where an H-tree on M6 and M7 under a non-default rule reaches the
 tiles. Each tile's clk pin is driven early by the tile's insertion delay, so
-that the tile's flops are clocked at the same time as the top's.
+that the tile's flops are clocked at the same time as the top's. The tree
+builder sees the clk pin as a sink without that delay, so the pins are hung on
+the register tree once it is built, at the tap whose arrival plus the tile's
+insertion delay at the slow corner (226 ps in the tile's sign-off) meets the
+mean arrival at the top's registers.
 
 The SRAM clock pins are on the register tree, tapped about 50 ps ahead of the
 flops that drive them. The 924 SRAM inputs need about 50 ps of hold at every
 corner, which would otherwise cost several hold buffers each. The read paths
-gain the same 50 ps, and the short paths into the SRAMs pay it.
+gain the same 50 ps, and the short paths into the SRAMs pay it. The lead is
+set at the slow corner (100 ps), where it is about twice what it is at the
+fast corner. A tap is chosen by how far its arrival lies from the target, plus
+0.5 ps for each um to the pin, so that an early tap 100 to 200 um away wins
+over a near one that misses the lead. The register domain's test clock is
+hung in the same way, so that in scan the domain is clocked with the core
+registers.
 
 Every clock pin that is joined to a tree after it is built (the SRAMs, the
 lockup latches beside the tiles' ``scan_in`` pins, the register domain's test

@@ -1,0 +1,911 @@
+=====================
+Baelo-BSA integration
+=====================
+
+Baelo-BSA is delivered as one hard block, ``baelo_bsa``, which you place 16
+times in the inference accelerator. Each copy holds eight hardened tiles
+(``bsa_tile``), 13 SRAMs, its own clock trees and power grid, a memory BIST and
+an IEEE 1149.1 TAP. The block routes its signals on M1 to M7 and carries its
+power grid on M8 and M9, which cover the whole die. Its supply pins are M9
+straps, on which the chip's VDD/VSS bump array lands.
+
+The function, registers and port protocols are specified in the Baelo-BSA
+specification and the Baelo-BSA interface document. Test access (TAP
+instructions, chain definitions and the BIST sequence) is described in the
+Baelo-BSA test access guide. This guide gives what you need to place, power,
+clock, constrain, reset and test the block.
+
+Every figure below names the run that made it. The block is not signed off,
+and the misses that were open at the time of those runs are listed under
+`Open misses`_.
+
+
+Outline and orientation
+=======================
+
+The die is 376.92 x 314.28 um (118,458 um2) with a core of 372.60 x 309.96 um
+inside a 2.16 um margin. The outline follows from the tile's outline and the
+12 um channel rule, and it is frozen with the RTL at commit a4dfa9b. Sign-off
+holds the die area to 118,450 to 118,470 um2, so a rebuild that changed it
+would fail.
+
+Place every copy in R0. The specification puts each interface on a named edge
+of the block and provides for no mirrored or rotated copy, and the pin layers
+and the M9 supply straps rule out the other orientations as well:
+
+.. list-table:: Orientation of the block in the chip
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Orientation
+     - Allowed
+     - Reason
+   * - R0
+     - yes
+     - The orientation that was built, analysed and signed off.
+   * - MX
+     - no
+     - The activation and weight ports would face north and the result port
+       south. The M9 straps run the full height of the die and would stay
+       where they are, but each bump would meet the block 25 um further
+       north or south than in the drop analysis.
+   * - MY, R180
+     - no
+     - The register port and the TAP would move to the east edge and the scan
+       ports to the west. The M9 straps are not symmetric about the vertical
+       centre line. The VSS straps start at x = 2.16 um and the VDD straps at
+       5.16 um, at a 6 um pitch per net, so a mirrored copy puts its VDD
+       straps at 3.76 um plus multiples of 6 um, overlapping the VSS straps
+       of an unmirrored copy. One bump pattern cannot serve both.
+   * - R90, R270, MXR90, MYR90
+     - no
+     - The pins on the north and south edges are on M5 and those on the west
+       and east edges on M4, each leaving the die along its layer's
+       direction, and the M9 straps run north to south as M9 does. Turned by
+       90 degrees, every pin and strap would run across its layer's
+       direction.
+
+Inside the block the tiles are placed R0 in the north row and MX in the south
+row, so that both rows face the central channel, and the SRAMs are placed R0
+or MY. These orientations are part of the block and need nothing from you.
+
+
+Pins
+====
+
+The pins are grouped by interface, each interface on one edge. The flow places
+``clk`` and ``rst_n`` within 3 um of the middle of the south edge, the
+activation port west of them and the weight port east of them. The spans below
+are where the pin placer put the pins in the routed database, and they can
+move in a rebuild.
+
+.. pin table start
+
+.. Written by openroad -python -no_init scripts/integration_tables.py from build/snap_s3/baelo_bsa_base/6_final.odb, build/signoff_top_v5/report.json and build/signoff_tile_v3/report.json.
+
+.. list-table:: Pin groups (routed database of top_07_rebuild)
+   :header-rows: 1
+   :widths: 16 34 9 7 34
+
+   * - Interface
+     - Ports
+     - Side
+     - Layer
+     - Span along the edge (um)
+   * - Activation
+     - act_valid, act_ready, act_data[63:0]
+     - south
+     - M5
+     - x = 126.72 to 161.11
+   * - Weight
+     - wgt_valid, wgt_ready, wgt_data[127:0]
+     - south
+     - M5
+     - x = 192.48 to 225.62
+   * - Result
+     - res_valid, res_ready, res_data[95:0]
+     - north
+     - M5
+     - x = 163.20 to 296.86
+   * - Core clock and reset
+     - clk, rst_n
+     - south
+     - M5
+     - x = 185.47 to 185.59
+   * - Register port
+     - reg_req, reg_write, reg_addr[7:0], reg_wdata[31:0], reg_ack, reg_rdata[31:0]
+     - west
+     - M4
+     - y = 55.39 to 83.06
+   * - Register clock and reset
+     - reg_clk, reg_rst_n
+     - west
+     - M4
+     - y = 69.41 to 69.72
+   * - TAP
+     - tck, trst_n, tms, tdi, tdo
+     - west
+     - M4
+     - y = 64.42 to 68.09
+   * - Scan
+     - scan_en, scan_in[15:0], scan_out[15:0]
+     - east
+     - M4
+     - y = 7.78 to 250.97
+   * - Supply
+     - VDD, VSS
+     - over the die
+     - M9
+     - 62 VDD and 62 VSS straps, 2.00 um wide at a 6.00 um pitch per net, the first (VSS) at x = 2.16
+
+.. pin table end
+
+Every port that switches has a buffer, and the first and last registers of
+each interface are placed within about 20 um of its pins. The block has no
+boundary-scan register and none of its ports is meant to be a chip pin.
+
+
+Power
+=====
+
+The chip's bump array carries VDD and VSS at a 50 um pitch per rail over the
+whole block, and the bumps land on the block's M9 straps. Below them the block
+has M8 straps at a 12 um pitch, widened and at a 6 um pitch over the two SRAM
+rows, M7 straps at 10.8 um that cross the tiles' M6 supply pins, and its own
+M5 and M6 straps and M1 and M2 rails. The bitmap SRAM has a finer grid of its
+own on M5 to M7.
+
+Sign-off's drop analysis takes the bumps as ideal sources. It assumes 42 VDD
+and 42 VSS bumps of 16 um, with their centres (relative to the block's lower
+left corner) at x = 25.96 + 50i and y = 44.64 + 50j um for VDD and at
+x = 50.96 + 50i and y = 19.64 + 50j um for VSS, keeping only bumps whose
+footprint lies wholly on the die. Each bump feeds the M9 straps of its own net
+under its footprint. If your bump array lands elsewhere on the block, the drop
+figures below do not cover it, and the analysis must be repeated with your
+bump positions.
+
+Static IR drop
+--------------
+
+The limit is 3% per rail at 1.25 times the power of the dense workload (every
+high slice set, all tiles busy, each SRAM at 5 mW), which is 2.4% at the
+workload's own power. The specification shares those 2.4% between the two
+levels of the block, 0.3% in each tile and 2.1% at the top, because their
+drops add. The whole 3% is therefore taken up inside the block, from the bumps
+inwards, and none of it is left to the chip. The drop in the bumps, the package
+and anything outside the M9 straps is not in these figures and must be
+budgeted by the chip on its own.
+
+.. drop table start
+
+.. Written by openroad -python -no_init scripts/integration_tables.py from build/snap_s3/baelo_bsa_base/6_final.odb, build/signoff_top_v5/report.json and build/signoff_tile_v3/report.json.
+
+The workload draws 194.3 mW in the block (mode func, typical corner), each tile counted at the 9.13 mW of its own run (sign-off runs of top_07_rebuild and tile_08_rebuild).
+
+.. list-table:: Static drop at the workload's power (sign-off runs of tile_08_rebuild and top_07_rebuild)
+   :header-rows: 1
+   :widths: 18 7 16 8 29 22
+
+   * - Level
+     - Rail
+     - Drop
+     - Limit
+     - Worst at
+     - Run
+   * - bsa_tile
+     - VDD
+     - 0.196% (1.37 mV)
+     - 0.3%
+     - clkbuf_2_1_0_clk_regs
+     - tile_08_rebuild
+   * - bsa_tile
+     - VSS
+     - 0.230% (1.61 mV)
+     - 0.3%
+     - clkbuf_2_1_0_clk_regs
+     - tile_08_rebuild
+   * - baelo_bsa
+     - VDD
+     - 1.83% (12.80 mV)
+     - 2.1%
+     - u_sram_bitmap.u_macro
+     - top_07_rebuild
+   * - baelo_bsa
+     - VSS
+     - 1.29% (9.03 mV)
+     - 2.1%
+     - clkload8
+     - top_07_rebuild
+   * - both levels at 1.25 times the power
+     - VDD
+     - 2.53%
+     - 3%
+     - 0.47% of the limit unused
+     - tile_08_rebuild, top_07_rebuild
+   * - both levels at 1.25 times the power
+     - VSS
+     - 1.90%
+     - 3%
+     - 1.10% of the limit unused
+     - tile_08_rebuild, top_07_rebuild
+
+.. drop table end
+
+The unused part of the 3% is a margin of these runs, not a share given to the
+chip.
+
+
+Clocks
+======
+
+The block has three clocks, asynchronous to each other. Each input, the
+clocks included, is timed as driven by a BUFx4_ASAP7_75t_L, and each output as
+loaded with 10 fF.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 10 14 26 26 24
+
+   * - Clock
+     - Pin
+     - Period
+     - Setup / hold uncertainty
+     - Domain
+   * - clk
+     - south, centre
+     - 943.4 ps (func, bist), 10 ns (shift, capture)
+     - 30 ps / 8 ps, 200 ps / 8 ps in shift and capture
+     - Tiles, SRAMs, datapath, register file, BIST
+   * - reg_clk
+     - west
+     - 4 ns
+     - 80 ps / 8 ps
+     - Register port side of the handshake
+   * - tck
+     - west
+     - 20 ns
+     - 400 ps / 8 ps
+     - TAP
+
+Timing uses a 5% on-chip variation derate on cells and wires and 10% on the
+SRAMs, which have only a typical view. In shift and capture, clk runs at
+100 MHz on the same pin and also clocks the register domain through the clock
+mux.
+
+Insertion delay
+---------------
+
+Port budgets count from the mean arrival of the clock at the block's own port
+registers, not from its clock pin. Drive each clock pin early by the insertion
+delay below, so that the registers on your side of an interface see the edge
+when the block's registers do. The skew column gives the spread of the block's
+port registers about that mean, which the block's own timing already
+includes.
+
+.. clock table start
+
+.. Written by openroad -python -no_init scripts/integration_tables.py from build/snap_s3/baelo_bsa_base/6_final.odb, build/signoff_top_v5/report.json and build/signoff_tile_v3/report.json.
+
+.. list-table:: Insertion delay in ps (sign-off runs of top_07_rebuild and tile_08_rebuild)
+   :header-rows: 1
+   :widths: 11 9 20 9 9 9 23
+
+   * - Level
+     - Clock
+     - Modes
+     - SS
+     - TT
+     - FF
+     - Port-register skew, worst
+   * - baelo_bsa
+     - clk
+     - func, bist
+     - 466.8
+     - 368.3
+     - 313.2
+     - 29.7 (at most 47.2)
+   * - baelo_bsa
+     - clk
+     - shift, capture
+     - 468.0
+     - 369.1
+     - 313.8
+     - 78.6 (at most 500.0)
+   * - baelo_bsa
+     - reg_clk
+     - func, bist
+     - 170.2
+     - 127.2
+     - 102.6
+     - 6.4 (at most 200.0)
+   * - baelo_bsa
+     - tck
+     - func, bist, shift, capture
+     - 125.0
+     - 98.2
+     - 82.9
+     - 19.5 (at most 1000.0)
+   * - bsa_tile
+     - clk
+     - func, shift, capture
+     - 226.2
+     - 169.0
+     - 137.6
+     - 15.9 (at most 47.2)
+
+.. clock table end
+
+The tile's figures are inside the block. They are listed because each tile's
+``clk`` pin is driven early by the tile's insertion delay.
+
+Clock structure
+---------------
+
+clk enters at the middle of the south edge. One tree runs a trunk north up
+the central channel to the channel between the tile rows, where an H-tree on
+M6 and M7 under a non-default rule reaches the tiles.
+Each tile's ``clk`` pin is driven early by the tile's own insertion delay, so
+that the tile's registers are clocked with the top's. reg_clk and tck have
+small trees of their own.
+
+The 13 SRAM clock pins are not sinks of the tree. They are taken off the net
+before the tree is built and then joined to the register tree about 100 ps
+(slow corner) ahead of the mean arrival at the registers that drive their
+inputs, which is about 50 ps at the fast corner. The SRAM inputs need about
+50 ps of hold at every corner, which would otherwise cost several hold buffers
+each, and the read paths gain the same time. Each SRAM clock, each lockup
+latch beside a tile's ``scan_in`` pin and the register domain's test clock
+hangs on its tap over a buffered branch with repeaters no more than 60 um
+apart. In ``top_07_rebuild`` the clocks of ``u_sram_weight0``,
+``u_sram_weight3`` and ``u_sram_weight4`` took taps with a lead of 28 to 36 ps
+instead of 100 ps (flow log after the clock tree), and the write data of
+``u_sram_weight4`` is among the open hold misses.
+
+The worst clock-pin slew is 52.0 ps in the top and 27.6 ps in the tile at the
+typical corner, against 60 ps (sign-off runs of ``top_07_rebuild`` and
+``tile_08_rebuild``).
+
+
+Port budgets
+============
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers. An input budget is the latest time after
+that arrival at which the input may change at the pin, and an output budget is
+the time that your side needs from the pin to its capturing register. The
+minimum delay outside the block is 0 on every port, so the block meets hold
+with no delay outside it. The values are those of the top's constraints and
+sign-off configuration.
+
+.. list-table:: Port budgets (maximum delay outside the block)
+   :header-rows: 1
+   :widths: 13 31 14 21 21
+
+   * - Interface
+     - Ports
+     - Counted from
+     - func, bist
+     - shift, capture
+   * - Activation
+     - act_valid, act_data in, act_ready out
+     - clk
+     - 613 ps in, 613 ps out
+     - 613 ps in, 613 ps out
+   * - Weight
+     - wgt_valid, wgt_data in, wgt_ready out
+     - clk
+     - 425 ps in, 425 ps out
+     - 425 ps in, 425 ps out
+   * - Result
+     - res_ready in, res_valid, res_data out
+     - clk
+     - 470 ps in, 470 ps out
+     - 470 ps in, 470 ps out
+   * - Register port
+     - reg_req, reg_write, reg_addr, reg_wdata in, reg_ack, reg_rdata out
+     - reg_clk (func, bist), clk (shift, capture)
+     - 2.0 ns in, 2.0 ns out
+     - 2.0 ns in, 2.0 ns out
+   * - TAP
+     - tms, tdi in, tdo out
+     - tck
+     - 8 ns in, 8 ns out
+     - 8 ns in, 8 ns out
+   * - Scan
+     - scan_en, scan_in in, scan_out out
+     - clk
+     - 283 ps in, 283 ps out
+     - 3.0 ns in, 3.0 ns out
+   * - Resets
+     - rst_n, reg_rst_n, trst_n
+     - none
+     - asynchronous, no budget
+     - asynchronous, no budget
+
+The activation budget is the tightest, because the scratchpad's distribution
+network lands at the pins unregistered. act_data and act_valid go straight
+into a register, and act_ready is a register output. In shift and capture the
+data ports keep their at-speed budgets while clk runs at 10 ns. tdo changes on
+the falling edge of tck, so its budget leaves 10 - 8 - 0.4 = 1.6 ns inside the
+block.
+
+Inside the block each reset pin's paths are bounded to one core period
+(943.4 ps) and have no hold check, because the resets are asserted
+asynchronously and released through synchronizers. The register port and TAP
+crossings into the clk domain are bounded the same way.
+
+In the sign-off run of ``top_07_rebuild`` the output budgets were met with
++25.4 ps at the slow corner (``res_valid``), and every other setup path in func
+and bist, the input paths included, with +35.7 ps or more.
+
+
+Resets and bring-up
+===================
+
+Each clock domain has its own active-low reset. rst_n and reg_rst_n are
+asserted asynchronously and released through a synchronizer in their own
+domain, two edges after the pin rises. The scan flops have no reset pin, so
+every other register is reset synchronously and its clock must run while the
+reset is low.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Reset
+     - Domain
+     - Assertion
+     - Release
+   * - rst_n
+     - clk
+     - Asynchronous. Hold low for at least four clk cycles with clk
+       running.
+     - Two clk edges after the pin rises. wgt_ready rises by the fourth
+       rising edge of clk after rst_n rises.
+   * - reg_rst_n
+     - reg_clk
+     - Asynchronous. Hold low for at least four reg_clk cycles with reg_clk
+       running.
+     - Two reg_clk edges after the pin rises.
+   * - trst_n
+     - tck
+     - Clears the TAP at once, without tck. MODE becomes functional.
+     - The TAP follows tms from the first rising edge of tck after trst_n
+       rises.
+
+Bring each copy up as follows:
+
+#. Hold rst_n, reg_rst_n and trst_n low from power-up, with clk and reg_clk
+   running for at least four cycles each. trst_n must be asserted (or the TAP
+   taken to Test-Logic-Reset with five tck edges at tms high) before the block
+   is used, because a core reset does not change MODE.
+#. Release the three resets. The specification sets no order between them,
+   because each acts on its own domain, and a register request raised while the core
+   or the register port is still in reset waits until both are out of it.
+#. If you test the memories, run the BIST through the TAP now, before any
+   weights are loaded, because the march test overwrites every SRAM.
+#. Write WGT_BASE and load the weights on the weight port while the engine is
+   idle. The weights stay in the weight store through every later reset.
+#. Write GROUPS and BLOCKS, write CTRL.RUN, and stream the activations.
+
+A reset of one domain alone, in mid-traffic, is specified in the section
+"Reset of one domain" of the Baelo-BSA interface document. No port accepts a
+transfer while the logic behind it is in reset.
+
+
+Test hookup
+===========
+
+Each copy has 16 full-scan chains on the east edge (``scan_in[15:0]``,
+``scan_out[15:0]`` and ``scan_en``), shifted by clk at 100 MHz with scan_en
+high. A chain holds 2,750 to 2,753 cells, so loading or unloading all chains
+of a copy takes 2,753 shift cycles, 27.5 us at 100 MHz, and the 16 copies
+bring 256 chains to the chip's test access. Scan mode is selected through the
+TAP (MODE = 10), which drives the block's internal test_mode. There is no
+test_mode port.
+
+Each copy has its own TAP on the west edge, with the same IDCODE (0x1B5A0001)
+in all 16. Through it you select the mode and run the memory BIST, which tests
+all 13 SRAMs of the copy in parallel at speed in about 2,600 clk cycles and
+reads back 0x6000 when every memory passes.
+
+The mode sequences, the TAP instructions and registers, the BIST sequence and
+the chain definition files (length, polarity and lockup latches of every
+chain) are given in the Baelo-BSA test access guide. The scan port budgets are
+in `Port budgets`_.
+
+
+Hand-off set
+============
+
+The hand-off set holds what you need to integrate ``baelo_bsa``. It contains
+the layout, abstract, timing views, netlists, parasitics and per-mode
+constraints of the top and of the tile, together with the chain and TAP
+definitions. ``make handoff`` writes the set into ``build/handoff/``. The
+top and the tile come from the routed databases of their hand-off variants
+(``TOP_HANDOFF`` and ``TILE_HANDOFF``, ``base`` unless set otherwise) and from
+the sign-off run of each level (``build/signoff/baelo_bsa`` and
+``build/signoff/bsa_tile``). None of the files is committed. You integrate the
+top. The tile's set is needed only where your flow opens the block, for
+example in a flat LVS or in flat timing.
+
+.. list-table:: Files of the hand-off set, under ``build/handoff``
+   :header-rows: 1
+   :widths: 42 58
+
+   * - File
+     - Contents
+   * - ``baelo_bsa/gds/baelo_bsa.gds``
+     - Layout of the top, with the tile's layout merged in
+   * - ``baelo_bsa/lef/baelo_bsa.lef``
+     - Abstract. It has the signal pins on M4 (west and east edges) and M5
+       (north and south edges), blockages over the whole die on M1 to M7,
+       and the VDD and VSS pins on the M8 and M9 straps of the power grid
+   * - ``baelo_bsa/lib/baelo_bsa_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing model at the slow (SS), typical (TT) and fast (FF) corner
+   * - ``baelo_bsa/netlist/baelo_bsa.v``
+     - Final netlist, the one that sign-off timed and extracted
+   * - ``baelo_bsa/netlist/baelo_bsa.pg.v``
+     - The same netlist with supply pins, for LVS. Every instance is included,
+       and so are the fill, tap and decap cells
+   * - ``baelo_bsa/spef/baelo_bsa_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - Parasitics of the sign-off run at SS, TT and FF
+   * - ``baelo_bsa/sdc/baelo_bsa_MODE.sdc``
+     - Constraints of each mode: ``func``, ``bist``, ``shift`` and ``capture``
+   * - ``bsa_tile/...``
+     - The same files for the tile, whose modes are ``func``, ``shift`` and
+       ``capture``
+   * - ``definitions/baelo_bsa.scan.json``, ``bsa_tile.scan.json``
+     - Chain definitions of both levels, traced from the final databases
+   * - ``definitions/baelo_bsa.tap.json``
+     - TAP instructions and registers
+   * - ``MANIFEST.json``
+     - Size, SHA-256, sign-off run and verdict of every file, and the commit
+       that wrote the set
+
+Each Liberty view is written by ``write_timing_model`` in a session that has
+only one corner loaded, together with the tile's view of the same corner. The
+session reads the top's functional constraints without ``set_driving_cell``.
+The arcs therefore count from the clock pin and contain the block's clock
+tree. The clock pins carry the tree's insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path``. You must time the block
+with propagated clocks, because OpenSTA with an ideal clock subtracts these
+insertion delays from the arcs. The three SPEF files contain the same
+extraction, because the kit has one set of extraction rules.
+
+Power pins
+----------
+
+``write_abstract_lef`` gives the VDD and VSS pins on M9 only, and it blocks M8
+and M9 over the whole die, covering those pins. The hand-off therefore
+rewrites the abstract with ``scripts/handoff_lef.py``, which says so in a
+header line. The script makes every M8 and M9 strap of each supply net a pin
+shape of that net (62 M9 and 34 M8 straps per net in ``top_07_rebuild``) and
+leaves M8 and M9 out of the blockages. No signal is routed on M8 or M9, and
+the script stops if one is. It also checks that every source point of the bump array that
+sign-off uses (``signoff/baelo_bsa.bumps.toml``) lies on an M9 pin of its own
+net.
+
+Writing the set
+---------------
+
+Run::
+
+    make handoff
+
+Before anything is written, the target checks every input. The hand-off
+stops with a message if any of the following holds:
+
+* an input file is missing;
+* a sign-off run's verdict is not SIGNOFF PASS;
+* a database, GDS or tile view differs from the file that the sign-off run
+  judged (by the SHA-256 in its ``report.json``);
+* the final netlist differs from the one that sign-off exported and
+  extracted.
+
+Until the block is signed off, you can write the set from an OPEN run with
+``HANDOFF_ALLOW_OPEN=1``. The manifest then reads ``"status": "not signed
+off"``. The manifest also records the commit and whether the work tree had
+changes (``work_tree_dirty``). You can check a received set against it with
+``sha256sum``.
+
+The per-mode constraints come from ``make mode-sdc`` and the definitions from
+``make scan-definitions``. ``make handoff`` runs both.
+
+Liberty check
+-------------
+
+``make handoff-liberty-check`` holds each Liberty view of the top to the
+routed top at the same corner. The routed top is timed from sign-off's
+netlist and parasitics with the tile's view and the same constraints, again
+without driving cells. With every port's delay at 0 from its clock and no
+clock uncertainty, the check compares the following figures bit by bit:
+
+* clock to output (earliest and latest) at ``act_ready``, ``res_valid``,
+  ``res_data``, ``reg_ack`` and ``reg_rdata``;
+* setup and hold at ``act_valid``, ``act_data``, ``wgt_valid``, ``wgt_data``,
+  ``res_ready`` and the register port's inputs.
+
+A figure that differs by more than ``LIBERTY_CHECK_TOLERANCE`` (5 ps) fails
+the check.
+
+The check also times the routed top without the derates, which tells a
+derate from an error of the view. On the views of ``top_07_rebuild`` (sign-off
+run ``build/signoff_top_v5``) every corner fails the check. The figures below
+are the view minus the routed top, in ps, over every bit of the ports above.
+A negative figure means that the view is optimistic for setup and hold, and a
+positive one on the earliest clock to output means that it is optimistic for
+hold at the receiving register.
+
+.. list-table:: Liberty views against the routed top (view minus layout, ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup and hold at the inputs, 5% derate
+     - -34.6 to -23.4
+     - -27.7 to -16.6
+     - -24.0 to -12.5
+   * - Setup and hold at the inputs, no derate
+     - 0.0
+     - 0.0
+     - 0.0
+   * - Latest clock to output, 5% derate
+     - -43.3 to -21.2
+     - -39.8 to -17.6
+     - -39.3 to -15.8
+   * - Latest clock to output, no derate
+     - -22.4 to -0.6
+     - -25.3 to -0.6
+     - -27.0 to -0.6
+   * - Earliest clock to output, 5% derate
+     - +33.4 to +260.0
+     - +22.1 to +209.2
+     - +14.8 to +179.0
+
+Three things follow for your analysis:
+
+* The views hold nominal timing. The block's own 5% on-chip variation, which
+  sign-off applies, is not in them, and it is worth up to 35 ps at the input
+  checks and 43 ps at the outputs at SS. Add it as margin at the block's
+  ports.
+* The views have one clock-to-output arc per output, the latest. Its value
+  also serves as the earliest arrival, which the routed top reaches up to
+  260 ps sooner (``res_valid`` at SS). Check hold at the registers that
+  capture ``act_ready``, ``res_valid``, ``res_data``, ``reg_ack`` and
+  ``reg_rdata`` against the earliest figures of the routed top, not against
+  the view.
+* Without derates, clock to output is within 1 ps at ``act_ready`` and
+  ``res_valid`` but up to 27 ps short at ``reg_rdata`` (bit 11), whose output
+  buffer drives a long wire to the west edge (103 ps of wire delay and a
+  368 ps transition at the port at SS).
+
+Ten bits of ``reg_rdata`` are constant and have no arc in either the view or
+the layout.
+
+
+Constraints per mode
+====================
+
+Each level is handed off with one SDC file for each of its modes, three for
+the tile and four for the top. The files are written from the committed
+constraints (``constraints/bsa_tile.sdc`` and ``constraints/baelo_bsa.sdc``),
+which stay the source for the flow and for sign-off. Those pick their mode from
+the environment and count the port budgets with a procedure of the sign-off
+command, so they cannot be read by another timer. A mode file holds only SDC
+commands with plain arguments. It uses no variable, procedure or file of its
+own and reads on its own in any SDC timer. Every file begins with a header
+that names the script, the source and the netlist it was written on. Do not
+edit a mode file; change the source and write the files again.
+
+The files are placed in ``build/handoff/<level>/sdc/<level>_<mode>.sdc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 28 22
+
+   * - File
+     - Clocks (period, setup uncertainty)
+     - Held by case analysis
+     - Scan port budget
+   * - ``bsa_tile_func.sdc``
+     - clk 943.4 ps, 30 ps
+     - scan_en 0, test_mode 0
+     - 283 ps
+   * - ``bsa_tile_shift.sdc``
+     - clk 10 ns, 200 ps
+     - scan_en 1, test_mode 1
+     - 3 ns
+   * - ``bsa_tile_capture.sdc``
+     - clk 10 ns, 200 ps
+     - scan_en 0, test_mode 1
+     - 3 ns
+   * - ``baelo_bsa_func.sdc``
+     - clk 943.4 ps, 30 ps; reg_clk 4 ns, 80 ps; tck 20 ns, 400 ps
+     - test_mode 0, bist_mode 0, scan_en 0
+     - 283 ps
+   * - ``baelo_bsa_bist.sdc``
+     - as func
+     - test_mode 0, bist_mode 1, scan_en 0
+     - 283 ps
+   * - ``baelo_bsa_shift.sdc``
+     - clk 10 ns, 200 ps; reg_clk and tck as func
+     - test_mode 1, bist_mode 0, scan_en 1
+     - 3 ns
+   * - ``baelo_bsa_capture.sdc``
+     - clk 10 ns, 200 ps; reg_clk and tck as func
+     - test_mode 1, bist_mode 0, scan_en 0
+     - 3 ns
+
+Every file also holds the following, in the order of its source and under the
+source's comments:
+
+- the units (ps and fF), as ``set_units``, which a timer checks against its
+  libraries
+- propagated clocks and a hold uncertainty of 8 ps on every clock
+- derates of 0.95 and 1.05 on cells and nets, and of 0.90 and 1.10 on the
+  SRAMs, which have only a typical view
+- a BUFx4_ASAP7_75t_L driving every input, and a load of 5 fF (tile) or
+  10 fF (top) on every output
+- the port budgets of the interface description, with a minimum delay of 0
+- at the tile, a fanout bound of 32
+- at the top, the exceptions: the resets and the crossings between clk and
+  reg_clk and between clk and tck are bounded by one core period with
+  ``set_max_delay -ignore_clock_latency``, and their hold checks are cut, each
+  with its reason as a comment
+
+The TAP's MODE register drives test_mode and bist_mode from flops that have
+only QN, so the top's case values stand on those pins, inverted (QN at 1 for
+a mode that is off). In shift and capture the register port counts from clk,
+because the clock mux clocks the register domain from clk there.
+
+Port budgets and the netlist
+----------------------------
+
+Port budgets count from the mean clock arrival at the level's own registers
+(the SRAMs and the tiles are left out). A mode file names, with
+``-reference_pin``, the register clock pin whose arrival is nearest that mean
+at both the slow and the fast corner of the handed-off netlist, and the timer
+takes that pin's arrival at each corner. The option is part of the SDC
+``set_input_delay`` and ``set_output_delay`` commands, and OpenSTA reads and
+writes it. The reference pins and the case-analysis pins name instances of one
+netlist, so the mode files fit only the netlist in their header (the sign-off
+run's ``layout/final.v``). Write them again whenever that netlist changes.
+
+Because one pin stands for the mean at both corners, a path that starts or
+ends at a port can differ from sign-off by that pin's distance from the mean,
+a fraction of a picosecond. The check below allows at most 0.5 ps.
+
+Writing and checking the files
+------------------------------
+
+The files are written and checked by make, on the sign-off runs of both levels
+and the tile's views:
+
+.. code-block:: shell
+
+   make mode-sdc                 # write all seven files
+   make mode-sdc-check           # read each one alone at the slow and the fast corner
+   make mode-sdc-compare         # worst slacks against the sources, within 0.5 ps
+   make mode-sdc-check-negative  # two bad mode files, which must fail
+
+``TOP_SIGNOFF`` and ``TILE_SIGNOFF`` name the sign-off run folders (by default
+``build/signoff/baelo_bsa`` and ``build/signoff/bsa_tile``), whose
+``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` are read.
+``TILE_RESULTS`` names the folder with the tile's Liberty views, which the top
+reads for its eight tiles. Each session uses one thread, so ``make -j3`` runs
+three at a time.
+
+``mode-sdc`` reads each source as sign-off reads it, after the clock tree and
+with both corners loaded, and records every constraint command with its line.
+It then writes the commands with their objects named, each group under the
+comments above it in the source. A comment block that speaks of the source's
+own Tcl (an environment variable) keeps only its title. The file is then read
+back in a fresh session, and the constraints that the timer holds must equal
+those that the source left, line for line as ``write_sdc`` writes them.
+
+``mode-sdc-check`` reads each file alone, one command at a time, with the
+netlist and the SPEF of one corner, and fails on:
+
+- a line that is not one whole SDC command, or that holds a variable, a
+  second command or a query other than ``get_*``, ``all_*`` and
+  ``current_design``
+- any warning or error of the timer, while the file, the netlist or the SPEF
+  are read or while the design is timed
+- any finding of ``check_setup`` (unconstrained endpoints, unclocked
+  registers, loops, generated clocks)
+- a driver with load but without parasitics
+
+One warning is allowed. OpenSTA finds no common period for clk (943.4 ps) and
+reg_clk or tck, and warns for each pair. That is accepted only where the file
+bounds the paths between the two clocks both ways by ``set_max_delay``.
+
+The check reads the kit's NLDM views (WC for slow, BC for fast) as the
+project's timing scripts do. In shift and capture test_mode holds the clock
+gates' test enable at 1, and OpenSTA then passes no clock edge through the
+kit's clock gate, because the condition on its falling-edge arc disables its
+default arc. The sequential views are therefore read from copies without that
+condition. A timer that reads that condition the same way needs the same
+change to see the gated registers clocked in the scan modes.
+
+
+Estimates
+=========
+
+Some figures rest on models that are not final, and they are estimates:
+
+* The SRAMs have only a typical Liberty view, which every corner uses with a
+  10% derate. Every timing figure on a path into or out of an SRAM is an
+  estimate. This includes the worst setup path of the top (+35.7 ps, BIST
+  write data into ``u_sram_weight7``), the hold miss at ``u_sram_weight4`` and
+  the SRAM clock leads.
+* The SRAMs' power is only what their Liberty and the 5 mW per macro of the
+  specification state. The block's power (194.3 mW) and the static drop at the
+  top and over both levels are therefore estimates.
+* The top's sign-off times each tile through its Liberty view, whose output
+  arcs have no separate early value, and counts each tile's power from the
+  tile's own run. Timing on paths across the tile boundary (broadcast, weight
+  writes, unload, scan into the tiles) is an estimate at the top. Flat timing
+  over both levels reads the unload paths into ``u_merge`` about 5 ps worse
+  than the top's sign-off (-8.8 ps against -3.9 ps on the worst one in
+  ``top_07_rebuild``).
+
+
+Open misses
+===========
+
+Baelo-BSA is not signed off. In the sign-off run of ``top_07_rebuild`` the top
+reads SIGNOFF OPEN with 26 checks passed, and in that of ``tile_08_rebuild``
+the tile reads SIGNOFF OPEN with 25 passed. The misses below were open at the
+time of the named runs.
+
+.. list-table:: Open misses
+   :header-rows: 1
+   :widths: 10 16 44 12 18
+
+   * - Level
+     - Check
+     - Figure
+     - Limit
+     - Run
+   * - bsa_tile
+     - Data slew
+     - 40 pins of one bank-select net (92 loads on one BUFx24) at up to
+       347.6 ps at the fast corner and 8 pins at 324.4 ps at the typical
+       corner. The ECO stage splits the net, but its route did not come clean
+       (``tile_09_eco``), so the base tile is used.
+     - 320 ps
+     - tile_08_rebuild
+   * - baelo_bsa
+     - Hold, fast corner, every mode
+     - Six endpoints, up to -6.8 ps and 21.2 ps in all: three write-data pins
+       of ``u_sram_weight4`` (-6.8, -2.3 and -2.0 ps), ``scan_in[8]`` into
+       ``u_issue`` (-4.8 ps), an unload path from ``u_tile3`` into ``u_merge``
+       (-3.9 ps) and one more. The ECO stage was not run on this database.
+     - 0 ps
+     - top_07_rebuild
+   * - baelo_bsa
+     - Data slew, slow corner
+     - Three pins on long nets of the broadcast spine, up to 386.0 ps
+       (``u_broadcast_spine.out_data[14]``) and 334.4 ps (``out_data[19]``).
+       The ECO stage was not run on this database.
+     - 320 ps
+     - top_07_rebuild
+   * - baelo_bsa
+     - Levels
+     - Reads the tile's open verdict.
+     -
+     - top_07_rebuild
+   * - both
+     - Flat timing, hold, fast corner
+     - -8.8 ps on 16 endpoints (-63.2 ps in all), 11 of them unload paths
+       from the tiles into ``u_merge``.
+     - 0 ps
+     - top_07_rebuild
+
+Setup in every mode, the port budgets, the clock-pin slew, the static drop,
+the hold-buffer area, the SLVT share, the port-register skew, the scan shift
+through all 16 chains and the BIST through the TAP passed in the same runs.
