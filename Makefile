@@ -494,7 +494,9 @@ SKEW_NEGATIVE = SKEW_DB=$(NEGATIVE_DB) SKEW_SPEF=$(CASES)/port_skew_clock_only.s
 IR_NEGATIVE = python3 $(PROJECT_ROOT)/scripts/ir_target.py --tile $(CASES)/ir_target_unread_rail.json
 
 .PHONY: own-negative own-flat-timing-negative own-cell-mix-negative own-port-skew-negative own-ir-target-negative
-own-negative: own-flat-timing-negative own-cell-mix-negative own-port-skew-negative own-ir-target-negative
+own-negative: own-flat-timing-negative own-cell-mix-negative own-port-skew-negative own-ir-target-negative \
+	scan-definitions-negative tap-definitions-negative mode-sdc-check-negative handoff-negative \
+	handoff-liberty-check-negative
 
 own-flat-timing-negative:
 	$(call expect_failure,flat timing of a top with seven tile copies,$(FLAT_NEGATIVE),u_tile7 is not a linked copy of bsa_tile)
@@ -579,8 +581,11 @@ ECO_SPLIT_LOADS ?= 24
 ECO_SPLIT_BUFFER ?= BUFx12f_ASAP7_75t_L
 ECO_SCRIPT = $(PROJECT_ROOT)/flow/common/eco.tcl
 ECO_PAD_SITES ?= 0
+ECO_SETUP_MARGIN ?=
+ECO_LONG_WIRE_REPEATERS ?= 0
 ECO_SETTINGS = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) ECO_PAD_SITES=$(ECO_PAD_SITES)
+	ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) ECO_PAD_SITES=$(ECO_PAD_SITES) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LONG_WIRE_REPEATERS=$(ECO_LONG_WIRE_REPEATERS)
 ECO_LINKED = [1-5]_* clock_period.txt mem.json scan_chains.json
 # The flow's own extraction of the base (6_final.spef) is the same as sign-off's at every corner, as the kit has
 # one set of extraction rules, so the ECO repairs against it.
@@ -616,10 +621,10 @@ tile-eco:
 	$(call eco_stage,$(TILE_ORFS),$(WORK_HOME)/results/asap7/bsa_tile)
 
 # The tile's ECO variant for the hand-off (TILE_HANDOFF=eco)
-# Its ECO splits the nets over the slew limit and repairs only hold misses, with no margin: the tile's hold
-# passes at sign-off, and with a 10 ps margin 149 hold buffers left a route that stayed at 585 violations.
+# Its ECO repairs setup to 5 ps on the extraction, and hold only where it misses: with a 10 ps hold margin
+# 149 hold buffers left a route that stayed at 585 violations.
 tile-handoff: tile-final
-	$(MAKE) tile-eco ECO_VARIANT=$(TILE_HANDOFF) ECO_HOLD_MARGIN=0
+	$(MAKE) tile-eco ECO_VARIANT=$(TILE_HANDOFF) ECO_HOLD_MARGIN=0 ECO_SETUP_MARGIN=5
 
 top-eco: top-views
 	$(call eco_stage,$(TOP_ORFS),$(WORK_HOME)/results/asap7/baelo_bsa)
@@ -628,7 +633,7 @@ top-eco: top-views
 # Its hold margin covers the tile-unload paths, which the tile's Liberty view reads about 5 ps better than
 # flat timing.
 top-handoff: top-final
-	$(MAKE) top-eco ECO_VARIANT=$(TOP_HANDOFF) ECO_HOLD_MARGIN=10
+	$(MAKE) top-eco ECO_VARIANT=$(TOP_HANDOFF) ECO_HOLD_MARGIN=10 ECO_LONG_WIRE_REPEATERS=1
 
 # ECO without sign-off's parasitics, which must stop before the database is read
 tile-eco-negative:

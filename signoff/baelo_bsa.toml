@@ -90,7 +90,12 @@ name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.v"]
 
 # Hardened tile
-# Each view is written in a session with one corner loaded.
+# Each view is written in a session with one corner loaded. The top's flow reads the committed views, which
+# must equal the ones that the tile's build writes.
+[[rebuilt]]
+committed = "views/bsa_tile/bsa_tile*"
+built = "build/flow/results/asap7/bsa_tile/$tile_variant/bsa_tile*"
+
 [[macro]]
 name = "bsa_tile"
 lef = "build/flow/results/asap7/bsa_tile/$tile_variant/bsa_tile.lef"

@@ -186,8 +186,56 @@ foreach net [$block getNets] {
 }
 puts "eco: $split_nets nets split"
 
-# Repair slew, capacitance and hold
+# Put a repeater halfway along long nets of few loads that break the slew limit
+# A bus wire beside its neighbours carries about twice the estimate's capacitance in coupling, so
+# repair_design, which estimates the nets that it changes, leaves such a net over the limit once routed (the
+# spine's out_data[19] kept 334 ps). With ECO_LONG_WIRE_REPEATERS set, a BUFx4f goes halfway between the
+# driver and the loads' centre of each such net.
+set long_wires 0
+if {[env_var_equals ECO_LONG_WIRE_REPEATERS 1]} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set loads [lmap term [$net getITerms] {if {[$term isInputSignal]} {set term} else continue}]
+        set drivers [lmap term [$net getITerms] {if {[$term isOutputSignal]} {set term} else continue}]
+        if {[llength $loads] == 0 || [llength $loads] > $split_loads || [llength $drivers] != 1} {
+            continue
+        }
+        sta::redirect_string_begin
+        report_check_types -max_slew -net [sta::find_net [$net getName]] -max_count 1 -digits 2
+        set check [sta::redirect_string_end]
+        if {![regexp {\n\S+\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \((?:VIOLATED|MET)\)} $check all limit slew]
+            || $slew <= $limit * (1 - $slew_margin / 100.0)} {
+            continue
+        }
+        lassign [[lindex $drivers 0] getAvgXY] valid driver_x driver_y
+        set x 0
+        set y 0
+        foreach term $loads {
+            lassign [$term getAvgXY] valid term_x term_y
+            set x [expr {$x + $term_x}]
+            set y [expr {$y + $term_y}]
+        }
+        set x [expr {($driver_x + $x / [llength $loads]) / 2}]
+        set y [expr {($driver_y + $y / [llength $loads]) / 2}]
+        set pins [lmap term $loads {sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]}]
+        puts "eco: repeater on [$net getName] ([llength $loads] loads, $slew ps against $limit ps)"
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_repeater -net_name eco_repeater_net
+        incr long_wires
+    }
+}
+puts "eco: $long_wires long nets given a repeater"
+
+# Repair slew, capacitance, setup and hold
+# Setup is repaired only with ECO_SETUP_MARGIN set, and without gate cloning, which places copies away from
+# the routed cells.
 log_cmd repair_design -slew_margin $slew_margin -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+    log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+}
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Legalize only new and resized cells
