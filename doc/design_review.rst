@@ -59,7 +59,9 @@ The tile's write-window assertions are active in every run.
        pipeline meets setup, and the only setup misses are the BIST hold
        select into the SRAMs' write data (-30.5 ps). After the top's
        rebuild with repair margins (run record top_07_rebuild) every setup
-       path meets, worst +25.4 ps.
+       path meets, worst +25.4 ps, and +2.9 ps on the activation input after
+       the ECO that mended its hold and slew misses (run record
+       closure_03_top_eco).
    * - DR5
      - With trst_n low at power-up and tck stopped, synchronously reset TAP
        flops keep their power-up state, so MODE can start in BIST or scan.
@@ -122,7 +124,10 @@ The tile's write-window assertions are active in every run.
      - Hold-buffer area at the top, scripts/cell_mix.py after the clock
        tree: 5.2% of the cell area (run record top_03_clock_tree); 5.71% on
        the rebuilt top at global route, with a 15 ps hold margin (run record
-       top_07_rebuild).
+       top_07_rebuild), and 5.92% on the handed-off top after its ECO (run
+       record closure_03_top_eco). Taps weighted at 0.5 ps/um, which keep
+       the SRAMs' lead, cut a trial tree's hold buffers from 3,434 to 2,858
+       (run record top_08_clock_trials).
    * - DR11
      - The broadcast stage from the spine to the farthest tile pin is about
        170 um, beyond the plan's own rule of 150 um.

@@ -23,3 +23,7 @@ top_07_rebuild,cts,-4.6,-4.6,9.0,-,not routed,-
 top_07_rebuild,grt,25.6,0.0,5.5,0,not routed,-
 top_07_rebuild,final,32.0,0.0,-8.2,0,0,3669.6
 top_07_rebuild_signoff,final,25.4,0.0,-6.8,0,0,3669.6
+closure_02_tile_rebuild,grt,-37.5,-2101.8,-,0,not routed,-
+closure_02_tile_rebuild,final,-7.9,-90.9,-0.2,0,0,4328.3
+top_08_clock_trials_trial3,grt,24.7,0.0,1.2,0,not routed,-
+top_08_clock_trials_trial2,grt,24.8,0.0,-1.1,0,not routed,-
