@@ -116,8 +116,8 @@ TOP_ORFS = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/bae
 TOP_BASE_RESULTS = $(WORK_HOME)/results/asap7/baelo_bsa/base
 
 # Hand-off variant of the top
-# base, or with TOP_HANDOFF=eco the routed base repaired by the ECO stage against sign-off's extraction
-TOP_HANDOFF ?= base
+# eco, the routed base repaired by the ECO stage against its own extraction (make top-handoff), or base
+TOP_HANDOFF ?= eco
 TOP_RESULTS = $(WORK_HOME)/results/asap7/baelo_bsa/$(TOP_HANDOFF)
 TOP_HANDOFF_TARGET = $(if $(filter base,$(TOP_HANDOFF)),top-final,top-handoff)
 FLOORPLAN_CHECK = PROJECT_ROOT=$(PROJECT_ROOT) $(OPENROAD) -python -no_init $(PROJECT_ROOT)/scripts/check_floorplan.py

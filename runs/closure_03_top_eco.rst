@@ -59,3 +59,44 @@ The SRAM write-data and ``scan_in[8]`` misses are mended. The two that remain ar
 merge unit, which the stage had repaired to 10 ps on the old tile views; the rebuilt tile's views read them
 4.5 ps short. Setup lost 22.5 ps on the activation inputs into ``u_loader``, where the stage's hold buffers
 on the input ports went into the 613 ps budget.
+
+The full run (``signoff run signoff/baelo_bsa.toml -D variant=eco -D tile_variant=base -j 6 --record --out
+build/signoff_top_v6``, 70 minutes beside other runs) read::
+
+    SIGNOFF OPEN baelo_bsa (not signed off): 27 passed; open: slack, electrical, levels; not applicable:
+    frozen, antenna, faults, record
+
+``rebuilt`` passed with the committed tile views, and ``goals`` with the die at 118,458 um2. The own scripts
+on this top and the base tile of ``closure_02_tile_rebuild`` (``make -k -j 3 own-flat-timing own-port-skew
+own-ir-target`` and ``make -k netsim-final own-cell-mix``, ``TOP_HANDOFF=eco``): reset check, BIST of all 13
+SRAMs, scan shift of all 16 top and 4 tile chains, cell mix (SLVT 14.3%, hold buffers 5.92%), port skew
+(core ports 30.0 ps at most against 47.2 ps) and the IR target (2.54% and 1.86%) pass. Flat timing fails::
+
+    setup  all                 -8.9       -497.0        192     (func and bist, slow)
+    hold   all                -11.4        -66.8         32     (every mode, fast)
+    hold   out of tiles       -11.4            -         16  u_tile3/u_unload.unload_row[0].value[3]$_DFF_P_/QN
+                                                             -> u_merge.south_unload_q[75]$_DFF_P_/D
+
+Second round
+------------
+
+A second round on the first (``make top-eco ECO_BASE=eco ECO_VARIANT=eco2
+ECO_PARASITICS=build/flow/results/asap7/baelo_bsa/eco/6_final.spef ECO_HOLD_MARGIN=10
+ECO_LONG_WIRE_REPEATERS=1``, six threads) put a BUFx4f halfway along the eight nets of few loads within 10%
+of the slew limit, among them ``out_data[19]``'s, and 11 hold buffers. It routed clean, and its own
+figures were slow setup +1.6 ps, fast hold +8.6 ps and no slew violator. Sign-off of slack and electrical
+alone (``--out build/signoff_top_eco2_pre``) read::
+
+    fail hold/func/FF: -0.000977 ns, u_tile5/unload_data[4] to u_merge.north_unload_q[28]$_DFF_P_/D;
+         1 of 10637 endpoints miss
+    fail pending/slew/*: nothing fails under the pending row baelo_bsa:electrical:slew/*: remove the row
+
+The slew pin is mended, and one tile-unload endpoint stays 1.0 ps short, because the round repaired hold on
+the views of ``tile_08_rebuild``. It was not fully signed off, and ``make top-handoff`` now runs the first
+round with these repeaters.
+
+Not checked
+-----------
+
+Where the merge registers' clock lies in a rebuilt tree, and the top's setup margin on the activation inputs
+once hold buffers are placed there by the ECO, were not measured on a routed top.

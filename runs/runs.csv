@@ -27,3 +27,5 @@ closure_02_tile_rebuild,grt,-37.5,-2101.8,-,0,not routed,-
 closure_02_tile_rebuild,final,-7.9,-90.9,-0.2,0,0,4328.3
 top_08_clock_trials_trial3,grt,24.7,0.0,1.2,0,not routed,-
 top_08_clock_trials_trial2,grt,24.8,0.0,-1.1,0,not routed,-
+closure_03_top_eco,final,2.9,0.0,-4.5,0,0,3681.5
+closure_03_top_eco_eco2,final,-,-,-1.0,0,0,-

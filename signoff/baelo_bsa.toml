@@ -3,11 +3,11 @@ design = "designs/baelo_bsa.json"
 patience = 3
 
 # Flow variants
-# The top that is signed off: base, or with -D variant=eco the ECO variant of the routed base
-# (make TOP_HANDOFF=eco). The top takes the tile's views and GDS from the tile's variant (base, or eco with
-# make TILE_HANDOFF=eco).
+# The top that is signed off: eco, the ECO variant of the routed base that is handed off (make top-handoff),
+# or base with -D variant=base. The top takes the tile's views and GDS from the tile's variant (base, or eco
+# with make TILE_HANDOFF=eco).
 [vars]
-variant = "base"
+variant = "eco"
 tile_variant = "base"
 
 [files]
