@@ -735,6 +735,35 @@ The activation budget is the tightest because the scratchpad's distribution
 network lands at the pins unregistered. That is why act_data and act_valid go
 straight into a register and act_ready is a register output.
 
+Tile boundary hold
+------------------
+
+A tile's unload outputs are captured by the merge unit's registers at the top.
+Hold there is met when the data's delay from the tile register's clock to the
+merge register's D covers the clock skew S between the two registers plus the
+hold time, the 8 ps of hold uncertainty and the error E of the tile's Liberty
+view against flat timing, less the common clock path's credit.
+
+On the worst such path of ``top_07_rebuild`` at the fast corner, the tile's
+register was clocked at 250.8 ps and the merge register at 385.0 ps, so S was
+134.2 ps. The data took 133.2 ps, 64.5 ps inside the tile to its pin and
+68.7 ps in the top's wire and repeater, against 142.1 ps required, which is
+the flat-timing miss of 8.8 ps (run record top_08_clock_trials). E is about
+5 ps there (the top's sign-off read -3.9 ps on the same path).
+
+The tile's unload outputs keep an output delay of -min 0, so the tile only
+guarantees that they change after its own mean clock arrival plus the 8 ps
+uncertainty, and it gives 52 ps or more at the fast corner (output hold
++44 ps in the sign-off runs of tile_08_rebuild and closure_02_tile_rebuild).
+The boundary's budget is carried by the top, which must keep S under the
+data's delay less about 15 ps, about 115 ps on that path. The tree builder left 134 ps, because it hung the tile's clk
+pin 62 ps early and the merge register behind a 95 um leaf wire 72 ps late.
+The tiles' clk pins are therefore hung where the tiles' registers meet the
+top's mean, which leaves S at the merge registers' own lateness, and the top's
+ECO repairs the rest with a 10 ps hold margin on the view's reading. A larger
+tile budget would cost hold buffers on every unload output of every tile for a
+skew that the top's tree sets.
+
 Core paths
 ----------
 
