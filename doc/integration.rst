@@ -832,6 +832,18 @@ condition. A timer that reads that condition the same way needs the same
 change to see the gated registers clocked in the scan modes.
 
 
+Reading the files on the handed-off netlists (sign-off runs of
+``closure_02_tile_rebuild`` and ``closure_03_top_eco``), the three tile files
+and the top's func and bist files pass ``mode-sdc-check`` at both corners.
+The top's shift and capture files do not: ``check_setup`` reports eight
+unconstrained endpoints, the ``rst_n`` pins of the eight tiles. In scan the
+core reset synchronizer is bypassed, so only the ``rst_n`` port reaches those
+pins, and the source bounds that port by ``set_max_delay`` with its hold check
+cut. Until the source constrains it as a clocked input in those modes, time
+the tiles' ``rst_n`` pins in shift and capture with an input delay of your
+own on ``rst_n``.
+
+
 Estimates
 =========
 
