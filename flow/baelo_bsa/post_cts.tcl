@@ -239,6 +239,46 @@ while 1 {
     }
 }
 utl::info FLW 959 "post-CTS: $removed clock buffers without loads removed"
+
+# Buffer the tree builder's long wires
+# The tree builder can hang a lone sink on a net whose driver stands far away: the reset synchronizer of the
+# register domain sat 94 um from its driver, on a net with no repeater, and read 103 ps of clock slew at the
+# typical corner. Every load of a tree net more than branch_reach from the net's driver gets a buffered
+# branch from the driver's place, as the taps above do. The branches built above are left alone.
+set long_loads {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]
+        || [string match clknet_tap_* [$net getName]]} {
+        continue
+    }
+    set driver NULL
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver $term
+        }
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [term_centre $driver] driver_x driver_y
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        lassign [term_centre $term] x y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance > $::branch_reach} {
+            lappend long_loads [list $net $driver_x $driver_y $term $distance]
+        }
+    }
+}
+foreach load $long_loads {
+    lassign $load net driver_x driver_y term distance
+    set repeaters [build_branch $net $driver_x $driver_y $term]
+    utl::info FLW 960 [format "post-CTS: %s/%s on %s, %.1f um from its driver, buffered with %d repeaters" \
+        [[$term getInst] getName] [[$term getMTerm] getName] [$net getName] $distance $repeaters]
+}
+utl::info FLW 961 "post-CTS: [llength $long_loads] long tree loads buffered"
 estimate_parasitics -placement
 
 # Balance the register domain's test clock
