@@ -663,8 +663,13 @@ Every clock pin that is joined to a tree after it is built (the SRAMs, the
 lockup latches beside the tiles' ``scan_in`` pins, the register domain's test
 clock) and every tile clk pin further than 60 um from its driver is reached
 over a buffered branch: a buffer at the tap and repeaters no more than 60 um
-apart, so that no clock pin hangs on a long unbuffered wire. The clock slew
-limit is 60 ps at the typical corner.
+apart, so that no clock pin hangs on a long unbuffered wire. The same rule
+holds for the nets that the tree builder makes: any sink of a tree net further
+than 60 um from the net's driver gets repeaters along the line to it, no more
+than 60 um apart, with no buffer at the driver, so that the repeater's delay
+about cancels the wire's it saves. Without it, the register domain's reset
+synchronizer hung on a 94 um leaf wire and read 103 ps of clock slew. The clock slew limit is 60 ps
+at the typical corner.
 
 Power
 -----

@@ -82,7 +82,7 @@ set ::tap_buffer_delay 25.0
 proc branch_repeaters {distance} {
     return [expr {max(0, int(ceil($distance / $::branch_reach)) - 1)}]
 }
-proc build_branch {net source_x source_y term} {
+proc build_branch {net source_x source_y term {first_stage 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -93,7 +93,7 @@ proc build_branch {net source_x source_y term} {
         $term disconnect
     }
     set input $net
-    for {set stage 0} {$stage <= $repeaters} {incr stage} {
+    for {set stage $first_stage} {$stage <= $repeaters} {incr stage} {
         set fraction [expr {double($stage) / ($repeaters + 1)}]
         lassign [free_point [expr {$source_x + $fraction * ($x - $source_x)}] \
             [expr {$source_y + $fraction * ($y - $source_y)}]] buffer_x buffer_y
@@ -240,11 +240,13 @@ while 1 {
 }
 utl::info FLW 959 "post-CTS: $removed clock buffers without loads removed"
 
-# Buffer the tree builder's long wires
+# Buffer the tree builder's long leaf wires
 # The tree builder can hang a lone sink on a net whose driver stands far away: the reset synchronizer of the
 # register domain sat 94 um from its driver, on a net with no repeater, and read 103 ps of clock slew at the
-# typical corner. Every load of a tree net more than branch_reach from the net's driver gets a buffered
-# branch from the driver's place, as the taps above do. The branches built above are left alone.
+# typical corner. Every sink of a tree net more than branch_reach from the net's driver gets repeaters
+# along the line to it, at most branch_reach apart, and no buffer at the driver, so that the repeater's
+# delay about cancels the wire's and the sink keeps its arrival. Loads that are the tree's own buffers are
+# left alone (their wires are wide and strongly driven), and so are the branches built above.
 set long_loads {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]
@@ -262,7 +264,7 @@ foreach net [$block getNets] {
     }
     lassign [term_centre $driver] driver_x driver_y
     foreach term [$net getITerms] {
-        if {![$term isInputSignal]} {
+        if {![$term isInputSignal] || [regexp {^(BUF|INV|HB)} [[[$term getInst] getMaster] getName]]} {
             continue
         }
         lassign [term_centre $term] x y
@@ -274,11 +276,11 @@ foreach net [$block getNets] {
 }
 foreach load $long_loads {
     lassign $load net driver_x driver_y term distance
-    set repeaters [build_branch $net $driver_x $driver_y $term]
-    utl::info FLW 960 [format "post-CTS: %s/%s on %s, %.1f um from its driver, buffered with %d repeaters" \
+    set repeaters [build_branch $net $driver_x $driver_y $term 1]
+    utl::info FLW 960 [format "post-CTS: %s/%s on %s, %.1f um from its driver, given %d repeaters" \
         [[$term getInst] getName] [[$term getMTerm] getName] [$net getName] $distance $repeaters]
 }
-utl::info FLW 961 "post-CTS: [llength $long_loads] long tree loads buffered"
+utl::info FLW 961 "post-CTS: [llength $long_loads] long tree sinks given repeaters"
 estimate_parasitics -placement
 
 # Balance the register domain's test clock
