@@ -244,8 +244,10 @@ puts "eco: $split_nets nets split"
 # Put a repeater halfway along long nets of few loads that break the slew limit
 # A bus wire beside its neighbours carries about twice the estimate's capacitance in coupling, so
 # repair_design, which estimates the nets that it changes, leaves such a net over the limit once routed (the
-# spine's out_data[19] kept 334 ps). With ECO_LONG_WIRE_REPEATERS set, a BUFx4f goes halfway between the
-# driver and the loads' centre of each such net.
+# spine's out_data[19] kept 334 ps). With ECO_LONG_WIRE_REPEATERS set, an ECO_REPEATER_BUFFER goes halfway
+# between the driver and the loads' centre of each such net. Where that point lies over a tile, the legalizer
+# moves the repeater back beside the driver, and the repeater then drives the whole wire alone: a BUFx4f there
+# left four loads 97 um away at 327 ps, a BUFx12f at 289 ps.
 set long_wires 0
 if {[env_var_equals ECO_LONG_WIRE_REPEATERS 1]} {
     foreach net [$block getNets] {
@@ -276,7 +278,7 @@ if {[env_var_equals ECO_LONG_WIRE_REPEATERS 1]} {
         set y [expr {($driver_y + $y / [llength $loads]) / 2}]
         set pins [lmap term $loads {sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]}]
         puts "eco: repeater on [$net getName] ([llength $loads] loads, $slew ps against $limit ps)"
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins \
+        insert_buffer -buffer_cell $::env(ECO_REPEATER_BUFFER) -load_pins $pins \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name eco_repeater -net_name eco_repeater_net
         incr long_wires
