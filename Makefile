@@ -181,6 +181,15 @@ top-sram-drop:
 		$(if $(SRAM_DROP_PDN),SRAM_DROP_PDN=$(abspath $(SRAM_DROP_PDN))) \
 		$(OPENROAD) -no_init -exit $(PROJECT_ROOT)/scripts/sram_drop.tcl
 
+# Local VSS drop of the routed top before and after the clock buffer spreading of the post-CTS hook
+.PHONY: top-cluster-drop
+top-cluster-drop:
+	$(TOP_ORFS) NUM_CORES=2 FLOW_VARIANT=cluster_drop RUN_SCRIPT=$(PROJECT_ROOT)/scripts/cluster_drop.tcl \
+		RUN_LOG_NAME_STEM=cluster_drop CLUSTER_DROP_DB=$(TOP_RESULTS)/6_final.odb \
+		CLUSTER_DROP_SPEF=$(TOP_RESULTS)/6_final.spef run
+	@grep -q '^cluster_drop: done' $(WORK_HOME)/logs/asap7/baelo_bsa/cluster_drop/cluster_drop.log \
+		|| { echo "top-cluster-drop: FAIL, see $(WORK_HOME)/logs/asap7/baelo_bsa/cluster_drop/cluster_drop.log"; exit 1; }
+
 # Floorplan and scan targets of both levels
 .PHONY: check-floorplan check-floorplan-tile check-floorplan-top
 check-floorplan: check-floorplan-tile check-floorplan-top

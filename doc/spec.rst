@@ -671,6 +671,16 @@ about cancels the wire's it saves. Without it, the register domain's reset
 synchronizer hung on a 94 um leaf wire and read 103 ps of clock slew. The clock slew limit is 60 ps
 at the typical corner.
 
+The tree builder puts sibling buffers and its balancing loads on one branch
+point, and legalization then stacks them in adjacent rows, which share their
+supply rails. Three BUFx24 stacked so at the end of an SRAM channel drew the
+top's local drop on VSS to 15.6 mV, over the top's 2.1% share. After the tree
+is built, every BUFx16 or BUFx24 clock buffer within 2 um of another is moved
+along its row by a multiple of the 5.4 um M5 strap pitch before the taps are
+joined. On that layout an own probe of the local drop (``make
+top-cluster-drop``, timer power with default activity, M9 as the source) read
+14.3 mV before the move and 10.4 mV after, at the same point.
+
 Power
 -----
 

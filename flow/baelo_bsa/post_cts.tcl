@@ -7,6 +7,13 @@ set dbu [$block getDbUnitsPerMicron]
 # The taps and repairs below can be run again from this database alone.
 write_db $::env(OBJECTS_DIR)/4_cts_tree.odb
 
+# Spread the tree's large buffers
+# Stacked BUFx24 clock buffers drew the top's local static drop over its share (spread_clock_buffers.tcl).
+source [file join [file dirname $::env(POST_CTS_TCL)] spread_clock_buffers.tcl]
+lassign [spread_clock_buffers] large_buffers spread_buffers
+utl::info FLW 962 "post-CTS: $spread_buffers of $large_buffers large clock buffers spread"
+detailed_placement
+
 # Read the constraints again with the tree built
 # Port budgets count from the registers' mean clock arrival, which exists only now. This session reads
 # every mode in turn, so the register port takes its budget as a number (BSA_FLOW_SESSION in the SDC).
