@@ -837,10 +837,11 @@ In scan the core reset synchronizers are bypassed, so only the ``rst_n`` and
 pins among them. The test procedure holds both ports high while it shifts and
 captures (section Mode sequence of the test access guide), and the top's
 shift and capture files hold them at 1 by case analysis. Read on the netlist
-and SPEF of the sign-off run of ``closure_03_top_eco``, the top's shift and
-capture files pass ``mode-sdc-check`` at both corners with that change
-(before it, ``check_setup`` reported the eight tiles' ``rst_n`` pins as
-unconstrained endpoints).
+and SPEF of the sign-off runs of the second start in
+``closure_06_release_runs``, all seven files pass ``mode-sdc-check`` at both
+corners, 14 reads in all (before that change, ``check_setup`` reported the
+eight tiles' ``rst_n`` pins as unconstrained endpoints in the top's shift and
+capture files).
 
 
 Estimates
