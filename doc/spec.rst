@@ -679,7 +679,8 @@ is built, every BUFx16 or BUFx24 clock buffer within 2 um of another is moved
 along its row by a multiple of the 5.4 um M5 strap pitch before the taps are
 joined. On that layout an own probe of the local drop (``make
 top-cluster-drop``, timer power with default activity, M9 as the source) read
-14.3 mV before the move and 10.4 mV after, at the same point.
+14.3 mV before the move and 10.4 mV after, at the same point, and sign-off of
+the next clean build read 1.29% on VSS (run record closure_06_release_runs).
 
 Power
 -----

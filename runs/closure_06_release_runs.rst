@@ -139,8 +139,8 @@ was made in this run; the row stays open (see below).
 Changes after the third start
 -----------------------------
 
-Both are in the scripts that ``make signoff`` runs, and they take effect at the next clean run. Neither has
-been through sign-off yet.
+Both are in the scripts that ``make signoff`` runs, and the fourth start below is the first clean run with
+them.
 
 * Commit 1004bc4: the ECO's long-wire repeater is a BUFx12f (table above).
 * Commit 47b9590: after the tree is built, the post-CTS hook moves every BUFx16 or BUFx24 clock buffer that
@@ -163,3 +163,48 @@ top would have been the third start's, with the same VSS hot spot.
 A trial of the BUFx12f repeater through the ECO stage on the third start's base top, run beside the next
 build, was stopped by the kernel's out-of-memory killer during its detailed route (two top routes of about
 18 GB each and a tile route at once on this 47 GB machine); it gave no figure.
+
+Fourth start (commit 47b9590)
+-----------------------------
+
+Started at 00:25 beside a CI run for part of the time. The tile was the same as in the third start (views
+equal to the committed ones byte for byte), SIGNOFF PASS with 28 passed, and ``signoff run --release`` on
+it read SIGNOFF PASS as well. Detailed routing took 36.5 minutes for the tile and 31.0 for the top (7,874
+violations after the first pass, 0 at the end).
+
+The top's post-CTS hook spread 73 of 390 large clock buffers and gave eight sinks of the register domain
+repeaters. The ECO stage::
+
+    eco before: slow setup 16.9 ps, hold 18.0 ps, 5 slew and 0 capacitance violators
+    eco before: fast setup 149.0 ps, hold -12.0 ps, 0 slew and 0 capacitance violators
+    eco: 34 long nets given a repeater
+    eco: 64 cells added, 0 resized, 25290 locked
+    eco: detailed route left 0 violations
+    eco after (changed nets estimated): fast setup 149.0 ps, hold 10.1 ps, 0 slew and 0 capacitance violators
+    eco result: slow setup 16.0 ps, hold 19.8 ps, 0 slew and 0 capacitance violators
+    eco result: fast setup 148.1 ps, hold -11.1 ps, 0 slew and 0 capacitance violators
+
+No slew violator is left. Hold at the fast corner misses on one endpoint, the scan input of
+``u_merge.south_unload_q[87]`` from ``u_merge.south_unload_q[67]``, through one HB1xp67 hold buffer. The
+launching register's clock arrives at 279.0 ps and the capturing one's at 394.7 ps. On the capture side
+the level-5 buffer ``clkbuf_5_25_0_clk_regs`` drives 52.9 fF, and its wire to the leaf buffer
+``clkbuf_leaf_116_clk_regs`` takes 70.1 ps at the fast corner: a long inner wire of the register tree,
+of the kind that the first form of the long-wire rule (first start) buffered and its second form leaves
+alone. After its hold repair the ECO's estimate read +10.1 ps at the fast corner over every endpoint, and
+the extraction of its routed result reads -11.1 ps here; why the two differ on this path was not traced.
+
+Top sign-off (``make signoff-top``, six threads)::
+
+    FAIL  slack        80 of 84 items passed, 198 s
+            fail hold/func/FF: -0.011084 ns (at least 0), u_merge.south_unload_q[67]$_DFF_P_/QN to u_merge.south_unload_q[87]$_DFF_P_/SI; 1 of 10637 endpoints miss, by 0.01108 ns in all
+    FAIL  clocks       34 of 38 items passed, 413 s
+            fail slew/func/TT: 62.532 ps (at most 60), chain3_lockup2/CLK; 1 of 4448 pins over
+    SIGNOFF FAIL baelo_bsa (not signed off): 29 passed; failed: slack, clocks; not applicable: frozen, antenna, faults
+
+Both misses of the third start are closed: no data-slew pin is over its limit, and the static drop on VSS
+is 1.2856% (9.0 mV at the same row end as before, against 15.6 mV), VDD 1.8334%. Setup is +15.8 ps, DRC,
+LVS, equivalence, the bench, gate simulation, mutants, the recorded figures and every other check pass.
+The hold miss is the one above (every mode at FF, one endpoint). The clock-pin slew miss is a lockup latch
+beside ``u_tile1``'s ``scan_in[2]`` pin, hung on a tap 100.7 um away over a branch with one repeater; its
+cause was not traced further. Both stand in ``signoff/pending``. The make run stopped at the top's
+sign-off, so the project's own scripts did not run on this pair.

@@ -34,3 +34,4 @@ closure_05_clean_signoff_tile,final,10.1,0.0,3.0,0,0,4328.3
 closure_05_clean_signoff_top,final,22.9,0.0,7.2,0,0,-
 closure_06_release_runs_tile,final,7.4,0.0,3.0,0,0,4328.3
 closure_06_release_runs_top,final,5.0,0.0,1.6,0,0,3643.4
+closure_06_release_runs_top_47b9590,final,15.8,0.0,-11.1,0,0,3656.0
