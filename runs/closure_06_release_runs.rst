@@ -208,3 +208,6 @@ The hold miss is the one above (every mode at FF, one endpoint). The clock-pin s
 beside ``u_tile1``'s ``scan_in[2]`` pin, hung on a tap 100.7 um away over a branch with one repeater; its
 cause was not traced further. Both stand in ``signoff/pending``. The make run stopped at the top's
 sign-off, so the project's own scripts did not run on this pair.
+
+``runs/baelo_bsa_routed.png`` is the fourth start's top after its ECO, drawn by
+``flow/baelo_bsa/image.tcl`` from the variant's ``6_final.odb``.
