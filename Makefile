@@ -586,6 +586,10 @@ ECO_CAP_MARGIN ?= 10
 # Sign-off's parasitics leave no estimate to cover, only the 4 to 6 ps of hold that a block loses in flat
 # timing at the top, so the hold margin is below the flow's.
 ECO_HOLD_MARGIN ?= 10
+# The delay cell in front of an endpoint that hold repair left short, and the setup slack that the endpoint
+# must keep for it: HB4xp67 takes 75 to 85 ps at the slow corner into 0.7 to 1.4 fF.
+ECO_HOLD_CELL ?= HB4xp67_ASAP7_75t_R
+ECO_HOLD_SETUP_SLACK ?= 120
 ECO_SPLIT_LOADS ?= 24
 ECO_SPLIT_BUFFER ?= BUFx12f_ASAP7_75t_L
 ECO_SCRIPT = $(PROJECT_ROOT)/flow/common/eco.tcl
@@ -597,8 +601,8 @@ ECO_VT_SWAP_ONLY ?= 0
 ECO_SETTINGS = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) ECO_PAD_SITES=$(ECO_PAD_SITES) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LONG_WIRE_REPEATERS=$(ECO_LONG_WIRE_REPEATERS) \
-	ECO_REPEATER_BUFFER=$(ECO_REPEATER_BUFFER) \
-	ECO_VT_SWAP_ONLY=$(ECO_VT_SWAP_ONLY)
+	ECO_REPEATER_BUFFER=$(ECO_REPEATER_BUFFER) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
+	ECO_HOLD_SETUP_SLACK=$(ECO_HOLD_SETUP_SLACK) ECO_VT_SWAP_ONLY=$(ECO_VT_SWAP_ONLY)
 ECO_LINKED = [1-5]_* clock_period.txt mem.json scan_chains.json
 # The flow's own extraction of the base (6_final.spef) is the same as sign-off's at every corner, as the kit has
 # one set of extraction rules, so the ECO repairs against it.

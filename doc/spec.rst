@@ -663,7 +663,14 @@ Every clock pin that is joined to a tree after it is built (the SRAMs, the
 lockup latches beside the tiles' ``scan_in`` pins, the register domain's test
 clock) and every tile clk pin further than 60 um from its driver is reached
 over a buffered branch: a buffer at the tap and repeaters no more than 60 um
-apart, so that no clock pin hangs on a long unbuffered wire. The same rule
+apart, so that no clock pin hangs on a long unbuffered wire. A repeater whose
+place on the line lies over a tile or an SRAM is moved 1 um outside the
+macro's nearest edge, which lengthens the segments on both sides: one lockup
+branch of 100.7 um took its single repeater 23 um off the line, drove
+segments of 72 and 74 um and read 62.5 ps at the typical corner (run record
+closure_06_release_runs, fourth start). The longest segment of the moved path
+is therefore split at its middle until none is longer than 60 um, and the
+tap's score counts the added repeaters into the arrival at the pin. The same rule
 holds for the nets that the tree builder makes: any sink of a tree net further
 than 60 um from the net's driver gets repeaters along the line to it, no more
 than 60 um apart, with no buffer at the driver, so that the repeater's delay
@@ -776,7 +783,17 @@ data's delay less about 15 ps, about 115 ps on that path. The tree builder left 
 pin 62 ps early and the merge register behind a 95 um leaf wire 72 ps late.
 The tiles' clk pins are therefore hung where the tiles' registers meet the
 top's mean, which leaves S at the merge registers' own lateness, and the top's
-ECO repairs the rest with a 10 ps hold margin on the view's reading. A larger
+ECO repairs the rest with a 10 ps hold margin on the view's reading.
+
+The ECO repairs against the extraction of the routed database, but
+``repair_timing`` estimates each net on which it tries a change and keeps that
+estimate when it takes the change back. On the fourth clean start's top, a
+merge register's scan input read +14.1 ps of hold in the ECO session on such
+an estimate (17.1 fF against 8.5 fF extracted), got no buffer and read
+-11.1 ps at sign-off. After its repair the ECO therefore reads the extraction
+again for every net whose pins did not change, and each endpoint still below
+half the hold margin gets an HB4xp67 in front of its pin, up to three, where
+its setup slack exceeds 120 ps. A larger
 tile budget would cost hold buffers on every unload output of every tile for a
 skew that the top's tree sets.
 

@@ -82,28 +82,65 @@ proc free_point {x y} {
 
 # Drive a clock pin over a buffered branch
 # A buffer at the source point keeps the branch's wire off the net it taps, and repeaters at most
-# branch_reach apart along the straight line to the pin keep the clock slew at the pin within sign-off's 60 ps
+# branch_reach apart along the path to the pin keep the clock slew at the pin within sign-off's 60 ps
 # (typical corner). One unbuffered branch of 100 to 200 um read up to 277 ps there.
 set ::branch_reach 60.0
 set ::tap_buffer_delay 25.0
 proc branch_repeaters {distance} {
     return [expr {max(0, int(ceil($distance / $::branch_reach)) - 1)}]
 }
+
+# Place a branch's buffers
+# Stage 0 stands at the source point, and the repeaters at even steps along the line to the pin, each moved
+# out of any macro. A repeater moved to a macro's edge lengthens the segments on both sides of it: one lockup
+# branch of 100.7 um took its single repeater 23 um off the line, drove two segments of 72 and 74 um and read
+# 62.5 ps at the typical corner. So the longest segment of the moved path is split at its middle, itself
+# moved out of any macro, until no segment is longer than branch_reach, with at most four added repeaters.
+proc path_segments {points} {
+    set lengths {}
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lappend lengths [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    return $lengths
+}
+proc branch_points {source_x source_y x y first_stage} {
+    set repeaters [branch_repeaters [expr {abs($source_x - $x) + abs($source_y - $y)}]]
+    set path [list [list $source_x $source_y]]
+    for {set stage 1} {$stage <= $repeaters} {incr stage} {
+        set fraction [expr {double($stage) / ($repeaters + 1)}]
+        lappend path [free_point [expr {$source_x + $fraction * ($x - $source_x)}] \
+            [expr {$source_y + $fraction * ($y - $source_y)}]]
+    }
+    lappend path [list $x $y]
+    for {set added 0} {$added < 4} {incr added} {
+        set lengths [path_segments $path]
+        set longest [tcl::mathfunc::max {*}$lengths]
+        if {$longest <= $::branch_reach} {
+            break
+        }
+        set index [lsearch -exact -real $lengths $longest]
+        lassign [lindex $path $index] from_x from_y
+        lassign [lindex $path $index+1] to_x to_y
+        set path [linsert $path $index+1 [free_point [expr {($from_x + $to_x) / 2.0}] [expr {($from_y + $to_y) / 2.0}]]]
+        incr repeaters
+    }
+    return [list $repeaters [lrange $path [expr {$first_stage ? 1 : 0}] end-1]]
+}
+
 proc build_branch {net source_x source_y term {first_stage 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     lassign [term_centre $term] x y
     set name [string map {\\ {} . _ / _ [ _ ] _} "[[$term getInst] getName]_[[$term getMTerm] getName]"]
-    set repeaters [branch_repeaters [expr {abs($source_x - $x) + abs($source_y - $y)}]]
+    lassign [branch_points $source_x $source_y $x $y $first_stage] repeaters points
     if {[$term getNet] ne "NULL"} {
         $term disconnect
     }
     set input $net
-    for {set stage $first_stage} {$stage <= $repeaters} {incr stage} {
-        set fraction [expr {double($stage) / ($repeaters + 1)}]
-        lassign [free_point [expr {$source_x + $fraction * ($x - $source_x)}] \
-            [expr {$source_y + $fraction * ($y - $source_y)}]] buffer_x buffer_y
+    set stage $first_stage
+    foreach point $points {
+        lassign $point buffer_x buffer_y
         set suffix [expr {$stage ? "_$stage" : ""}]
         set buffer [odb::dbInst_create $block $master clkbuf_tap_$name$suffix]
         $buffer setLocation [expr {int($buffer_x * $dbu)}] [expr {int($buffer_y * $dbu)}]
@@ -112,6 +149,7 @@ proc build_branch {net source_x source_y term {first_stage 0}} {
         set input [odb::dbNet_create $block clknet_tap_$name$suffix]
         $input setSigType CLOCK
         [$buffer findITerm Y] connect $input
+        incr stage
     }
     $term connect $input
     return $repeaters
@@ -119,11 +157,12 @@ proc build_branch {net source_x source_y term {first_stage 0}} {
 
 # Join a pin to the register tree
 # The tap scores its arrival's distance from the target plus a weight in ps for each um to the pin, so that
-# a near tap wins over a far one of a slightly better arrival. The branch's buffers count into the arrival
-# at the pin, and the target allows for them. At 3 ps/um a tap 30 um away cost as much as 90 ps of arrival,
-# and the lockups took late leaves beside the tiles, so the SRAMs, the lockups and the clock mux's test input
-# are weighted at 0.5 ps/um, still above what the buffered branch's own wire costs. At 1 ps/um three SRAMs
-# took taps with a lead of 28 to 36 ps instead of 100 ps, and weight4 missed hold at the fast corner.
+# a near tap wins over a far one of a slightly better arrival. The branch's buffers, the repeaters added
+# around macros included, count into the arrival at the pin, and the target allows for them. At 3 ps/um a
+# tap 30 um away cost as much as 90 ps of arrival, and the lockups took late leaves beside the tiles, so the
+# SRAMs, the lockups and the clock mux's test input are weighted at 0.5 ps/um, still above what the buffered
+# branch's own wire costs. At 1 ps/um three SRAMs took taps with a lead of 28 to 36 ps instead of 100 ps, and
+# weight4 missed hold at the fast corner.
 proc hang_on_tree {term target {weight 3.0}} {
     lassign [term_centre $term] x y
     set best {}
@@ -132,6 +171,12 @@ proc hang_on_tree {term target {weight 3.0}} {
         lassign $tap net tap_x tap_y arrival
         set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
         set buffers [expr {1 + [branch_repeaters $distance]}]
+        set score [expr {abs($arrival + $buffers * $::tap_buffer_delay - $target) + $weight * $distance}]
+        # Count the repeaters that the branch will get only where the tap can still win
+        if {$score - 4 * $::tap_buffer_delay >= $best_score} {
+            continue
+        }
+        set buffers [expr {1 + [lindex [branch_points $tap_x $tap_y $x $y 0] 0]}]
         set score [expr {abs($arrival + $buffers * $::tap_buffer_delay - $target) + $weight * $distance}]
         if {$score < $best_score} {
             set best $tap

@@ -295,6 +295,102 @@ if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
 }
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# Read the extraction again on the nets that kept their pins
+# repair_timing estimates each net on which it tries a change, and keeps the estimate when it takes the
+# change back. One such net, a flop output with two loads, read 17.1 fF against 8.5 fF extracted: its
+# endpoint read +14.1 ps of hold in the session, got no buffer, and read -11.1 ps once routed (run record
+# closure_06_release_runs, fourth start). Each corner's SPEF is read again from a copy that holds only the
+# nets whose pins are unchanged, so that only new and changed nets stay estimated.
+proc spef_subset {source target keep} {
+    set in [open $source]
+    set out [open $target w]
+    set names [dict create]
+    set nets 0
+    set copy 1
+    while {[gets $in line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            set id [lindex [split $line] 1]
+            set name [expr {[dict exists $names $id] ? [dict get $names $id] : $id}]
+            set copy [dict exists $keep [string map {\\ {}} $name]]
+            incr nets $copy
+        } elseif {!$nets && [regexp {^(\*\d+) (\S+)$} $line all id name]} {
+            dict set names $id $name
+        }
+        if {$copy} {
+            puts $out $line
+        }
+        if {[string match {\*END*} $line]} {
+            set copy 1
+        }
+    }
+    close $in
+    close $out
+    return $nets
+}
+proc reannotate {stage} {
+    set block [ord::get_db_block]
+    set keep [dict create]
+    dict for {name pins} [net_pins $block] {
+        if {[dict exists $::pins_before $name] && [dict get $::pins_before $name] eq $pins} {
+            dict set keep [string map {\\ {}} $name] 1
+        }
+    }
+    set subsets [dict create]
+    dict for {corner spef} $::spef_files {
+        if {![dict exists $subsets $spef]} {
+            set subset $::env(RESULTS_DIR)/eco_unchanged_[dict size $subsets].spef
+            set nets [spef_subset $spef $subset $keep]
+            puts "eco $stage: $nets of [dict size $keep] unchanged nets read again from $spef"
+            dict set subsets $spef $subset
+        }
+        read_spef -corner $corner [dict get $subsets $spef]
+    }
+    dict for {spef subset} $subsets {
+        file delete $subset
+    }
+}
+set ::pins_before $pins_before
+set ::spef_files $spef_files
+reannotate "after repair"
+report_eco "after repair (changed nets estimated)"
+
+# Put delay cells in front of the endpoints that the repair left short
+# repair_timing can leave endpoints short of its margin, and leaves short again the ones that its estimate
+# misread. Each endpoint still below half the hold margin on the extraction gets an ECO_HOLD_CELL in front of
+# its pin, where its setup slack exceeds ECO_HOLD_SETUP_SLACK, the cell's slow delay with room. Such a cell
+# drives only its pin, so it gives less than it does on a wire, and its slow edge raises the flop's hold
+# time: an HB1xp67 there gave 12 ps and took 6 ps back, so the cell is an HB4xp67 (about 39 ps at the fast
+# corner), and an endpoint that is still short gets another, up to three.
+set hold_floor [expr {$::env(ECO_HOLD_MARGIN) / 2.0}]
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set short {}
+    foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max $hold_floor] {
+        lappend short [get_full_name [get_property $end endpoint]] [get_property $end slack]
+    }
+    set delayed 0
+    foreach {name slack} $short {
+        set pin [get_pins -quiet $name]
+        set setup [expr {[llength $pin] ? [get_property $pin slack_max] : "none"}]
+        if {![string is double -strict $setup] || $setup < $::env(ECO_HOLD_SETUP_SLACK)} {
+            puts [format "eco: %s left at %.1f ps of hold, its setup slack %s ps" $name $slack $setup]
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] valid x y
+        puts [format "eco: %s at %.1f ps of hold, setup %.1f ps, given a delay cell" $name $slack $setup]
+        insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_hold -net_name eco_hold_net
+        incr delayed
+    }
+    puts "eco: pass $pass, [expr {[llength $short] / 2}] endpoints below $hold_floor ps of hold, $delayed given a delay cell"
+    if {!$delayed} {
+        break
+    }
+    reannotate "after delay cells, pass $pass"
+    report_eco "after delay cells, pass $pass (changed nets estimated)"
+}
+
 # Legalize only new and resized cells
 set locked {}
 set added 0
@@ -483,6 +579,7 @@ log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+reannotate "after route"
 report_eco "after (changed nets estimated)"
 
 # Save as the fill step of the ECO variant
