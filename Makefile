@@ -649,7 +649,7 @@ top-eco: top-views
 
 # The top's ECO variant for the hand-off (TOP_HANDOFF=eco)
 # Its hold margin covers the tile-unload paths, which the tile's Liberty view reads about 5 ps better than
-# flat timing. Setup is repaired to 5 ps: the routed base of the release run read -19.3 ps on 24 BIST
+# flat timing. Setup is repaired to 5 ps: the routed base of commit 5b04089 read -19.3 ps on 24 BIST
 # write-data inputs of u_sram_weight4 (two long nets of 72 and 87 ps) after +20.3 ps at global route, and the
 # repair read +5.9 ps on the extraction after resizing four cells.
 top-handoff: top-final
