@@ -597,12 +597,14 @@ ECO_PAD_SITES ?= 0
 ECO_SETUP_MARGIN ?=
 ECO_LONG_WIRE_REPEATERS ?= 0
 ECO_REPEATER_BUFFER ?= BUFx12f_ASAP7_75t_L
+ECO_SETUP_WIRE_DELAY ?=
 ECO_VT_SWAP_ONLY ?= 0
 ECO_SETTINGS = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) ECO_PAD_SITES=$(ECO_PAD_SITES) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LONG_WIRE_REPEATERS=$(ECO_LONG_WIRE_REPEATERS) \
 	ECO_REPEATER_BUFFER=$(ECO_REPEATER_BUFFER) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
-	ECO_HOLD_SETUP_SLACK=$(ECO_HOLD_SETUP_SLACK) ECO_VT_SWAP_ONLY=$(ECO_VT_SWAP_ONLY)
+	ECO_HOLD_SETUP_SLACK=$(ECO_HOLD_SETUP_SLACK) ECO_SETUP_WIRE_DELAY=$(ECO_SETUP_WIRE_DELAY) \
+	ECO_VT_SWAP_ONLY=$(ECO_VT_SWAP_ONLY)
 ECO_LINKED = [1-5]_* clock_period.txt mem.json scan_chains.json
 # The flow's own extraction of the base (6_final.spef) is the same as sign-off's at every corner, as the kit has
 # one set of extraction rules, so the ECO repairs against it.
@@ -650,10 +652,12 @@ top-eco: top-views
 # The top's ECO variant for the hand-off (TOP_HANDOFF=eco)
 # Its hold margin covers the tile-unload paths, which the tile's Liberty view reads about 5 ps better than
 # flat timing. Setup is repaired to 5 ps: the routed base of commit 5b04089 read -19.3 ps on 24 BIST
-# write-data inputs of u_sram_weight4 (two long nets of 72 and 87 ps) after +20.3 ps at global route, and the
-# repair read +5.9 ps on the extraction after resizing four cells.
+# write-data inputs of u_sram_weight4 (two long nets of 72 and 87 ps) after +20.3 ps at global route.
+# Resizing alone read +5.9 ps on its estimate and -23.0 ps once routed, so each wire of more than 40 ps on a
+# path short of the setup margin gets a repeater (eco.tcl): on the same base sign-off then read +1.1 ps.
 top-handoff: top-final
-	$(MAKE) top-eco ECO_VARIANT=$(TOP_HANDOFF) ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_LONG_WIRE_REPEATERS=1
+	$(MAKE) top-eco ECO_VARIANT=$(TOP_HANDOFF) ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_LONG_WIRE_REPEATERS=1 \
+		ECO_SETUP_WIRE_DELAY=40
 
 # ECO without sign-off's parasitics, which must stop before the database is read
 tile-eco-negative:

@@ -10,11 +10,11 @@ baelo_bsa,core_area_um2,115491
 baelo_bsa,die_area_um2,118458
 baelo_bsa,excepted_endpoints,980
 baelo_bsa,exceptions,24
-baelo_bsa,hold_slack_ns,0.007182
+baelo_bsa,hold_slack_ns,0.004336
 baelo_bsa,max_delays_ns,0.9434
 baelo_bsa,period_ns,0.9434
 baelo_bsa,power_mw,193.895
-baelo_bsa,setup_slack_ns,0.022965
+baelo_bsa,setup_slack_ns,0.00108
 baelo_bsa,synth_cells,20462
 baelo_bsa,timed_endpoints,43388
 baelo_bsa,wire_length_um,359035

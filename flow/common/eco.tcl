@@ -248,6 +248,37 @@ puts "eco: $split_nets nets split"
 # between the driver and the loads' centre of each such net. Where that point lies over a tile, the legalizer
 # moves the repeater back beside the driver, and the repeater then drives the whole wire alone: a BUFx4f there
 # left four loads 97 um away at 327 ps, a BUFx12f at 289 ps.
+#
+# With ECO_SETUP_WIRE_DELAY set as well, a net of a path short of ECO_SETUP_MARGIN whose extracted wire takes
+# longer than that to one of its loads gets the same repeater, whatever its slew. The routed base of commit
+# 5b04089 read -19.3 ps on the BIST write data of u_sram_weight4, where a BUFx3 and an AND2x4 drove wires of
+# 72 and 87 ps at 237 and 265 ps of slew, under the slew rule's threshold. Setup repair resized the buffer,
+# read +5.9 ps on its estimate of the changed nets and -23.0 ps once routed (run record closure_07_release).
+set setup_wires [dict create]
+if {[env_var_equals ECO_LONG_WIRE_REPEATERS 1] && [env_var_exists_and_non_empty ECO_SETUP_WIRE_DELAY]
+    && [env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+    foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_SETUP_MARGIN)] {
+        set previous_pin ""
+        set previous_arrival 0
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous_pin ne "" && [get_property $previous_pin direction] eq "output"
+                && [get_property $pin direction] eq "input"} {
+                set wire [expr {$arrival - $previous_arrival}]
+                set name [string map {\\ {}} [get_full_name [get_nets -of_objects $pin]]]
+                if {$wire > $::env(ECO_SETUP_WIRE_DELAY)
+                    && (![dict exists $setup_wires $name] || [dict get $setup_wires $name] < $wire)} {
+                    dict set setup_wires $name $wire
+                }
+            }
+            set previous_pin $pin
+            set previous_arrival $arrival
+        }
+    }
+    puts "eco: [dict size $setup_wires] nets of paths short of $::env(ECO_SETUP_MARGIN) ps of setup with a wire over $::env(ECO_SETUP_WIRE_DELAY) ps"
+}
 set long_wires 0
 if {[env_var_equals ECO_LONG_WIRE_REPEATERS 1]} {
     foreach net [$block getNets] {
@@ -262,8 +293,13 @@ if {[env_var_equals ECO_LONG_WIRE_REPEATERS 1]} {
         sta::redirect_string_begin
         report_check_types -max_slew -net [sta::find_net [$net getName]] -max_count 1 -digits 2
         set check [sta::redirect_string_end]
-        if {![regexp {\n\S+\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \((?:VIOLATED|MET)\)} $check all limit slew]
-            || $slew <= $limit * (1 - $slew_margin / 100.0)} {
+        set wire_name [string map {\\ {}} [$net getName]]
+        if {[dict exists $setup_wires $wire_name]} {
+            set reason [format "a %.1f ps wire on a path short of setup" [dict get $setup_wires $wire_name]]
+        } elseif {[regexp {\n\S+\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \((?:VIOLATED|MET)\)} $check all limit slew]
+            && $slew > $limit * (1 - $slew_margin / 100.0)} {
+            set reason "$slew ps against $limit ps"
+        } else {
             continue
         }
         lassign [[lindex $drivers 0] getAvgXY] valid driver_x driver_y
@@ -277,7 +313,7 @@ if {[env_var_equals ECO_LONG_WIRE_REPEATERS 1]} {
         set x [expr {($driver_x + $x / [llength $loads]) / 2}]
         set y [expr {($driver_y + $y / [llength $loads]) / 2}]
         set pins [lmap term $loads {sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]}]
-        puts "eco: repeater on [$net getName] ([llength $loads] loads, $slew ps against $limit ps)"
+        puts "eco: repeater on [$net getName] ([llength $loads] loads, $reason)"
         insert_buffer -buffer_cell $::env(ECO_REPEATER_BUFFER) -load_pins $pins \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name eco_repeater -net_name eco_repeater_net

@@ -1,0 +1,140 @@
+Release run
+===========
+
+The release run is one ``make -k signoff`` from a clean clone of commit 0bf51ee, with ``build/`` an empty
+folder: the tile and the top from synthesis, side by side, the tile's swap-only ECO and views, the top's
+ECO, the sign-off command at both levels and then the project's own scripts. The first two sections below
+are the misses of the fourth start of ``closure_06_release_runs`` (commit 47b9590) and the fixes that
+commit 0167a90 made for them, each judged on that start's databases. A first start at commit 5b04089 then
+showed a setup miss at the top's routed base, fixed in commit e25b920 (comment in 0bf51ee) before the
+release run.
+
+Clock-pin slew at ``chain3_lockup2``
+------------------------------------
+
+The fourth start's top failed one clock pin at the typical corner::
+
+    FAIL  clocks       34 of 38 items passed, 413 s
+            fail slew/func/TT: 62.532 ps (at most 60), chain3_lockup2/CLK; 1 of 4448 pins over
+
+The post-CTS hook moves each lockup latch to its tile's ``scan_in`` pin and hangs its clock on the
+register tree over a buffered branch, with repeaters at even steps along the straight line from the tap to
+the pin. The line of ``chain3_lockup2`` (100.7 um) crossed a tile, and the one repeater on it was moved to
+the tile's nearest edge, 23 um off the line. A probe of the routed base (buffer places read from the
+database) gave the branch's segments as built::
+
+    chain3_lockup2_CLK     100.0 um  built 1  segs 74 72
+    chain13_lockup0_CLK    107.9 um  built 1  segs 80 74
+    chain14_lockup0_CLK    183.5 um  built 3  segs 27 92 21 44
+
+Fifteen of the 16 lockup branches had a segment over 60 um (up to 92 um); the SRAM and tile branches had
+none over 61 um. The other lockups passed with last segments of up to 74 um, so the slew is not set by the
+length alone (the route decides too), but 60 um is the rule that the branches are built to.
+
+Fix (commit 0167a90, ``flow/baelo_bsa/post_cts.tcl``, section "Place a branch's buffers"): after the
+repeaters are placed and moved out of the macros, the longest segment of the moved path is split at its
+middle, itself moved out of any macro, until no segment is longer than 60 um (at most four added
+repeaters). The tap's score counts the added repeaters into the arrival at the pin, so a tap whose path
+needs more repeaters is chosen only if its arrival still meets the target.
+
+Judged by running the top's clock-tree stage again on the fourth start's placement: every built segment is
+60 um or shorter; the lockups took 1 to 5 repeaters (1 to 3 before), and ``u_tile5/clk`` took a nearer tap
+with no repeater in place of one 94 um away with one. At global route the worst setup read +20.3 ps and
+the worst hold -0.2 ps, against +22.7 ps and +3.3 ps on the fourth start (flow reports
+``5_global_route.rpt``).
+
+Hold at ``u_merge.south_unload_q[87]``
+--------------------------------------
+
+The fourth start's top failed hold at the fast corner in every mode on one endpoint::
+
+    FAIL  slack        80 of 84 items passed, 198 s
+            fail hold/func/FF: -0.011084 ns (at least 0), u_merge.south_unload_q[67]$_DFF_P_/QN to u_merge.south_unload_q[87]$_DFF_P_/SI; 1 of 10637 endpoints miss, by 0.01108 ns in all
+
+Its capture clock comes through ``clkbuf_5_25_0_clk_regs``, whose net runs about 200 um (a 38 um detour
+on M4, 90 um down M5, back on M4) to three leaf buffers 91 um below the driver. Both extractions agree on
+it (33.3 fF of wire, 4.2 kOhm), and the wire takes 70.1 ps at the fast corner, so the register is clocked
+115.7 ps after the one that launches into it.
+
+The top's ECO read this endpoint at -12.0 ps before its repair and the whole design at +10.1 ps after it
+(log ``6_eco.log`` of the fourth start), yet it added nothing on the path. A probe that ran the ECO's steps
+one by one on the same base read the endpoint after each::
+
+    probe src_placement: endpoint hold slack -12.03
+    probe repair_design: endpoint hold slack -12.03
+    probe repair_hold:   endpoint hold slack 14.10
+
+with the launching flop's output net unchanged in its pins but read at 17.1 fF of wire after
+``repair_timing -hold``, against 8.5 fF in the SPEF. ``repair_timing`` estimates each net on which it
+tries a change and keeps that estimate when it takes the change back; the placement estimate reads this
+100 um net at twice its extracted capacitance, which slows the launch by 13 ps and hides the miss.
+
+Fix (commit 0167a90, ``flow/common/eco.tcl``, sections "Read the extraction again on the nets that kept
+their pins" and "Put delay cells in front of the endpoints that the repair left short"): after the repair
+every net whose pins did not change reads its extraction again from a copy of the SPEF that holds only
+those nets, and each endpoint still below half the hold margin (5 ps) gets an HB4xp67 in front of its pin
+where its setup slack exceeds 120 ps, in up to three passes. The first form used an HB1xp67: driving only
+the pin it gave 12 ps, and its slow edge raised the flop's hold time from 2.1 to 8.4 ps, so the design
+read -27.8 ps after it.
+
+Judged on the fourth start's routed base up to the route (the ECO's own log lines)::
+
+    eco after repair (changed nets estimated): fast setup 149.0 ps, hold -18.1 ps
+    eco: pass 1, 11 endpoints below 5.0 ps of hold, 11 given a delay cell
+    eco after delay cells, pass 1 (changed nets estimated): fast setup 149.0 ps, hold 1.1 ps
+    eco: pass 2, 1 endpoints below 5.0 ps of hold, 1 given a delay cell
+    eco after delay cells, pass 2 (changed nets estimated): fast setup 149.0 ps, hold 5.2 ps
+
+Read on the extraction, the repair had left seven endpoints below -11 ps (six of them spine data inputs
+behind the ECO's long-wire repeaters), not one. The long, late inner wire of the register tree stays as the
+tree builder and router left it; the ECO covers its skew.
+
+First start (commit 5b04089)
+----------------------------
+
+The top's clock tree came out as judged (the same lockup and tile branches, setup -21.1 ps and hold
++11.4 ps at the clock-tree stage's placement estimate), and detailed routing took 29 minutes to 0
+violations. The routed base read setup -19.3 ps at the slow corner, against +16.9 ps on the fourth start
+of ``closure_06_release_runs``, on 24 BIST write-data inputs of ``u_sram_weight4`` (flow report
+``6_finish.rpt`` and a probe on the base's extraction)::
+
+    u_sram_weight4.u_macro/wd_in[61] (fakeram_256x64) 1290.8 1310.1  -19.3 (VIOLATED)
+    u_sram_weight4.u_macro/wd_in[52] (fakeram_256x64) 1290.8 1308.9  -18.2 (VIOLATED)
+    ...
+    u_sram_weight4.u_macro/wd_in[32] (fakeram_256x64) 1290.8 1293.9   -3.1 (VIOLATED)
+
+All of them share ``u_mbist.bist_hold`` and two long nets of the BIST write-data fan-out, which took
+86.7 ps and 72.1 ps of wire at 265 and 237 ps of slew. At global route the same design read +20.3 ps, so
+the route cost the path about 40 ps; the top's ECO had no setup repair (``ECO_SETUP_MARGIN`` unset) and
+the flow's own repair had stopped at its 25 ps margin on the estimate.
+
+The ECO stage of that start, the new hold steps' first use in a make run, read::
+
+    eco after repair (changed nets estimated): fast setup 145.0 ps, hold -22.2 ps
+    eco: pass 1, 5 endpoints below 5.0 ps of hold, 5 given a delay cell
+    eco after delay cells, pass 1 (changed nets estimated): fast setup 145.0 ps, hold 5.5 ps
+
+Fix (commit e25b920): ``make top-handoff`` runs the ECO with ``ECO_SETUP_MARGIN=5``. Judged on that
+start's routed base up to the ECO's route: ``repair_timing -setup`` found 51 endpoints and resized four
+cells (one up, three to a faster threshold voltage), and the extraction then read setup +5.9 ps and, after
+the delay cells, hold +5.5 ps. The start was left to run on, so that its sign-off shows every other
+check on the same layout.
+
+The start's sign-off read (the top's from 05:11 to 05:50 UTC, 39 minutes, most of it the DRC deck)::
+
+    SIGNOFF PASS bsa_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  clocks       38 of 38 items passed, 575 s
+    FAIL  slack        82 of 84 items passed, 321 s
+            fail setup/func/SS: -0.019514 ns (at least 0), u_mbist.bist_hold$_SDFF_PN0_/QN to u_sram_weight4.u_macro/wd_in[61]; 26 of 10647 endpoints miss, by 0.2754 ns in all
+    FAIL  record       20 of 21 items passed, 0 s
+            fail setup_slack_ns: -0.019514, recorded as 0.022965 (within 0.0189)
+    SIGNOFF FAIL baelo_bsa (not signed off): 29 passed; failed: slack, record; not applicable: frozen, antenna, faults
+
+So both misses of the fourth start are closed on this layout: no clock pin is over 60 ps, and hold meets
+at every corner in every mode (+4.35 ps, figure ``hold_slack_ns``). The tile's views equal the committed
+ones (``rebuilt``, 5 of 5), and DRC, LVS, IR drop, the electrical checks and the rest pass.
+
+Release run (commit 0bf51ee)
+----------------------------
+
+@RELEASE_RESULTS@
