@@ -869,10 +869,13 @@ Some figures rest on models that are not final, and they are estimates:
 Open misses
 ===========
 
-Baelo-BSA is not signed off. In the sign-off run of ``top_07_rebuild`` the top
-reads SIGNOFF OPEN with 26 checks passed, and in that of ``tile_08_rebuild``
-the tile reads SIGNOFF OPEN with 25 passed. The misses below were open at the
-time of the named runs.
+Baelo-BSA is not signed off at the top. In the second clean start of
+``closure_07_release`` (commit 0bf51ee) the tile reads SIGNOFF PASS with 28
+checks passed, and the top reads SIGNOFF FAIL with 29 passed, on the miss
+below alone. The misses of the earlier runs that this guide listed here (the
+tile's bank-select slew, the top's hold at the fast corner and on the spine,
+the spine's data slew, the flat-timing hold into ``u_merge`` and the lockup
+clock pins) are closed in that run.
 
 .. list-table:: Open misses
    :header-rows: 1
@@ -883,41 +886,17 @@ time of the named runs.
      - Figure
      - Limit
      - Run
-   * - bsa_tile
-     - Data slew
-     - 40 pins of one bank-select net (92 loads on one BUFx24) at up to
-       347.6 ps at the fast corner and 8 pins at 324.4 ps at the typical
-       corner. The ECO stage splits the net, but its route did not come clean
-       (``tile_09_eco``), so the base tile is used.
-     - 320 ps
-     - tile_08_rebuild
    * - baelo_bsa
-     - Hold, fast corner, every mode
-     - Six endpoints, up to -6.8 ps and 21.2 ps in all: three write-data pins
-       of ``u_sram_weight4`` (-6.8, -2.3 and -2.0 ps), ``scan_in[8]`` into
-       ``u_issue`` (-4.8 ps), an unload path from ``u_tile3`` into ``u_merge``
-       (-3.9 ps) and one more. The ECO stage was not run on this database.
+     - Setup, slow corner, func and bist
+     - -23.0 ps on 28 BIST write-data inputs of ``u_sram_weight4`` (336.7 ps
+       in all), from ``u_mbist.bist_hold`` over two wires of 87 and 72 ps.
+       Flat timing reads the same. With the ECO rule of commit dc55f26 the
+       same routed base reads +1.1 ps at sign-off's slack check; no clean run
+       of that commit has been made yet.
      - 0 ps
-     - top_07_rebuild
-   * - baelo_bsa
-     - Data slew, slow corner
-     - Three pins on long nets of the broadcast spine, up to 386.0 ps
-       (``u_broadcast_spine.out_data[14]``) and 334.4 ps (``out_data[19]``).
-       The ECO stage was not run on this database.
-     - 320 ps
-     - top_07_rebuild
-   * - baelo_bsa
-     - Levels
-     - Reads the tile's open verdict.
-     -
-     - top_07_rebuild
-   * - both
-     - Flat timing, hold, fast corner
-     - -8.8 ps on 16 endpoints (-63.2 ps in all), 11 of them unload paths
-       from the tiles into ``u_merge``.
-     - 0 ps
-     - top_07_rebuild
+     - closure_07_release
 
-Setup in every mode, the port budgets, the clock-pin slew, the static drop,
-the hold-buffer area, the SLVT share, the port-register skew, the scan shift
-through all 16 chains and the BIST through the TAP passed in the same runs.
+Hold in every mode (+4.35 ps at the top, +3.0 ps in the tile), the port
+budgets, the clock-pin slew (41.9 ps), the static drop, the hold-buffer area,
+the SLVT share, the port-register skew, the reset X-check, the scan shift
+through all 16 chains and the BIST through the TAP passed in the same run.

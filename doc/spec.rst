@@ -793,7 +793,16 @@ an estimate (17.1 fF against 8.5 fF extracted), got no buffer and read
 -11.1 ps at sign-off. After its repair the ECO therefore reads the extraction
 again for every net whose pins did not change, and each endpoint still below
 half the hold margin gets an HB4xp67 in front of its pin, up to three, where
-its setup slack exceeds 120 ps. A larger
+its setup slack exceeds 120 ps.
+
+The top's ECO also repairs setup to 5 ps. A resize reads its changed nets on
+the placement estimate, which hides a path whose delay lies in its wires: on
+the routed base of commit 5b04089 the BIST write data of ``u_sram_weight4``
+read -19.3 ps, with two wires of 87 and 72 ps, and a resized buffer read
++5.9 ps in the ECO and -23.0 ps once routed (run record closure_07_release).
+So every net of a path short of the setup margin whose extracted wire takes
+more than 40 ps to a load gets a BUFx12f halfway along it first; on the same
+base sign-off then read setup +1.1 ps and hold +4.3 ps. A larger
 tile budget would cost hold buffers on every unload output of every tile for a
 skew that the top's tree sets.
 

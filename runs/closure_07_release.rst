@@ -1,13 +1,15 @@
 Release run
 ===========
 
-The release run is one ``make -k signoff`` from a clean clone of commit 0bf51ee, with ``build/`` an empty
-folder: the tile and the top from synthesis, side by side, the tile's swap-only ECO and views, the top's
-ECO, the sign-off command at both levels and then the project's own scripts. The first two sections below
+Each start below is one ``make -k signoff`` from a clean clone of the named commit, with ``build/`` an
+empty folder: the tile and the top from synthesis, side by side, the tile's swap-only ECO and views, the
+top's ECO, the sign-off command at both levels and then the project's own scripts. The first two sections
 are the misses of the fourth start of ``closure_06_release_runs`` (commit 47b9590) and the fixes that
-commit 0167a90 made for them, each judged on that start's databases. A first start at commit 5b04089 then
-showed a setup miss at the top's routed base, fixed in commit e25b920 (comment in 0bf51ee) before the
-release run.
+commit 0167a90 made for them, each judged on that start's databases. The first start here (commit
+5b04089) closed both and showed a setup miss at the top's routed base. The second (commit 0bf51ee) was
+meant as the release run; its top ECO mis-estimated that path, and it read SIGNOFF FAIL at the top on
+setup alone. Commit dc55f26 holds the fix, judged on the second start's routed base; the clean run that
+proves it is the next start.
 
 Clock-pin slew at ``chain3_lockup2``
 ------------------------------------
@@ -134,7 +136,102 @@ So both misses of the fourth start are closed on this layout: no clock pin is ov
 at every corner in every mode (+4.35 ps, figure ``hold_slack_ns``). The tile's views equal the committed
 ones (``rebuilt``, 5 of 5), and DRC, LVS, IR drop, the electrical checks and the rest pass.
 
-Release run (commit 0bf51ee)
+Second start (commit 0bf51ee)
+-----------------------------
+
+The tile and the top's routed base came out as in the first start (the same figures at every flow stage,
+with the thread counts pinned). The top's ECO, now with setup repair to 5 ps, read::
+
+    eco before: slow setup -19.3 ps, hold 15.1 ps, 4 slew and 0 capacitance violators
+    eco after repair (changed nets estimated): slow setup 5.9 ps, hold 15.1 ps, 0 slew and 0 capacitance violators
+    eco after delay cells, pass 1 (changed nets estimated): fast setup 145.0 ps, hold 5.5 ps, 0 slew and 0 capacitance violators
+    eco result: slow setup -23.0 ps, hold 15.1 ps, 0 slew and 0 capacitance violators
+    eco result: fast setup 143.2 ps, hold 5.5 ps, 0 slew and 0 capacitance violators
+
+``repair_timing -setup`` had resized four cells, among them the buffer between the two long wires
+(``place5315``, BUFx3 to BUFx4 in SLVT). Its nets then carried placement estimates, and routed they read as
+before: the path arrived 3 ps later than on the base. Sign-off::
+
+    SIGNOFF PASS bsa_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    FAIL  slack        82 of 84 items passed, 224 s
+            fail setup/func/SS: -0.022996 ns (at least 0), u_mbist.bist_hold$_SDFF_PN0_/QN to u_sram_weight4.u_macro/wd_in[52]; 28 of 10647 endpoints miss, by 0.3367 ns in all
+    FAIL  record       20 of 21 items passed, 0 s
+            fail setup_slack_ns: -0.022996, recorded as 0.022965 (within 0.0189)
+    SIGNOFF FAIL baelo_bsa (not signed off): 29 passed; failed: slack, record; not applicable: frozen, antenna, faults
+
+Every other check of the top passed, among them clocks (worst clock-pin slew 41.9 ps at the typical
+corner), electrical, IR (1.83%), DRC and LVS; hold met at +4.35 ps. The tile read setup +7.4 ps, hold
++3.0 ps and a clock-pin slew of 29.6 ps, as in ``closure_06_release_runs``.
+
+The make run stopped at the top's sign-off, so the project's own scripts were started by hand on the same
+databases (``make -k own-checks netsim-final`` in the start's clone, beside the top's DRC):
+
+===========================================  ==============================================================
+script                                       result
+===========================================  ==============================================================
+flat timing, func and bist, slow corner      FAIL: setup -23.0 ps on the same 28 endpoints; into the
+                                             tiles +52.3 ps, out of them +232.2 ps
+flat timing, every mode at the fast corner,  PASS: hold +2.6 ps (fast), +14.2 ps (slow); into the tiles
+shift and capture at the slow corner         +35.8 ps, out of them +14.3 ps at the fast corner
+cell mix                                     PASS: SLVT 19.5% (tile), 15.7% (top), 19.1% (both);
+                                             hold-buffer area 5.12% at each level
+port skew, 14 runs                           PASS: tile 13.1 ps, top 34.3 ps (core ports, limit 47.2 ps)
+IR target over both levels                   PASS: VDD 0.204% + 1.834% = 2.037%, 2.547% at 1.25 times
+                                             the workload's power; VSS 1.483%, 1.853%
+reset X-check on the final netlist           PASS
+BIST of all 13 SRAMs through the TAP         PASS
+scan shift, 4 tile and 16 top chains         PASS: 1,239 to 1,240 and 2,750 to 2,753 cells, 18 lockups
+scan definitions                             PASS
+===========================================  ==============================================================
+
+Wall time of the start, on this machine's 15 cores (the first start's sign-off and own runs shared them
+until 05:50 UTC; minutes from the flow's logs and the files' times):
+
+=======================================================  ==========
+stage                                                    minutes
+=======================================================  ==========
+tile, synthesis to the end of global route               12.1
+tile, detailed route                                     46.4
+tile, final report, swap-only ECO and views              7.5
+tile sign-off                                            12.3
+top, synthesis to the end of global route                21.7
+top, detailed route                                      37.8
+top, final report of the base                            6.2
+top ECO, to its route and fill                           25.6
+top ECO, final report, GDS and its own figures           5.6
+top sign-off                                             38.6
+``make -k signoff``, start to the top's verdict          142.4
+own scripts (by hand, beside the top's DRC)              41
+=======================================================  ==========
+
+Setup wires of the ECO
+----------------------
+
+Resizing cannot mend a path whose delay is in its wires, and the ECO cannot see that, since it estimates
+every net that it changes. Commit dc55f26 adds a rule to the ECO's long-wire step (``flow/common/eco.tcl``,
+``ECO_SETUP_WIRE_DELAY``, 40 ps in ``make top-handoff``): every net of a path short of the setup margin
+whose extracted wire takes longer than 40 ps to a load gets the halfway BUFx12f repeater that the slew rule
+gives. Run on the second start's routed base as variant ``ecotrial`` (``make top-eco`` with the hand-off
+settings and the rule), it found three such nets and gave a repeater to the two with few loads::
+
+    eco: 3 nets of paths short of 5 ps of setup with a wire over 40 ps
+    eco: repeater on _08333_ (3 loads, a 86.7 ps wire on a path short of setup)
+    eco: repeater on net5294 (1 loads, a 72.1 ps wire on a path short of setup)
+    eco result: slow setup 0.8 ps, hold 14.3 ps, 0 slew and 0 capacitance violators
+    eco result: fast setup 142.8 ps, hold 5.5 ps, 0 slew and 0 capacitance violators
+
+Sign-off on that variant (``signoff run --only slack,clocks,electrical``)::
+
+    PASS  slack        84 of 84 items passed, 85 s
+    PASS  electrical   25 of 25 items passed, 85 s
+
+with setup +1.1 ps at the slow corner in func and bist and hold +4.3 ps at the fast corner in shift and
+capture (its timing reports). ``signoff run --only slack --record`` on the same variant wrote those two
+figures into ``runs/signoff.csv``, whose setup figure (22.965 ps) came from commit 47b9590's layout. The margin is thin; a repair to 10 ps or a second setup pass on the
+extraction is the next step if the clean run reads it short.
+
+Third start (commit dc55f26)
 ----------------------------
 
-@RELEASE_RESULTS@
+The third start, from a clean clone of commit dc55f26, began at 07:45 UTC. When this record was written it
+had not reached the top's sign-off, so it has no outcome here.

@@ -35,3 +35,7 @@ closure_05_clean_signoff_top,final,22.9,0.0,7.2,0,0,-
 closure_06_release_runs_tile,final,7.4,0.0,3.0,0,0,4328.3
 closure_06_release_runs_top,final,5.0,0.0,1.6,0,0,3643.4
 closure_06_release_runs_top_47b9590,final,15.8,0.0,-11.1,0,0,3656.0
+closure_07_release_top_5b04089,final,-19.5,-275.4,4.4,0,0,3660.5
+closure_07_release_tile_0bf51ee,final,7.4,0.0,3.0,0,0,4328.3
+closure_07_release_top_0bf51ee,final,-23.0,-336.7,4.4,0,0,3660.5
+closure_07_release_top_ecotrial,eco,1.1,0.0,4.3,0,0,-
