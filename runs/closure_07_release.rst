@@ -8,8 +8,8 @@ are the misses of the fourth start of ``closure_06_release_runs`` (commit 47b959
 commit 0167a90 made for them, each judged on that start's databases. The first start here (commit
 5b04089) closed both and showed a setup miss at the top's routed base. The second (commit 0bf51ee) was
 meant as the release run; its top ECO mis-estimated that path, and it read SIGNOFF FAIL at the top on
-setup alone. Commit dc55f26 holds the fix, judged on the second start's routed base; the clean run that
-proves it is the next start.
+setup alone. Commit dc55f26 holds the fix, judged on the second start's routed base, and the third start,
+from that commit, reads SIGNOFF PASS at both levels.
 
 Clock-pin slew at ``chain3_lockup2``
 ------------------------------------
@@ -233,5 +233,25 @@ extraction is the next step if the clean run reads it short.
 Third start (commit dc55f26)
 ----------------------------
 
-The third start, from a clean clone of commit dc55f26, began at 07:45 UTC. When this record was written it
-had not reached the top's sign-off, so it has no outcome here.
+The third start, from a clean clone of commit dc55f26, began at 07:45 UTC. The top's ECO came out as the
+trial had (the same three nets, the same repeaters)::
+
+    eco result: slow setup 0.8 ps, hold 14.3 ps, 0 slew and 0 capacitance violators
+    eco result: fast setup 142.8 ps, hold 5.5 ps, 0 slew and 0 capacitance violators
+
+Sign-off, finished at 08:41 (tile) and 09:39 UTC (top)::
+
+    SIGNOFF PASS bsa_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  slack        84 of 84 items passed, 264 s
+    PASS  clocks       38 of 38 items passed, 554 s
+    PASS  drc          3 of 3 items passed, 2164 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS baelo_bsa: 31 passed; not applicable: frozen, antenna, faults
+
+Both levels are signed off from this clean run. The top reads setup +1.08 ps at the slow corner, hold
++4.34 ps at the fast corner, a worst clock-pin slew of 41.9 ps, 0 data-slew pins over, IR drop 1.83%,
+194.0 mW, 25,408 placed cells and 0 route violations; the tile reads as in the second start.
+``signoff run --release`` on the tile's databases of this start reads SIGNOFF PASS, 28 passed.
+
+The make run then went on to the project's own scripts on these databases; their results and the top's
+``signoff run --release`` had not finished when this was written.
