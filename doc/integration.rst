@@ -877,6 +877,5 @@ start), reads +1.08 ps there, after the ECO's repeaters on two long wires of
 that path. That margin is thin, and the SRAM paths rest on typical-only views
 (see `Estimates`_).
 
-The project's own scripts last ran in full on the second start, whose tile
-and routed top base equal the third start's; there flat timing failed setup
-at the slow corner on the same path and every other script passed.
+The project's own scripts pass on the third start's databases, flat timing
+in four modes at both corners among them (setup +1.1 ps, hold +2.6 ps).

@@ -253,5 +253,22 @@ Both levels are signed off from this clean run. The top reads setup +1.08 ps at 
 194.0 mW, 25,408 placed cells and 0 route violations; the tile reads as in the second start.
 ``signoff run --release`` on the tile's databases of this start reads SIGNOFF PASS, 28 passed.
 
-The make run then went on to the project's own scripts on these databases; their results and the top's
-``signoff run --release`` had not finished when this was written.
+``signoff run --release`` on the top's databases of this start reads SIGNOFF PASS, 31 passed. The make run
+then ran the project's own scripts on these databases, and every one passed:
+
+===========================================  ==============================================================
+script                                       result
+===========================================  ==============================================================
+flat timing, 4 modes x 2 corners             PASS: setup +1.1 ps (func and bist, slow), hold +2.6 ps (fast)
+cell mix                                     PASS: SLVT 19.5% (tile), 15.7% (top), 19.1% (both);
+                                             hold-buffer area 5.12% at each level
+port skew, 14 runs                           PASS: tile 13.1 ps, top 34.0 ps (core ports, limit 47.2 ps)
+IR target over both levels                   PASS: VDD 2.037%, 2.547% at 1.25 times the workload's power;
+                                             VSS 1.479%, 1.849%
+reset X-check on the final netlist           PASS
+BIST of all 13 SRAMs through the TAP         PASS
+scan shift, 4 tile and 16 top chains         PASS: 1,239 to 1,240 and 2,750 to 2,753 cells
+scan definitions                             PASS
+===========================================  ==============================================================
+
+``make handoff``, ``make mode-sdc-check`` and ``make handoff-liberty-check`` were not run on this start.
