@@ -61,7 +61,10 @@ The tile's write-window assertions are active in every run.
        rebuild with repair margins (run record top_07_rebuild) every setup
        path meets, worst +25.4 ps, and +2.9 ps on the activation input after
        the ECO that mended its hold and slew misses (run record
-       closure_03_top_eco).
+       closure_03_top_eco). In the release run (run record
+       closure_07_release) every setup path of the top meets in func and
+       bist, worst +1.08 ps on the activation input, and flat timing over
+       both levels meets at +1.1 ps.
    * - DR5
      - With trst_n low at power-up and tck stopped, synchronously reset TAP
        flops keep their power-up state, so MODE can start in BIST or scan.
@@ -70,7 +73,8 @@ The tile's write-window assertions are active in every run.
        MODE resets to functional.
      - test=tap (trst_n with tck stopped, tms from the first edge).
        Four-state reset simulation make netsim-xcheck, on the RTL and on the
-       placed netlists of both levels.
+       placed netlists of both levels, and make netsim-xcheck-final on the
+       final netlists of the release run (run record closure_07_release).
    * - DR6
      - rst_n falls just after an edge with act_valid and act_ready high.
        act_ready stays high to the next edge, the source counts the beat and
@@ -91,7 +95,8 @@ The tile's write-window assertions are active in every run.
        the tile
        (run record tile_08_rebuild) and at the top (run record
        top_06_signoff, 13 of 13 items after the crossing entries were
-       corrected).
+       corrected). Sign-off crossings pass at both levels in the release run
+       (run record closure_07_release).
    * - DR8
      - Nine SRAMs at 5 mW in a 50 um band give 2.3 W/mm2 before logic, which
        scales to 1.9 to 3.9% drop against a top share of 2.0%. Abutted pairs
@@ -103,7 +108,10 @@ The tile's write-window assertions are active in every run.
        first routed top (run record top_06_signoff) read 3.83% on VDD and
        3.54% on VSS at the bitmap SRAM against the top's 2.1% share; with a
        grid of its own over that SRAM (run record top_07_rebuild) the top
-       reads 1.83% and 1.29%, within its share.
+       reads 1.83% and 1.29%, within its share. The release run reads 1.83%
+       and 1.28% at the top, and 2.55% and 1.85% over both levels at 1.25
+       times the workload's power against 3% (sign-off and
+       scripts/ir_target.py, run record closure_07_release).
    * - DR9
      - Of the activation port's 300 ps, flop setup, skew and derate leave
        about 220 ps, and a skid enable from act_valid to 130 flops needs
@@ -114,7 +122,10 @@ The tile's write-window assertions are active in every run.
      - Placed and clock-tree timing of the top in func (run records
        top_02_placement and top_03_clock_tree). Sign-off timing in func
        and bist (run record top_06_signoff): no activation-port path is
-       among the misses.
+       among the misses. In the release run (run record closure_07_release)
+       the activation input is the top's worst setup path: act_data[32]
+       meets its 613 ps budget with +1.08 ps at the slow corner, through
+       five hold buffers and one AO21 ahead of its register.
    * - DR10
      - The 924 SRAM inputs need 50 ps of hold at every corner, which costs 3
        to 14% of the top's cell area in hold buffers against a limit of 8%.
@@ -127,7 +138,8 @@ The tile's write-window assertions are active in every run.
        top_07_rebuild), and 5.92% on the handed-off top after its ECO (run
        record closure_03_top_eco). Taps weighted at 0.5 ps/um, which keep
        the SRAMs' lead, cut a trial tree's hold buffers from 3,434 to 2,858
-       (run record top_08_clock_trials).
+       (run record top_08_clock_trials). The release run reads 5.12% at the
+       top (run record closure_07_release).
    * - DR11
      - The broadcast stage from the spine to the farthest tile pin is about
        170 um, beyond the plan's own rule of 150 um.
@@ -135,7 +147,8 @@ The tile's write-window assertions are active in every run.
      - Replace the rule by computed wire delay, about 0.55 ps/um repeated at
        SS, up to about 300 um per stage.
      - Placed and clock-tree timing of the top (run records
-       top_02_placement and top_03_clock_tree).
+       top_02_placement and top_03_clock_tree). Sign-off of the release run,
+       in which every setup path meets (run record closure_07_release).
    * - DR12
      - A TAP reset or MODE change during BIST returns the SRAMs while the
        sequencer keeps comparing. A 256-address sweep visits the 64x28 four

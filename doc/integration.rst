@@ -81,9 +81,9 @@ move in a rebuild.
 
 .. pin table start
 
-.. Written by openroad -python -no_init scripts/integration_tables.py from build/snap_s3/baelo_bsa_base/6_final.odb, build/signoff_top_v5/report.json and build/signoff_tile_v3/report.json.
+.. Written by openroad -python -no_init scripts/integration_tables.py from build/flow/results/asap7/baelo_bsa/eco/6_final.odb, build/signoff/baelo_bsa/report.json and build/signoff/bsa_tile/report.json.
 
-.. list-table:: Pin groups (routed database of top_07_rebuild)
+.. list-table:: Pin groups (routed database of closure_07_release)
    :header-rows: 1
    :widths: 16 34 9 7 34
 
@@ -178,11 +178,11 @@ budgeted by the chip on its own.
 
 .. drop table start
 
-.. Written by openroad -python -no_init scripts/integration_tables.py from build/snap_s3/baelo_bsa_base/6_final.odb, build/signoff_top_v5/report.json and build/signoff_tile_v3/report.json.
+.. Written by openroad -python -no_init scripts/integration_tables.py from build/flow/results/asap7/baelo_bsa/eco/6_final.odb, build/signoff/baelo_bsa/report.json and build/signoff/bsa_tile/report.json.
 
-The workload draws 194.3 mW in the block (mode func, typical corner), each tile counted at the 9.13 mW of its own run (sign-off runs of top_07_rebuild and tile_08_rebuild).
+The workload draws 194.0 mW in the block (mode func, typical corner), each tile counted at the 9.07 mW of its own run (sign-off runs of closure_07_release).
 
-.. list-table:: Static drop at the workload's power (sign-off runs of tile_08_rebuild and top_07_rebuild)
+.. list-table:: Static drop at the workload's power (sign-off runs of closure_07_release)
    :header-rows: 1
    :widths: 18 7 16 8 29 22
 
@@ -194,40 +194,40 @@ The workload draws 194.3 mW in the block (mode func, typical corner), each tile 
      - Run
    * - bsa_tile
      - VDD
-     - 0.196% (1.37 mV)
+     - 0.204% (1.43 mV)
      - 0.3%
-     - clkbuf_2_1_0_clk_regs
-     - tile_08_rebuild
+     - clkbuf_2_0_0_clk_regs
+     - closure_07_release
    * - bsa_tile
      - VSS
-     - 0.230% (1.61 mV)
+     - 0.198% (1.38 mV)
      - 0.3%
-     - clkbuf_2_1_0_clk_regs
-     - tile_08_rebuild
+     - clkbuf_3_5__f_u_weights.bank_word[6].u_icg.gated_clk
+     - closure_07_release
    * - baelo_bsa
      - VDD
      - 1.83% (12.80 mV)
      - 2.1%
      - u_sram_bitmap.u_macro
-     - top_07_rebuild
+     - closure_07_release
    * - baelo_bsa
      - VSS
-     - 1.29% (9.03 mV)
+     - 1.28% (8.97 mV)
      - 2.1%
-     - clkload8
-     - top_07_rebuild
+     - clkbuf_5_2_0_clk_regs
+     - closure_07_release
    * - both levels at 1.25 times the power
      - VDD
-     - 2.53%
+     - 2.55%
      - 3%
-     - 0.47% of the limit unused
-     - tile_08_rebuild, top_07_rebuild
+     - 0.45% of the limit unused
+     - closure_07_release
    * - both levels at 1.25 times the power
      - VSS
-     - 1.90%
+     - 1.85%
      - 3%
-     - 1.10% of the limit unused
-     - tile_08_rebuild, top_07_rebuild
+     - 1.15% of the limit unused
+     - closure_07_release
 
 .. drop table end
 
@@ -284,9 +284,9 @@ includes.
 
 .. clock table start
 
-.. Written by openroad -python -no_init scripts/integration_tables.py from build/snap_s3/baelo_bsa_base/6_final.odb, build/signoff_top_v5/report.json and build/signoff_tile_v3/report.json.
+.. Written by openroad -python -no_init scripts/integration_tables.py from build/flow/results/asap7/baelo_bsa/eco/6_final.odb, build/signoff/baelo_bsa/report.json and build/signoff/bsa_tile/report.json.
 
-.. list-table:: Insertion delay in ps (sign-off runs of top_07_rebuild and tile_08_rebuild)
+.. list-table:: Insertion delay in ps (sign-off runs of closure_07_release)
    :header-rows: 1
    :widths: 11 9 20 9 9 9 23
 
@@ -300,38 +300,38 @@ includes.
    * - baelo_bsa
      - clk
      - func, bist
-     - 466.8
-     - 368.3
-     - 313.2
-     - 29.7 (at most 47.2)
+     - 462.9
+     - 366.0
+     - 311.8
+     - 34.0 (at most 47.2)
    * - baelo_bsa
      - clk
      - shift, capture
-     - 468.0
-     - 369.1
-     - 313.8
-     - 78.6 (at most 500.0)
+     - 463.1
+     - 366.0
+     - 311.7
+     - 39.3 (at most 500.0)
    * - baelo_bsa
      - reg_clk
      - func, bist
-     - 170.2
-     - 127.2
-     - 102.6
-     - 6.4 (at most 200.0)
+     - 182.3
+     - 136.3
+     - 110.1
+     - 31.7 (at most 200.0)
    * - baelo_bsa
      - tck
      - func, bist, shift, capture
-     - 125.0
-     - 98.2
-     - 82.9
-     - 19.5 (at most 1000.0)
+     - 130.8
+     - 103.6
+     - 88.3
+     - 18.8 (at most 1000.0)
    * - bsa_tile
      - clk
      - func, shift, capture
-     - 226.2
-     - 169.0
-     - 137.6
-     - 15.9 (at most 47.2)
+     - 226.0
+     - 168.5
+     - 137.0
+     - 13.1 (at most 47.2)
 
 .. clock table end
 
@@ -356,14 +356,13 @@ inputs, which is about 50 ps at the fast corner. The SRAM inputs need about
 each, and the read paths gain the same time. Each SRAM clock, each lockup
 latch beside a tile's ``scan_in`` pin and the register domain's test clock
 hangs on its tap over a buffered branch with repeaters no more than 60 um
-apart. In ``top_07_rebuild`` the clocks of ``u_sram_weight0``,
-``u_sram_weight3`` and ``u_sram_weight4`` took taps with a lead of 28 to 36 ps
-instead of 100 ps (flow log after the clock tree), and the write data of
-``u_sram_weight4`` is among the open hold misses.
+apart. In ``closure_07_release`` every SRAM clock took a tap 116 to 161 ps
+ahead of the mean arrival at the registers that drive its inputs, before the
+delay of its own branch (flow log after the clock tree). ``u_sram_weight4``
+has the longest branch, 167 um with two repeaters.
 
-The worst clock-pin slew is 52.0 ps in the top and 27.6 ps in the tile at the
-typical corner, against 60 ps (sign-off runs of ``top_07_rebuild`` and
-``tile_08_rebuild``).
+The worst clock-pin slew is 41.9 ps in the top and 29.6 ps in the tile at the
+typical corner, against 60 ps (sign-off runs of ``closure_07_release``).
 
 
 Port budgets
@@ -434,9 +433,11 @@ Inside the block each reset pin's paths are bounded to one core period
 asynchronously and released through synchronizers. The register port and TAP
 crossings into the clk domain are bounded the same way.
 
-In the sign-off run of ``top_07_rebuild`` the output budgets were met with
-+25.4 ps at the slow corner (``res_valid``), and every other setup path in func
-and bist, the input paths included, with +35.7 ps or more.
+In the sign-off run of the release (``closure_07_release``) the output
+budgets are met with +11.8 ps at the slow corner (``res_valid``) and the
+input budgets with +1.08 ps (``act_data[32]`` into the loader), which is the
+worst setup path of the block. Output hold is met with +55.2 ps at the fast
+corner (``res_data[62]``).
 
 
 Resets and bring-up
@@ -523,7 +524,7 @@ the layout, abstract, timing views, netlists, parasitics and per-mode
 constraints of the top and of the tile, together with the chain and TAP
 definitions. ``make handoff`` writes the set into ``build/handoff/``. The
 top and the tile come from the routed databases of their hand-off variants
-(``TOP_HANDOFF`` and ``TILE_HANDOFF``, ``base`` unless set otherwise) and from
+(``TOP_HANDOFF`` and ``TILE_HANDOFF``, ``eco`` unless set otherwise) and from
 the sign-off run of each level (``build/signoff/baelo_bsa`` and
 ``build/signoff/bsa_tile``). None of the files is committed. You integrate the
 top. The tile's set is needed only where your flow opens the block, for
@@ -580,7 +581,7 @@ Power pins
 and M9 over the whole die, covering those pins. The hand-off therefore
 rewrites the abstract with ``scripts/handoff_lef.py``, which says so in a
 header line. The script makes every M8 and M9 strap of each supply net a pin
-shape of that net (62 M9 and 34 M8 straps per net in ``top_07_rebuild``) and
+shape of that net (62 M9 and 34 M8 straps per net in ``closure_07_release``) and
 leaves M8 and M9 out of the blockages. No signal is routed on M8 or M9, and
 the script stops if one is. It also checks that every source point of the bump array that
 sign-off uses (``signoff/baelo_bsa.bumps.toml``) lies on an M9 pin of its own
@@ -630,9 +631,10 @@ A figure that differs by more than ``LIBERTY_CHECK_TOLERANCE`` (5 ps) fails
 the check.
 
 The check also times the routed top without the derates, which tells a
-derate from an error of the view. On the views of ``top_07_rebuild`` (sign-off
-run ``build/signoff_top_v5``) every corner fails the check. The figures below
-are the view minus the routed top, in ps, over every bit of the ports above.
+derate from an error of the view. On the views of the release run
+(``closure_07_release``) every corner fails the check. The figures below are
+the view minus the routed top, in ps, over the worst bit of each group of the
+ports above.
 A negative figure means that the view is optimistic for setup and hold, and a
 positive one on the earliest clock to output means that it is optimistic for
 hold at the receiving register.
@@ -646,42 +648,43 @@ hold at the receiving register.
      - TT
      - FF
    * - Setup and hold at the inputs, 5% derate
-     - -34.6 to -23.4
-     - -27.7 to -16.6
-     - -24.0 to -12.5
+     - -39.4 to -20.6
+     - -29.5 to -14.8
+     - -24.0 to -11.4
    * - Setup and hold at the inputs, no derate
      - 0.0
      - 0.0
      - 0.0
    * - Latest clock to output, 5% derate
-     - -43.3 to -21.2
-     - -39.8 to -17.6
-     - -39.3 to -15.8
+     - -44.9 to -23.9
+     - -43.8 to -19.8
+     - -43.1 to -17.9
    * - Latest clock to output, no derate
-     - -22.4 to -0.6
-     - -25.3 to -0.6
-     - -27.0 to -0.6
+     - -25.9 to -0.7
+     - -28.8 to -0.7
+     - -30.5 to -0.7
    * - Earliest clock to output, 5% derate
-     - +33.4 to +260.0
-     - +22.1 to +209.2
-     - +14.8 to +179.0
+     - +36.5 to +297.0
+     - +24.5 to +239.7
+     - +16.7 to +206.6
 
 Three things follow for your analysis:
 
 * The views hold nominal timing. The block's own 5% on-chip variation, which
-  sign-off applies, is not in them, and it is worth up to 35 ps at the input
-  checks and 43 ps at the outputs at SS. Add it as margin at the block's
+  sign-off applies, is not in them, and it is worth up to 40 ps at the input
+  checks and 45 ps at the outputs at SS. Add it as margin at the block's
   ports.
 * The views have one clock-to-output arc per output, the latest. Its value
   also serves as the earliest arrival, which the routed top reaches up to
-  260 ps sooner (``res_valid`` at SS). Check hold at the registers that
+  297 ps sooner (``res_valid`` at SS). Check hold at the registers that
   capture ``act_ready``, ``res_valid``, ``res_data``, ``reg_ack`` and
   ``reg_rdata`` against the earliest figures of the routed top, not against
   the view.
 * Without derates, clock to output is within 1 ps at ``act_ready`` and
-  ``res_valid`` but up to 27 ps short at ``reg_rdata`` (bit 11), whose output
-  buffer drives a long wire to the west edge (103 ps of wire delay and a
-  368 ps transition at the port at SS).
+  ``res_valid`` but up to 31 ps short at ``reg_rdata`` (at FF), the port
+  group that differs most. In ``top_07_rebuild`` the worst bit, 11, drove a
+  long wire to the west edge (103 ps of wire delay and a 368 ps transition at
+  the port at SS); that cause was not traced again on the release run.
 
 Ten bits of ``reg_rdata`` are constant and have no arc in either the view or
 the layout.
@@ -776,8 +779,12 @@ netlist, so the mode files fit only the netlist in their header (the sign-off
 run's ``layout/final.v``). Write them again whenever that netlist changes.
 
 Because one pin stands for the mean at both corners, a path that starts or
-ends at a port can differ from sign-off by that pin's distance from the mean,
-a fraction of a picosecond. The check below allows at most 0.5 ps.
+ends at a port can differ from sign-off by that pin's distance from the mean
+and by the spread of its early and late arrivals against those of the
+register that sign-off names at one corner. On the release run that is a
+fraction of a picosecond in the top's files and up to 3.39 ps in the tile's
+(section `Checks on the release run`_). The check below allows at most
+0.5 ps.
 
 Writing and checking the files
 ------------------------------
@@ -832,16 +839,28 @@ condition. A timer that reads that condition the same way needs the same
 change to see the gated registers clocked in the scan modes.
 
 
+Checks on the release run
+-------------------------
+
 In scan the core reset synchronizers are bypassed, so only the ``rst_n`` and
 ``reg_rst_n`` ports reach the reset pins behind them, the tiles' ``rst_n``
 pins among them. The test procedure holds both ports high while it shifts and
 captures (section Mode sequence of the test access guide), and the top's
 shift and capture files hold them at 1 by case analysis. Read on the netlist
-and SPEF of the sign-off runs of the second start in
-``closure_06_release_runs``, all seven files pass ``mode-sdc-check`` at both
-corners, 14 reads in all (before that change, ``check_setup`` reported the
-eight tiles' ``rst_n`` pins as unconstrained endpoints in the top's shift and
-capture files).
+and SPEF of the release run (``closure_07_release``), all seven files pass
+``mode-sdc-check`` at both corners, 14 reads in all (before that change,
+``check_setup`` reported the eight tiles' ``rst_n`` pins as unconstrained
+endpoints in the top's shift and capture files).
+
+On the same run ``mode-sdc-compare`` finds 12 of the 14 worst slacks within
+0.5 ps of their source and fails on two: the tile's shift and capture files
+read setup 3.39 ps worse at the slow corner (6,607.0 ps against 6,610.4 ps,
+``scan_in[3]`` into the unload register). The mode files name a register
+whose mid-point between early and late clock arrival is within 0.06 ps of the
+mean at both corners. Sign-off, with one corner loaded, names another register
+for the slow corner, and the two registers' late arrivals, from which an
+input's data is launched, are 3.39 ps apart. On that path the mode file is
+the more pessimistic one.
 
 
 Estimates
@@ -851,31 +870,69 @@ Some figures rest on models that are not final, and they are estimates:
 
 * The SRAMs have only a typical Liberty view, which every corner uses with a
   10% derate. Every timing figure on a path into or out of an SRAM is an
-  estimate. This includes the worst setup path of the top (+35.7 ps, BIST
-  write data into ``u_sram_weight7``), the hold miss at ``u_sram_weight4`` and
-  the SRAM clock leads.
+  estimate. This includes the BIST write data into ``u_sram_weight4``, the
+  worst SRAM path at +12.1 ps of setup at the slow corner, and the SRAM clock
+  leads.
 * The SRAMs' power is only what their Liberty and the 5 mW per macro of the
-  specification state. The block's power (194.3 mW) and the static drop at the
+  specification state. The block's power (194.0 mW) and the static drop at the
   top and over both levels are therefore estimates.
 * The top's sign-off times each tile through its Liberty view, whose output
   arcs have no separate early value, and counts each tile's power from the
   tile's own run. Timing on paths across the tile boundary (broadcast, weight
   writes, unload, scan into the tiles) is an estimate at the top. Flat timing
-  over both levels reads the unload paths into ``u_merge`` about 5 ps worse
-  than the top's sign-off (-8.8 ps against -3.9 ps on the worst one in
-  ``top_07_rebuild``).
+  over both levels, which reads both netlists and their extractions, passes
+  on the release run: at the fast corner the worst hold is +14.4 ps on the
+  paths out of the tiles, +35.9 ps on those into them and +2.6 ps over all
+  paths, and at the slow corner the worst setup is +1.1 ps
+  (``closure_07_release``).
+* The hand-off Liberty views of the top hold nominal timing and one clock to
+  output arc per output (section `Liberty check`_).
 
 
 Open misses
 ===========
 
-Both levels read SIGNOFF PASS in the third clean start of
+Both levels read SIGNOFF PASS in the release run, the third clean start of
 ``closure_07_release`` (commit dc55f26): the tile with 28 checks passed, the
-top with 31, and no sign-off item is open. The last miss, setup at the slow
-corner on the BIST write data of ``u_sram_weight4`` (-23.0 ps in the second
-start), reads +1.08 ps there, after the ECO's repeaters on two long wires of
-that path. That margin is thin, and the SRAM paths rest on typical-only views
-(see `Estimates`_).
-
-The project's own scripts pass on the third start's databases, flat timing
+top with 31, and no sign-off item is open. ``signoff run --release`` reads
+SIGNOFF PASS at both levels, and the project's own scripts pass, flat timing
 in four modes at both corners among them (setup +1.1 ps, hold +2.6 ps).
+
+What is open, and what you must allow for:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State on the release run
+   * - Top setup margin
+     - +1.08 ps at the slow corner in func and bist, on the activation input
+       ``act_data[32]`` into ``u_loader.input_data[32]``: the 613 ps input
+       budget is met with that margin. Keep the activation network inside
+       its budget at every corner.
+   * - SRAM write data
+     - The BIST write data of ``u_sram_weight4`` read -23.0 ps in the
+       second start and +12.1 ps on the release run, after the ECO's
+       repeaters on two long wires. It rests on the SRAMs' typical-only
+       view (see `Estimates`_).
+   * - Tile mode files against their source
+     - ``make mode-sdc-compare`` fails on the tile's shift and capture files
+       at the slow corner, 3.39 ps apart on a path with 6.6 ns of slack
+       (section `Checks on the release run`_). The other 12 comparisons pass.
+   * - Liberty views of the top
+     - ``make handoff-liberty-check`` fails at every corner: the views hold
+       no derate and no early clock to output (section `Liberty check`_).
+       Time the block's ports with the margins given there, or use the
+       netlist and SPEF.
+   * - Register clock tree
+     - ``clknet_5_25_0_clk_regs`` runs about 200 um, with 70 ps of wire and
+       211 ps of slew at a leaf buffer's input at the fast corner. No
+       sign-off item holds buffer inputs; the ECO's hold steps cover the
+       skew that it causes.
+   * - SRAM clock pins
+     - Held to their view's own transition limit, not to the 60 ps of the
+       register clock pins.
+   * - ECO estimates
+     - Nets that the top's ECO changed are timed in the ECO on placement
+       estimates; sign-off reads their extraction and passes.

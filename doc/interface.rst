@@ -15,7 +15,7 @@ Top-level ports
 Budgets are the delays outside the block, counted from the mean clock arrival
 at the port registers. They apply in modes func and bist, and the TAP's in
 every mode. The minimum delay outside the block is 0. Every input, clocks
-included, is driven by a BUFx4_ASAP7_75t_L, and every output drives 5 fF. The
+included, is driven by a BUFx4_ASAP7_75t_L, and every output drives 10 fF. The
 resets are asynchronous and have no budget.
 
 Activation port (south edge)

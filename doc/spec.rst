@@ -779,11 +779,16 @@ guarantees that they change after its own mean clock arrival plus the 8 ps
 uncertainty, and it gives 52 ps or more at the fast corner (output hold
 +44 ps in the sign-off runs of tile_08_rebuild and closure_02_tile_rebuild).
 The boundary's budget is carried by the top, which must keep S under the
-data's delay less about 15 ps, about 115 ps on that path. The tree builder left 134 ps, because it hung the tile's clk
+data's delay less about 15 ps, about 115 ps on that path. The tree builder
+left 134 ps, because it hung the tile's clk
 pin 62 ps early and the merge register behind a 95 um leaf wire 72 ps late.
 The tiles' clk pins are therefore hung where the tiles' registers meet the
 top's mean, which leaves S at the merge registers' own lateness, and the top's
-ECO repairs the rest with a 10 ps hold margin on the view's reading.
+ECO repairs the rest with a 10 ps hold margin on the view's reading. A larger
+tile budget would cost hold buffers on every unload output of every tile for a
+skew that the top's tree sets. In the release run (``closure_07_release``)
+flat timing reads the worst hold out of the tiles at +14.4 ps at the fast
+corner, on the unload of ``u_tile7`` into ``u_merge.north_unload_q[88]``.
 
 The ECO repairs against the extraction of the routed database, but
 ``repair_timing`` estimates each net on which it tries a change and keeps that
@@ -802,9 +807,9 @@ read -19.3 ps, with two wires of 87 and 72 ps, and a resized buffer read
 +5.9 ps in the ECO and -23.0 ps once routed (run record closure_07_release).
 So every net of a path short of the setup margin whose extracted wire takes
 more than 40 ps to a load gets a BUFx12f halfway along it first; on the same
-base sign-off then read setup +1.1 ps and hold +4.3 ps. A larger
-tile budget would cost hold buffers on every unload output of every tile for a
-skew that the top's tree sets.
+base sign-off then read setup +1.1 ps and hold +4.3 ps. In the release run the
+write data read +12.1 ps, and the worst setup path (+1.08 ps) was the
+activation input ``act_data[32]`` into the loader.
 
 Core paths
 ----------
@@ -871,6 +876,11 @@ measured counts. The reports behind the figures are in the runs records.
      - 23,031 synthesized, 22,589 placed
      - 20,483 synthesized, 21,088 placed
      - 201,800 (8 x 22,589 + 21,088)
+   * - Release run, routed (closure_07_release)
+     - 8
+     - 23,031 synthesized, 27,512 placed
+     - 20,462 synthesized, 25,408 placed
+     - 245,504 (8 x 27,512 + 25,408)
 
 COLS stays at 8. The tile came out 11% under its 26,000 cells at the largest
 accepted COLS, and 7 or 6 columns would take it further away (about 20,200
@@ -878,4 +888,5 @@ and 17,300 cells, scaling the column logic). The top came out 28% over its
 16,000 cells. Most of the excess is in the eight weight fetch units (about
 650 cells each), the loader (about 3,300) and the merge (about 2,100), and no
 function was cut or added to move either count. Taps and end caps are not
-counted.
+counted. The routed counts of the release run hold the clock tree, the repair and
+hold buffers and the ECO's cells as well (sign-off figure ``placed_cells``).

@@ -274,14 +274,14 @@ four tck.
      - RTL, final
 
 The figures come from ``scripts/bist_sim``: ``make netsim-bist`` on the RTL
-(RTL) and ``make netsim-bist-final`` on the final netlist of the top from
-``top_07_rebuild`` (final), with clk at 1.06 GHz and tck at 50 MHz. Only the
-RTL run can see the sequencer's own state, so the cycle count from RUNNING to
-DONE comes from it alone. The simulation first runs the sequence above, then
-measures the instruction register and every data register through tdo (length
-and captured value) with clk stopped, and then times a second test by polling
-MBIST_STATUS as fast as the TAP allows. The polling resolution is one data
-scan (21 tck).
+(RTL) and ``make netsim-bist-final`` on the final netlist of the top from the
+release run ``closure_07_release`` (final), with clk at 1.06 GHz and tck at 50
+MHz. Only the RTL run can see the sequencer's own state, so the cycle count
+from RUNNING to DONE comes from it alone. The simulation first runs the
+sequence above, then measures the instruction register and every data register
+through tdo (length and captured value) with clk stopped, and then times a
+second test by polling MBIST_STATUS as fast as the TAP allows. The polling
+resolution is one data scan (21 tck).
 
 
 Scan
@@ -389,17 +389,17 @@ Chains
 ------
 
 The tables below are written from the definition files by ``make
-scan-definitions-table``, here from the final databases of
-``tile_08_rebuild`` and ``top_07_rebuild``. The 16 boundary chains hold
-2,750 to 2,753 cells (0.11% apart) and pass 18 lockup latches, each listed
-with its position and the tree that clocks it. A tile chain holds 1,239 or
-1,240 cells and no lockup latch. The shift simulations of both levels
+scan-definitions-table``, here from the final databases of the release run
+``closure_07_release``, which are those of the hand-off set. The 16 boundary
+chains hold 2,750 to 2,753 cells (0.11% apart) and pass 18 lockup latches,
+each listed with its position and the tree that clocks it. A tile chain holds
+1,239 or 1,240 cells and no lockup latch. The shift simulations of both levels
 (``make netsim-scan-tile`` and ``netsim-scan-top``) load and unload every
 chain of these databases from the same files.
 
 .. chain table start
 
-.. Written by make scan-definitions-table from build/snap_s3/baelo_bsa_base/6_final.odb and build/snap_s3/bsa_tile_base/6_final.odb.
+.. Written by make scan-definitions-table from build/flow/results/asap7/baelo_bsa/eco/6_final.odb and build/flow/results/asap7/bsa_tile/eco/6_final.odb.
 
 .. list-table:: Boundary chains of baelo_bsa
    :header-rows: 1

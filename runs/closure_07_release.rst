@@ -251,6 +251,19 @@ Sign-off, finished at 08:41 (tile) and 09:39 UTC (top)::
 Both levels are signed off from this clean run. The top reads setup +1.08 ps at the slow corner, hold
 +4.34 ps at the fast corner, a worst clock-pin slew of 41.9 ps, 0 data-slew pins over, IR drop 1.83%,
 194.0 mW, 25,408 placed cells and 0 route violations; the tile reads as in the second start.
+
+The worst paths, from the items of the top's ``report.json``::
+
+    setup/func/SS          +1.08 ps   act_data[32] to u_loader.input_data[32]$_DFFE_PP_/D
+    output_setup/func/SS  +11.76 ps   u_reset_sync.u_stage2/QN to res_valid
+    hold/shift/FF          +4.34 ps   u_reg_cdc.addr_in[2]$_DFFE_PN_/QN to u_regs.read_data[7]$_SDFFCE_PN0P_/D
+    hold/func/FF           +5.54 ps   u_collar_low0.fail$_DFF_P_/QN to u_mbist.bist_fail_memory[0]$_SDFFE_PP0P_/D
+
+So the thin setup margin is on the activation input, whose 613 ps budget the path meets through five
+hold buffers on the input, and not on the SRAM write data, as the records of this run first said. The
+BIST write data of ``u_sram_weight4`` reads +12.1 ps at the slow corner in a probe with the hand-off
+func mode file on the same netlist and extraction (``report_checks`` to the SRAM's pins; that mode file
+reads the worst setup within 0.5 ps of sign-off, section "Mode files against their sources").
 ``signoff run --release`` on the tile's databases of this start reads SIGNOFF PASS, 28 passed.
 
 ``signoff run --release`` on the top's databases of this start reads SIGNOFF PASS, 31 passed. The make run
@@ -271,4 +284,71 @@ scan shift, 4 tile and 16 top chains         PASS: 1,239 to 1,240 and 2,750 to 2
 scan definitions                             PASS
 ===========================================  ==============================================================
 
-``make handoff``, ``make mode-sdc-check`` and ``make handoff-liberty-check`` were not run on this start.
+Hand-off of the third start
+---------------------------
+
+The hand-off targets ran on the third start's databases in its clone, with nothing rebuilt, on
+2026-12-23 from 12:54 UTC:
+
+===========================================  ==============================================================
+target                                       result
+===========================================  ==============================================================
+``make handoff``                             PASS in about 5 minutes: both verdicts SIGNOFF PASS, every
+                                             database, GDS and tile view the file that sign-off judged;
+                                             30 files in ``build/handoff``, manifest ``"status": "signed
+                                             off"``, commit dc55f26, ``work_tree_dirty`` false
+``make mode-sdc-check``                      PASS: all 7 mode files read alone at the slow and the fast
+                                             corner, 14 reads
+``make mode-sdc-compare``                    FAIL: 12 of 14 within 0.5 ps of the source; the tile's shift
+                                             and capture files read setup 3.39 ps worse at the slow corner
+                                             (section below)
+``make handoff-liberty-check``               FAIL at each corner, as expected of views without derates or
+                                             an early arc: 56 figures over 5 ps (section below)
+``make netsim-bist-final``                   PASS: the TAP definitions' sequence, 269 tck and 5,717 clk
+                                             cycles, MBIST_STATUS 0x6000
+``make netsim-scan-tile netsim-scan-top``    PASS: 4 and 16 chains loaded and unloaded from the
+                                             definition files
+===========================================  ==============================================================
+
+The shift simulations write the definitions again before they read them; the three files came out
+byte for byte as ``make handoff`` wrote them (``sha256sum -c`` against the hashes taken before), so the
+hand-off definitions are the ones simulated. The manifest's 30 checksums match the files.
+
+Mode files against their sources
+--------------------------------
+
+The worst setup path of the tile in shift and capture at the slow corner is ``scan_in[3]`` into
+``u_unload.unload_row[2].value[169]``, whose budget counts from the ``-reference_pin`` register. The two
+sessions name different registers::
+
+    mode file  247.21  clock network delay (propagated)   slack 6607.01 ps
+    source     243.82  clock network delay (propagated)   slack 6610.40 ps
+
+The mode file's register is written in a session with both corners loaded, as the one nearest the mean at
+both; the source, read with the slow corner alone, takes the one nearest the slow mean. A probe of the
+write session gave the mode file's register, ``u_unload.unload_row[5].value[85]``, 0.06 ps from the mean
+at the slow corner and 0.01 ps at the fast one, by the latency midway between its early and late
+arrivals. Its late arrival, which launches the port's data, is 3.39 ps later than that of the source's
+register. The mode files are therefore within 0.06 ps of the mean by that measure, but a port
+path can differ from sign-off by the two registers' spread of early and late arrival, which the 0.5 ps
+tolerance of ``mode-sdc-compare`` does not allow for. On this path the mode file is the more pessimistic.
+The other twelve comparisons, the top's eight among them, are within 0.5 ps.
+
+Liberty views against the routed top
+------------------------------------
+
+View minus layout, in ps, over the worst bit of each port group (``make handoff-liberty-check``):
+
+=========================================  ====================  ====================  ====================
+figure                                     SS                    TT                    FF
+=========================================  ====================  ====================  ====================
+setup and hold at the inputs, 5% derate    -39.4 to -20.6        -29.5 to -14.8        -24.0 to -11.4
+setup and hold at the inputs, no derate    0.0                   0.0                   0.0
+latest clock to output, 5% derate          -44.9 to -23.9        -43.8 to -19.8        -43.1 to -17.9
+latest clock to output, no derate          -25.9 to -0.7         -28.8 to -0.7         -30.5 to -0.7
+earliest clock to output, 5% derate        +36.5 to +297.0       +24.5 to +239.7       +16.7 to +206.6
+=========================================  ====================  ====================  ====================
+
+The largest figures are at ``wgt_data`` (inputs), ``reg_rdata`` (latest clock to output) and
+``res_valid`` (earliest clock to output). Ten bits of ``reg_rdata`` are
+constant and have no arc on either side.

@@ -226,6 +226,13 @@ def drops(report):
     return found
 
 
+def runs_of(first, second, joint):
+    # Name a run once when both levels come from it
+    if first == second:
+        return first
+    return f"{first}{joint}{second}"
+
+
 def drop_rows(tile, top, tile_run, top_run):
     tile_drops = drops(tile)
     top_drops = drops(top)
@@ -238,7 +245,7 @@ def drop_rows(tile, top, tile_run, top_run):
     for net in ("VDD", "VSS"):
         total = POWER_SCALE * (tile_drops[net][0] + top_drops[net][0])
         rows.append(["both levels at 1.25 times the power", net, f"{total:.2f}%", f"{TARGET_PCT:g}%",
-                     f"{TARGET_PCT - total:.2f}% of the limit unused", f"{tile_run}, {top_run}"])
+                     f"{TARGET_PCT - total:.2f}% of the limit unused", runs_of(tile_run, top_run, ", ")])
     return rows
 
 
@@ -257,6 +264,12 @@ check_database(args.top_db, top)
 source = (f".. Written by openroad -python -no_init scripts/integration_tables.py from {args.top_db}, {args.top_report} and "
           f"{args.tile_report}.")
 
+# Name the sign-off runs
+if args.top_run == args.tile_run:
+    runs = f"runs of {args.top_run}"
+else:
+    runs = f"runs of {args.top_run} and {args.tile_run}"
+
 # Write the pin table
 pins = [source, ""] + table(f"Pin groups (routed database of {args.top_run})",
                             ["Interface", "Ports", "Side", "Layer", "Span along the edge (um)"],
@@ -265,16 +278,15 @@ pins = [source, ""] + table(f"Pin groups (routed database of {args.top_run})",
 # Write the clock table
 rows = clock_rows(top, "baelo_bsa", ["func", "bist", "shift", "capture"])
 rows += clock_rows(tile, "bsa_tile", ["func", "shift", "capture"])
-clocks = [source, ""] + table(f"Insertion delay in ps (sign-off runs of {args.top_run} and {args.tile_run})",
+clocks = [source, ""] + table(f"Insertion delay in ps (sign-off {runs})",
                               ["Level", "Clock", "Modes", "SS", "TT", "FF", "Port-register skew, worst"],
                               [11, 9, 20, 9, 9, 9, 23], rows)
 
 # Write the drop table
 power = [source, "",
          f"The workload draws {figure(top, 'power_mw'):.1f} mW in the block (mode func, typical corner), each "
-         f"tile counted at the {figure(tile, 'power_mw'):.2f} mW of its own run (sign-off runs of {args.top_run} "
-         f"and {args.tile_run}).", ""]
-power += table(f"Static drop at the workload's power (sign-off runs of {args.tile_run} and {args.top_run})",
+         f"tile counted at the {figure(tile, 'power_mw'):.2f} mW of its own run (sign-off {runs}).", ""]
+power += table(f"Static drop at the workload's power (sign-off {runs})",
                ["Level", "Rail", "Drop", "Limit", "Worst at", "Run"], [18, 7, 16, 8, 29, 22],
                drop_rows(tile, top, args.tile_run, args.top_run))
 
