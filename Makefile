@@ -598,13 +598,14 @@ ECO_SETUP_MARGIN ?=
 ECO_LONG_WIRE_REPEATERS ?= 0
 ECO_REPEATER_BUFFER ?= BUFx12f_ASAP7_75t_L
 ECO_SETUP_WIRE_DELAY ?=
+ECO_PORT_SLEW ?=
 ECO_VT_SWAP_ONLY ?= 0
 ECO_SETTINGS = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) ECO_PAD_SITES=$(ECO_PAD_SITES) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LONG_WIRE_REPEATERS=$(ECO_LONG_WIRE_REPEATERS) \
 	ECO_REPEATER_BUFFER=$(ECO_REPEATER_BUFFER) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
 	ECO_HOLD_SETUP_SLACK=$(ECO_HOLD_SETUP_SLACK) ECO_SETUP_WIRE_DELAY=$(ECO_SETUP_WIRE_DELAY) \
-	ECO_VT_SWAP_ONLY=$(ECO_VT_SWAP_ONLY)
+	ECO_PORT_SLEW=$(ECO_PORT_SLEW) ECO_VT_SWAP_ONLY=$(ECO_VT_SWAP_ONLY)
 ECO_LINKED = [1-5]_* clock_period.txt mem.json scan_chains.json
 # The flow's own extraction of the base (6_final.spef) is the same as sign-off's at every corner, as the kit has
 # one set of extraction rules, so the ECO repairs against it.
@@ -655,9 +656,11 @@ top-eco: top-views
 # write-data inputs of u_sram_weight4 (two long nets of 72 and 87 ps) after +20.3 ps at global route.
 # Resizing alone read +5.9 ps on its estimate and -23.0 ps once routed, so each wire of more than 40 ps on a
 # path short of the setup margin gets a repeater (eco.tcl): on the same base sign-off then read +1.1 ps.
+# Output ports are held to the kit's 320 ps slew limit of cell pins, which no Liberty limit applies to a port:
+# seven reg_rdata pins read up to 431 ps at the slow corner into their 10 fF load.
 top-handoff: top-final
 	$(MAKE) top-eco ECO_VARIANT=$(TOP_HANDOFF) ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_LONG_WIRE_REPEATERS=1 \
-		ECO_SETUP_WIRE_DELAY=40
+		ECO_SETUP_WIRE_DELAY=40 ECO_PORT_SLEW=320
 
 # ECO without sign-off's parasitics, which must stop before the database is read
 tile-eco-negative:

@@ -322,6 +322,46 @@ if {[env_var_equals ECO_LONG_WIRE_REPEATERS 1]} {
 }
 puts "eco: $long_wires long nets given a repeater"
 
+# Put a repeater on output ports whose transition breaks the slew limit
+# No Liberty limit holds a top-level port, so neither repair_design nor sign-off sees an output buffer that
+# placement left beside its register, far from the pin: on the release run's top, reg_rdata[2] reached
+# 431 ps at its pin at the slow corner through 135 um of wire into the 10 fF load (run record
+# closure_07_release). With ECO_PORT_SLEW set, each output port whose transition exceeds that limit, less
+# ECO_SLEW_MARGIN, gets an ECO_REPEATER_BUFFER halfway between its driver and its pin.
+set port_repeaters 0
+if {[env_var_exists_and_non_empty ECO_PORT_SLEW]} {
+    set port_limit [expr {$::env(ECO_PORT_SLEW) * (1 - $slew_margin / 100.0)}]
+    foreach port [get_ports -filter "direction == output"] {
+        set slew 0
+        foreach property {slew_max_rise slew_max_fall} {
+            set value [get_property $port $property]
+            if {$value ne "" && $value > $slew} {
+                set slew $value
+            }
+        }
+        if {$slew <= $port_limit} {
+            continue
+        }
+        set name [get_full_name $port]
+        set bterm [$block findBTerm $name]
+        set terms [[$bterm getNet] getITerms]
+        if {[llength $terms] != 1 || ![[lindex $terms 0] isOutputSignal]} {
+            puts "eco: FAIL, output port $name at [format %.1f $slew] ps has no single driver and no other load"
+            exit 1
+        }
+        lassign [[lindex $terms 0] getAvgXY] valid driver_x driver_y
+        set box [$bterm getBBox]
+        set x [expr {($driver_x + ([$box xMin] + [$box xMax]) / 2) / 2}]
+        set y [expr {($driver_y + ([$box yMin] + [$box yMax]) / 2) / 2}]
+        puts [format "eco: repeater on port %s (%.1f ps against %.1f ps)" $name $slew $port_limit]
+        insert_buffer -buffer_cell $::env(ECO_REPEATER_BUFFER) -load_pins $port \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_port_repeater -net_name eco_port_net
+        incr port_repeaters
+    }
+    puts "eco: $port_repeaters output ports given a repeater"
+}
+
 # Repair slew, capacitance, setup and hold
 # Setup is repaired only with ECO_SETUP_MARGIN set, and without gate cloning, which places copies away from
 # the routed cells.
