@@ -421,8 +421,8 @@ CORNER_CODE_fast = FF
 word_of = $(word $(1),$(subst -, ,$(2)))
 CELL_MIX_DBS ?= $(TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 
-.PHONY: own-checks own-flat-timing own-cell-mix own-port-skew own-ir-target
-own-checks: own-flat-timing own-cell-mix own-port-skew own-ir-target
+.PHONY: own-checks own-flat-timing own-cell-mix own-port-skew own-port-slew own-ir-target
+own-checks: own-flat-timing own-cell-mix own-port-skew own-port-slew own-ir-target
 
 # Flat timing of the top with its eight tiles, one mode and corner a session (own-flat-MODE-CORNER)
 own-flat-timing: $(foreach mode,$(TOP_MODES),$(foreach corner,slow fast,own-flat-$(mode)-$(corner)))
@@ -444,6 +444,14 @@ own-skew-%:
 		SKEW_DB=$(SIGNOFF_OUT)/$(call word_of,1,$*)/layout/final.odb \
 		SKEW_SPEF=$(SIGNOFF_OUT)/$(call word_of,1,$*)/parasitics/$(CORNER_CODE_$(call word_of,3,$*)).spef \
 		$(OPENROAD) -no_init -no_splash -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/port_skew.tcl
+
+# Transition at the output ports of each level, on sign-off's layout and parasitics at the slow corner
+own-port-slew: own-slew-bsa_tile own-slew-baelo_bsa
+
+own-slew-%:
+	$(OWN_ENV) TILE_VIEWS=$(TILE_RESULTS) SLEW_DB=$(SIGNOFF_OUT)/$*/layout/final.odb \
+		SLEW_SPEF=$(SIGNOFF_OUT)/$*/parasitics/SS.spef \
+		$(OPENROAD) -no_init -no_splash -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/port_slew.tcl
 
 # Static IR drop of both levels against the block's target
 own-ir-target:
@@ -500,10 +508,14 @@ MIX_NEGATIVE = $(OPENROAD) -python -no_init -no_splash $(PROJECT_ROOT)/scripts/c
 MIX_HOLD_NEGATIVE = $(OPENROAD) -python -no_init -no_splash $(PROJECT_ROOT)/scripts/cell_mix.py $(CASES)/cell_mix_hold_not_buffer.v
 SKEW_NEGATIVE = SKEW_DB=$(NEGATIVE_DB) SKEW_SPEF=$(CASES)/port_skew_clock_only.spef.txt \
 	$(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/port_skew.tcl
+SLEW_NEGATIVE = $(OWN_ENV) TILE_VIEWS=$(TILE_RESULTS) SLEW_DB=$(TOP_BASE_RESULTS)/6_final.odb \
+	SLEW_SPEF=$(TOP_BASE_RESULTS)/6_final.spef $(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/port_slew.tcl
 IR_NEGATIVE = python3 $(PROJECT_ROOT)/scripts/ir_target.py --tile $(CASES)/ir_target_unread_rail.json
 
-.PHONY: own-negative own-flat-timing-negative own-cell-mix-negative own-port-skew-negative own-ir-target-negative
-own-negative: own-flat-timing-negative own-cell-mix-negative own-port-skew-negative own-ir-target-negative \
+.PHONY: own-negative own-flat-timing-negative own-cell-mix-negative own-port-skew-negative own-port-slew-negative \
+	own-ir-target-negative
+own-negative: own-flat-timing-negative own-cell-mix-negative own-port-skew-negative own-port-slew-negative \
+	own-ir-target-negative \
 	scan-definitions-negative tap-definitions-negative mode-sdc-check-negative handoff-negative \
 	handoff-liberty-check-negative tile-eco-negative tile-eco-swap-negative
 
@@ -516,6 +528,10 @@ own-cell-mix-negative:
 
 own-port-skew-negative:
 	$(call expect_failure,port skew with a SPEF of the clock net alone,$(SKEW_NEGATIVE),loaded drivers without parasitics)
+
+# The routed top before its ECO, whose reg_rdata outputs reach up to 431 ps (run record closure_07_release)
+own-port-slew-negative:
+	$(call expect_failure,port slew of the routed top before its ECO,$(SLEW_NEGATIVE),output ports of baelo_bsa over 320 ps)
 
 own-ir-target-negative:
 	$(call expect_failure,IR target with a tile report whose VSS drop was not measured,$(IR_NEGATIVE),cannot read drop/VSS)
