@@ -63,8 +63,8 @@ The tile's write-window assertions are active in every run.
        the ECO that mended its hold and slew misses (run record
        closure_03_top_eco). In the release run (run record
        closure_07_release) every setup path of the top meets in func and
-       bist, worst +1.08 ps on the activation input, and flat timing over
-       both levels meets at +1.1 ps.
+       bist, worst +2.01 ps on the activation input, and flat timing over
+       both levels meets at +2.0 ps.
    * - DR5
      - With trst_n low at power-up and tck stopped, synchronously reset TAP
        flops keep their power-up state, so MODE can start in BIST or scan.
@@ -124,7 +124,7 @@ The tile's write-window assertions are active in every run.
        and bist (run record top_06_signoff): no activation-port path is
        among the misses. In the release run (run record closure_07_release)
        the activation input is the top's worst setup path: act_data[32]
-       meets its 613 ps budget with +1.08 ps at the slow corner, through
+       meets its 613 ps budget with +2.01 ps at the slow corner, through
        five hold buffers and one AO21 ahead of its register.
    * - DR10
      - The 924 SRAM inputs need 50 ps of hold at every corner, which costs 3

@@ -140,8 +140,16 @@ move in a rebuild.
 
 .. pin table end
 
-Every port that switches has a buffer, and the first and last registers of
-each interface are placed within about 20 um of its pins. The block has no
+Every port that switches has a buffer. The cells on the port nets of the
+activation and weight interfaces lie within about 25 um of their pins, and
+those of the result interface within 61 um. The register port, the TAP and
+the scan ports, which run on 4 ns, 20 ns and 10 ns, have theirs up to 153 um
+from their pins (``scan_in``), so their port wires are long. The top's ECO
+puts a repeater halfway along each output whose transition exceeds 288 ps,
+and every output port then drives at most 286.2 ps into 10 fF at the slow
+corner (``reg_rdata[13]``; ``scripts/port_slew.tcl`` on the release run). Keep
+the load on the register port's and the scan outputs near that 10 fF, or
+check their transition with your own load and wire. The block has no
 boundary-scan register and none of its ports is meant to be a chip pin.
 
 
@@ -301,7 +309,7 @@ includes.
      - clk
      - func, bist
      - 462.9
-     - 366.0
+     - 366.1
      - 311.8
      - 34.0 (at most 47.2)
    * - baelo_bsa
@@ -310,14 +318,14 @@ includes.
      - 463.1
      - 366.0
      - 311.7
-     - 39.3 (at most 500.0)
+     - 39.6 (at most 500.0)
    * - baelo_bsa
      - reg_clk
      - func, bist
      - 182.3
      - 136.3
      - 110.1
-     - 31.7 (at most 200.0)
+     - 32.0 (at most 200.0)
    * - baelo_bsa
      - tck
      - func, bist, shift, capture
@@ -361,7 +369,7 @@ ahead of the mean arrival at the registers that drive its inputs, before the
 delay of its own branch (flow log after the clock tree). ``u_sram_weight4``
 has the longest branch, 167 um with two repeaters.
 
-The worst clock-pin slew is 41.9 ps in the top and 29.6 ps in the tile at the
+The worst clock-pin slew is 41.5 ps in the top and 29.6 ps in the tile at the
 typical corner, against 60 ps (sign-off runs of ``closure_07_release``).
 
 
@@ -434,8 +442,8 @@ asynchronously and released through synchronizers. The register port and TAP
 crossings into the clk domain are bounded the same way.
 
 In the sign-off run of the release (``closure_07_release``) the output
-budgets are met with +11.8 ps at the slow corner (``res_valid``) and the
-input budgets with +1.08 ps (``act_data[32]`` into the loader), which is the
+budgets are met with +10.8 ps at the slow corner (``res_valid``) and the
+input budgets with +2.01 ps (``act_data[32]`` into the loader), which is the
 worst setup path of the block. Output hold is met with +55.2 ps at the fast
 corner (``res_data[62]``).
 
@@ -656,13 +664,13 @@ hold at the receiving register.
      - 0.0
      - 0.0
    * - Latest clock to output, 5% derate
-     - -44.9 to -23.9
-     - -43.8 to -19.8
-     - -43.1 to -17.9
+     - -43.3 to -23.9
+     - -33.9 to -19.8
+     - -28.9 to -17.9
    * - Latest clock to output, no derate
-     - -25.9 to -0.7
-     - -28.8 to -0.7
-     - -30.5 to -0.7
+     - -15.5 to -0.7
+     - -16.3 to -0.7
+     - -16.7 to -0.7
    * - Earliest clock to output, 5% derate
      - +36.5 to +297.0
      - +24.5 to +239.7
@@ -672,7 +680,7 @@ Three things follow for your analysis:
 
 * The views hold nominal timing. The block's own 5% on-chip variation, which
   sign-off applies, is not in them, and it is worth up to 40 ps at the input
-  checks and 45 ps at the outputs at SS. Add it as margin at the block's
+  checks and 44 ps at the outputs at SS. Add it as margin at the block's
   ports.
 * The views have one clock-to-output arc per output, the latest. Its value
   also serves as the earliest arrival, which the routed top reaches up to
@@ -681,10 +689,10 @@ Three things follow for your analysis:
   ``reg_rdata`` against the earliest figures of the routed top, not against
   the view.
 * Without derates, clock to output is within 1 ps at ``act_ready`` and
-  ``res_valid`` but up to 31 ps short at ``reg_rdata`` (at FF), the port
-  group that differs most. In ``top_07_rebuild`` the worst bit, 11, drove a
-  long wire to the west edge (103 ps of wire delay and a 368 ps transition at
-  the port at SS); that cause was not traced again on the release run.
+  ``res_valid`` but up to 17 ps short at ``reg_rdata`` (at FF), the port
+  group that differs most. Its outputs drive long wires to the west edge
+  (section `Pins`_); on the third start, before the ECO's port repeaters,
+  the view was up to 31 ps short there.
 
 Ten bits of ``reg_rdata`` are constant and have no arc in either the view or
 the layout.
@@ -781,8 +789,8 @@ run's ``layout/final.v``). Write them again whenever that netlist changes.
 Because one pin stands for the mean at both corners, a path that starts or
 ends at a port can differ from sign-off by that pin's distance from the mean
 and by the spread of its early and late arrivals against those of the
-register that sign-off names at one corner. On the release run that is a
-fraction of a picosecond in the top's files and up to 3.39 ps in the tile's
+register that sign-off names at one corner. On the release run that is up to
+1.25 ps in the top's files and 3.39 ps in the tile's, at the slow corner
 (section `Checks on the release run`_). The check below allows at most
 0.5 ps.
 
@@ -852,15 +860,35 @@ and SPEF of the release run (``closure_07_release``), all seven files pass
 ``check_setup`` reported the eight tiles' ``rst_n`` pins as unconstrained
 endpoints in the top's shift and capture files).
 
-On the same run ``mode-sdc-compare`` finds 12 of the 14 worst slacks within
-0.5 ps of their source and fails on two: the tile's shift and capture files
-read setup 3.39 ps worse at the slow corner (6,607.0 ps against 6,610.4 ps,
-``scan_in[3]`` into the unload register). The mode files name a register
-whose mid-point between early and late clock arrival is within 0.06 ps of the
-mean at both corners. Sign-off, with one corner loaded, names another register
-for the slow corner, and the two registers' late arrivals, from which an
-input's data is launched, are 3.39 ps apart. On that path the mode file is
-the more pessimistic one.
+On the same run ``mode-sdc-compare`` finds 9 of the 14 pairs of worst slacks
+within 0.5 ps of their source, and five at the slow corner farther apart,
+each with the mode file the more pessimistic:
+
+.. list-table:: Mode files against their source at the slow corner (ps)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Files
+     - Setup, mode file and source
+     - Hold, mode file and source
+   * - bsa_tile shift, capture
+     - 6,607.0 and 6,610.4
+     - equal
+   * - baelo_bsa func, bist
+     - 0.76 and 2.01
+     - 14.26 and 15.11
+   * - baelo_bsa shift, capture
+     - equal
+     - 14.26 and 14.85
+
+The tile's setup path is ``scan_in[3]`` into an unload register and the
+top's is ``act_data[32]`` into the loader, both port paths. The tile's mode
+files name a register whose mid-point between early and late clock arrival
+is within 0.06 ps of the mean at both corners. Sign-off, with one corner
+loaded, names another register for the slow corner, and the two registers'
+late arrivals, from which an input's data is launched, are 3.39 ps apart.
+If your timer reads the mode files, the top's worst setup path reads
++0.76 ps at the slow corner where sign-off reads +2.01 ps.
 
 
 Estimates
@@ -871,8 +899,8 @@ Some figures rest on models that are not final, and they are estimates:
 * The SRAMs have only a typical Liberty view, which every corner uses with a
   10% derate. Every timing figure on a path into or out of an SRAM is an
   estimate. This includes the BIST write data into ``u_sram_weight4``, the
-  worst SRAM path at +12.1 ps of setup at the slow corner, and the SRAM clock
-  leads.
+  worst SRAM path at +10.7 ps of setup at the slow corner (read with the
+  func mode file), and the SRAM clock leads.
 * The SRAMs' power is only what their Liberty and the 5 mW per macro of the
   specification state. The block's power (194.0 mW) and the static drop at the
   top and over both levels are therefore estimates.
@@ -882,8 +910,8 @@ Some figures rest on models that are not final, and they are estimates:
   writes, unload, scan into the tiles) is an estimate at the top. Flat timing
   over both levels, which reads both netlists and their extractions, passes
   on the release run: at the fast corner the worst hold is +14.4 ps on the
-  paths out of the tiles, +35.9 ps on those into them and +2.6 ps over all
-  paths, and at the slow corner the worst setup is +1.1 ps
+  paths out of the tiles, +35.8 ps on those into them and +2.6 ps over all
+  paths, and at the slow corner the worst setup is +2.0 ps
   (``closure_07_release``).
 * The hand-off Liberty views of the top hold nominal timing and one clock to
   output arc per output (section `Liberty check`_).
@@ -892,11 +920,12 @@ Some figures rest on models that are not final, and they are estimates:
 Open misses
 ===========
 
-Both levels read SIGNOFF PASS in the release run, the third clean start of
-``closure_07_release`` (commit dc55f26): the tile with 28 checks passed, the
+Both levels read SIGNOFF PASS in the release run, the fourth clean start of
+``closure_07_release`` (commit 7db4eb4): the tile with 28 checks passed, the
 top with 31, and no sign-off item is open. ``signoff run --release`` reads
 SIGNOFF PASS at both levels, and the project's own scripts pass, flat timing
-in four modes at both corners among them (setup +1.1 ps, hold +2.6 ps).
+in four modes at both corners among them (setup +2.0 ps, hold +2.6 ps), and
+every output port drives at most 286.2 ps into 10 fF at the slow corner.
 
 What is open, and what you must allow for:
 
@@ -907,19 +936,20 @@ What is open, and what you must allow for:
    * - Item
      - State on the release run
    * - Top setup margin
-     - +1.08 ps at the slow corner in func and bist, on the activation input
+     - +2.01 ps at the slow corner in func and bist, on the activation input
        ``act_data[32]`` into ``u_loader.input_data[32]``: the 613 ps input
        budget is met with that margin. Keep the activation network inside
        its budget at every corner.
    * - SRAM write data
      - The BIST write data of ``u_sram_weight4`` read -23.0 ps in the
-       second start and +12.1 ps on the release run, after the ECO's
+       second start and +10.7 ps on the release run, after the ECO's
        repeaters on two long wires. It rests on the SRAMs' typical-only
        view (see `Estimates`_).
-   * - Tile mode files against their source
-     - ``make mode-sdc-compare`` fails on the tile's shift and capture files
-       at the slow corner, 3.39 ps apart on a path with 6.6 ns of slack
-       (section `Checks on the release run`_). The other 12 comparisons pass.
+   * - Mode files against their source
+     - ``make mode-sdc-compare`` fails on five of its 14 comparisons, all at
+       the slow corner and with the mode file the more pessimistic: up to
+       1.25 ps at the top and 3.39 ps at the tile (section `Checks on the
+       release run`_).
    * - Liberty views of the top
      - ``make handoff-liberty-check`` fails at every corner: the views hold
        no derate and no early clock to output (section `Liberty check`_).

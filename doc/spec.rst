@@ -808,8 +808,18 @@ read -19.3 ps, with two wires of 87 and 72 ps, and a resized buffer read
 So every net of a path short of the setup margin whose extracted wire takes
 more than 40 ps to a load gets a BUFx12f halfway along it first; on the same
 base sign-off then read setup +1.1 ps and hold +4.3 ps. In the release run the
-write data read +12.1 ps, and the worst setup path (+1.08 ps) was the
-activation input ``act_data[32]`` into the loader.
+write data read +10.7 ps (with the hand-off func mode file), and the worst
+setup path (+2.01 ps) was the activation input ``act_data[32]`` into the
+loader.
+
+No Liberty limit holds a top-level port, so neither repair nor sign-off
+measures the transition that an output drives into its 10 fF load. The
+register port's output buffers sit beside their registers, about 135 um from
+the west edge, and seven ``reg_rdata`` pins read up to 431 ps at the slow
+corner in the third start of closure_07_release. The top's ECO therefore puts
+a BUFx12f halfway between the driver and the pin of every output port whose
+transition exceeds 320 ps less the 10% slew margin, and the project's own
+check (``make own-port-slew``) holds every output port to 320 ps.
 
 Core paths
 ----------
@@ -879,8 +889,8 @@ measured counts. The reports behind the figures are in the runs records.
    * - Release run, routed (closure_07_release)
      - 8
      - 23,031 synthesized, 27,512 placed
-     - 20,462 synthesized, 25,408 placed
-     - 245,504 (8 x 27,512 + 25,408)
+     - 20,462 synthesized, 25,421 placed
+     - 245,517 (8 x 27,512 + 25,421)
 
 COLS stays at 8. The tile came out 11% under its 26,000 cells at the largest
 accepted COLS, and 7 or 6 columns would take it further away (about 20,200

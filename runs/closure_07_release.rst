@@ -352,3 +352,136 @@ earliest clock to output, 5% derate        +36.5 to +297.0       +24.5 to +239.7
 The largest figures are at ``wgt_data`` (inputs), ``reg_rdata`` (latest clock to output) and
 ``res_valid`` (earliest clock to output). Ten bits of ``reg_rdata`` are
 constant and have no arc on either side.
+
+Output port transitions
+-----------------------
+
+No Liberty limit holds a top-level port, so neither the ECO's ``repair_design`` nor sign-off's electrical
+check measures the transition that an output port drives into its 10 fF load. A probe of the third start's
+top at the slow corner (the hand-off func mode file on sign-off's netlist and SS extraction) read seven
+``reg_rdata`` ports over the kit's 320 ps limit of cell pins::
+
+    reg_rdata[2]   431.3 ps   output404 (BUFx2), 142 um from its pin on the west edge
+    reg_rdata[11]  378.0 ps   output393, 135 um
+    reg_rdata[3]   363.9 ps   output406, 141 um
+    reg_rdata[7]   353.7 ps   output410, 141 um
+    reg_rdata[4]   347.3 ps   output407, 144 um
+    reg_rdata[0]   340.0 ps   output391, 134 um
+    reg_rdata[1]   326.7 ps   output400, 145 um
+
+Placement had left these output buffers beside the register file's read-data registers, about 135 um from
+the pins, and the register port's 2.0 ns budget gave the timer no reason to move them: ``reg_rdata[2]``
+met its budget with 1.66 ns to spare through 26.8 fF of wire and 132 ps of wire delay.
+
+Fix (commit 7db4eb4, ``flow/common/eco.tcl``, section "Put a repeater on output ports whose transition
+breaks the slew limit"; ``ECO_PORT_SLEW=320`` in ``make top-handoff``): each output port whose transition
+exceeds 320 ps less the ECO's 10% slew margin gets a BUFx12f halfway between its driver and its pin. Commit
+5643e97 adds the project's own check of the output ports at the slow corner (``scripts/port_slew.tcl``,
+``make own-port-slew``), which fails on the routed top before its ECO (``make own-port-slew-negative``)
+and on the third start's top (seven ports, as above).
+
+Judged on the third start's routed base as variant ``porttrial`` (``make top-eco`` with the hand-off
+settings and ``ECO_PORT_SLEW=320``): the ECO put repeaters on 13 ports (the seven above, five more
+``reg_rdata`` bits from 289.8 to 314.1 ps and ``scan_out[4]`` at 292.5 ps), and every other step chose as
+in the third start (59 cells added there, 72 here). The route ended with 0 violations, and::
+
+    eco result: slow setup 0.8 ps, hold 14.3 ps, 0 slew and 0 capacitance violators
+    eco result: fast setup 142.8 ps, hold 5.4 ps, 0 slew and 0 capacitance violators
+
+``signoff run --only slack,clocks,electrical,lvs`` on the variant passed all four (setup +2.01 ps at the
+slow corner on ``act_data[32]``, hold +4.25 ps at the fast corner, clock-pin slew 41.5 ps), and the new
+check read every output port at 286.2 ps or less (``reg_rdata[13]``, which the 288 ps threshold left
+alone).
+
+Fourth start (commit 7db4eb4): the release run
+----------------------------------------------
+
+The fourth start, from a clean clone of commit 7db4eb4, began at 13:19 UTC, beside the trial above. The
+tile and the top's routed base came out as in the third start (the top's final report of the base equal
+field for field), and the top's ECO as in the trial. Sign-off finished at 14:17 (tile) and 15:11 UTC
+(top)::
+
+    SIGNOFF PASS bsa_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 1870 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS baelo_bsa: 31 passed; not applicable: frozen, antenna, faults
+
+``signoff run --release`` reads SIGNOFF PASS at both levels on the same databases (28 and 31 passed).
+The top reads setup +2.01 ps at the slow corner (``act_data[32]`` into ``u_loader.input_data[32]``), hold
++4.25 ps at the fast corner (``u_reg_cdc.addr_in[2]`` into ``u_regs.read_data[7]`` in shift and capture),
+output setup +10.8 ps (``res_valid``), a worst clock-pin slew of 41.5 ps, 0 data-slew pins over, IR drop
+1.83% (VDD) and 1.28% (VSS), 194.0 mW, 25,421 placed cells and 0 route violations. The tile reads as in
+the third start: setup +7.4 ps, hold +3.0 ps, clock-pin slew 29.6 ps, IR drop 0.204%.
+
+The make run's own scripts, and the output-port check run from commit 5643e97 on the same databases:
+
+===========================================  ==============================================================
+script                                       result
+===========================================  ==============================================================
+flat timing, 4 modes x 2 corners             PASS: setup +2.0 ps (func and bist, slow), hold +2.6 ps
+                                             (fast); out of the tiles +14.4 ps, into them +35.8 ps (fast)
+cell mix                                     PASS: SLVT 19.5% (tile), 15.7% (top), 19.1% (both);
+                                             hold-buffer area 5.12% at each level
+port skew, 14 runs                           PASS: tile 13.1 ps, top 34.0 ps (core ports, limit 47.2 ps)
+output port transition, slow corner          PASS: top 286.2 ps (``reg_rdata[13]``), tile 73.3 ps
+IR target over both levels                   PASS: VDD 2.037%, 2.547% at 1.25 times the workload's power;
+                                             VSS 1.479%, 1.849%
+reset X-check on the final netlist           PASS
+BIST of all 13 SRAMs through the TAP         PASS
+scan shift, 4 tile and 16 top chains         PASS: 1,239 to 1,240 and 2,750 to 2,753 cells, 18 lockups
+scan definitions                             PASS
+===========================================  ==============================================================
+
+Wall time: 58 minutes to the tile's verdict, 112 minutes to the top's, and 38 minutes of own scripts
+after it, on the 15 cores that the trial shared until 14:40 UTC.
+
+Hand-off of the release run
+---------------------------
+
+===========================================  ==============================================================
+target                                       result
+===========================================  ==============================================================
+``make handoff``                             PASS in about 8 minutes: 30 files, manifest ``"status":
+                                             "signed off"``, commit 7db4eb4, ``work_tree_dirty`` false;
+                                             the 30 checksums match the files
+``make mode-sdc-check``                      PASS: 7 mode files at both corners, 14 reads
+``make mode-sdc-compare``                    FAIL: 9 of 14 within 0.5 ps; five at the slow corner are
+                                             farther apart, each with the mode file the more pessimistic
+                                             (below)
+``make handoff-liberty-check``               FAIL at each corner: 56 figures over 5 ps, the views having
+                                             no derate and no early arc (below)
+``make netsim-bist-final``                   PASS: 269 tck and 5,717 clk cycles, MBIST_STATUS 0x6000
+``make netsim-scan-tile netsim-scan-top``    PASS, and the definitions that they wrote again equal the
+                                             hand-off set's byte for byte
+===========================================  ==============================================================
+
+The comparisons of ``make mode-sdc-compare`` that miss (mode file against source, ps)::
+
+    bsa_tile shift and capture, slow    setup 6607.008 against 6610.400
+    baelo_bsa func and bist, slow       setup 0.761 against 2.012, hold 14.260 against 15.114
+    baelo_bsa shift and capture, slow   hold 14.260 against 14.848
+
+Their cause is the one found on the third start's tile (section "Mode files against their sources"): a
+mode file names one reference register for both corners, and sign-off names, for each corner alone,
+another one with the same mid-point but a different spread of early and late arrival. On the third
+start the top's files were within 0.5 ps. The worst setup path of the top is a port path
+(``act_data[32]``), so the top's func file reads it 1.25 ps short of sign-off.
+
+Liberty views against the routed top (view minus layout, ps, worst bit of each port group):
+
+=========================================  ====================  ====================  ====================
+figure                                     SS                    TT                    FF
+=========================================  ====================  ====================  ====================
+setup and hold at the inputs, 5% derate    -39.4 to -20.6        -29.5 to -14.8        -24.0 to -11.4
+setup and hold at the inputs, no derate    0.0                   0.0                   0.0
+latest clock to output, 5% derate          -43.3 to -23.9        -33.9 to -19.8        -28.9 to -17.9
+latest clock to output, no derate          -15.5 to -0.7         -16.3 to -0.7         -16.7 to -0.7
+earliest clock to output, 5% derate        +36.5 to +297.0       +24.5 to +239.7       +16.7 to +206.6
+=========================================  ====================  ====================  ====================
+
+With the port repeaters, ``reg_rdata`` differs least from its view: without derates its latest clock to
+output is up to 17 ps short, against 31 ps on the third start.
+
+A probe with the hand-off func mode file on the same netlist and extraction reads the BIST write data of
+``u_sram_weight4`` at +10.7 ps of setup at the slow corner (and ``act_data[32]`` at +0.76 ps, which
+sign-off reads at +2.01 ps).

@@ -41,3 +41,6 @@ closure_07_release_top_0bf51ee,final,-23.0,-336.7,4.4,0,0,3660.5
 closure_07_release_top_ecotrial,eco,1.1,0.0,4.3,0,0,-
 closure_07_release_top_dc55f26,final,1.1,0.0,4.3,0,0,3661.0
 closure_07_release_tile_dc55f26,final,7.4,0.0,3.0,0,0,4328.3
+closure_07_release_top_porttrial,eco,2.0,0.0,4.3,0,0,-
+closure_07_release_top_7db4eb4,final,2.0,0.0,4.3,0,0,3664.4
+closure_07_release_tile_7db4eb4,final,7.4,0.0,3.0,0,0,4328.3
