@@ -50,6 +50,8 @@ export BSA_NORTH_BAND = 19.44
 export BSA_SRAM_GAP = 6.48
 export BSA_STORE_INSET = 4.32
 export BSA_CORE_MARGIN = 2.16
+# The west port logic is fenced in the south band's west end, this wide (about 10% full with its cells).
+export BSA_WEST_FENCE_WIDTH = 38.88
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/baelo_bsa/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/baelo_bsa/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2.16
@@ -64,12 +66,22 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/baelo_bsa/pins.tcl
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+# The top's cells take about 6% of its free area, and on release 1.0 the routability mode inflated them by
+# 0.13% only. With the west fence, that mode went back to its snapshot every 300 iterations and the
+# placement never converged, so the top is placed for timing and wire length alone.
 export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # Scan chains
 # Stitched by placement after the first global placement, before the pins are placed, so that the pin
 # placer and the timing-driven placement see the chains and their lockup latches.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/baelo_bsa/scan_stitch.tcl
+
+# Port cells
+# Every port net reaches one cell at its pin (port_cells.tcl), placed there after global placement and again
+# after each repair that can add cells.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/baelo_bsa/post_gpl.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/baelo_bsa/pre_dpl.tcl
 
 # Clock tree
 # The SRAM clock pins stay off the tree while it is built and are joined to the register tree afterwards.

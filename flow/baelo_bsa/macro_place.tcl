@@ -85,3 +85,31 @@ set spine_x [expr {$column_x(1) + $width(tile) + $channel / 2.0}]
 set bitmap_x [expr {$spine_x - $width(bitmap) / 2.0}]
 set bitmap_y [expr {$south_store_y - $height(bitmap) - 4.32}]
 place_at [find_macro fakeram7_64x28 "^u_sram_bitmap(\$|\[./\])"] $bitmap_x $bitmap_y R0
+
+# Fence the west port logic
+# The register port's crossing and read-data registers, its reset synchronizers and clock mux, and the TAP
+# sit in the south band's west end, beside the west pins (pins.tcl), so that the 2.0 ns and 8 ns port paths
+# run between neighbouring cells. On release 1.0 the placer spread these cells up to 145 um east along the
+# tile row, and the port nets ran that far. The fence is exclusive, so its members' other logic lies at its
+# edge, and port_cells.tcl adds the port buffers.
+set fence_x0 $core_x
+set fence_y0 $core_y
+set fence_x1 [expr {$core_x + $::env(BSA_WEST_FENCE_WIDTH)}]
+set fence_y1 [expr {$south_store_y - $::env(MACRO_ROWS_HALO_Y)}]
+set fence [odb::dbRegion_create $block west_ports]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence [expr {int($fence_x0 * $dbu)}] [expr {int($fence_y0 * $dbu)}] \
+    [expr {int($fence_x1 * $dbu)}] [expr {int($fence_y1 * $dbu)}]
+set group [odb::dbGroup_create $fence west_ports]
+set members 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_reg_cdc|u_reg_clk_mux|u_reg_reset_sync|u_reg_core_reset_sync|u_tap)[./]} [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+if {$members == 0} {
+    utl::error FLW 931 "macro placement: no west port logic found for the fence"
+}
+utl::info FLW 932 [format "macro placement: %d west port cells fenced in %.1f x %.1f um" $members \
+    [expr {$fence_x1 - $fence_x0}] [expr {$fence_y1 - $fence_y0}]]

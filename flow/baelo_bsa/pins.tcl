@@ -18,8 +18,14 @@ set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$middle + 4.0}] 
 # Put the result port on the north edge
 set_io_pin_constraint -region top:* -pin_names [get_ports res_*]
 
-# Put the register port and the TAP on the west edge
-set_io_pin_constraint -region left:* -pin_names [get_ports {reg_* tck trst_n tms tdi tdo}]
+# Put the register port and the TAP on the west edge, beside their fence
+set fence [$block findRegion west_ports]
+if {$fence eq "NULL"} {
+    utl::error FLW 951 "pins: the west_ports fence is missing"
+}
+set fence_box [lindex [$fence getBoundaries] 0]
+set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {double([$fence_box yMin]) / $dbu + 0.5}] \
+    [expr {double([$fence_box yMax]) / $dbu - 0.5}]] -pin_names [get_ports {reg_* tck trst_n tms tdi tdo}]
 
 # Put the scan ports on the east edge
 set_io_pin_constraint -region right:* -pin_names [get_ports scan_*]

@@ -12,6 +12,11 @@ write_db $::env(OBJECTS_DIR)/4_cts_tree.odb
 source [file join [file dirname $::env(POST_CTS_TCL)] spread_clock_buffers.tcl]
 lassign [spread_clock_buffers] large_buffers spread_buffers
 utl::info FLW 962 "post-CTS: $spread_buffers of $large_buffers large clock buffers spread"
+
+# Put a buffer at each clock pin
+# The tree builder roots the core tree at the die's centre, 118 um from the clk pin on release 1.0.
+source [file join [file dirname $::env(POST_CTS_TCL)] port_cells.tcl]
+place_port_cells post-CTS 1
 detailed_placement
 
 # Read the constraints again with the tree built
@@ -86,8 +91,12 @@ proc free_point {x y} {
 # (typical corner). One unbuffered branch of 100 to 200 um read up to 277 ps there.
 set ::branch_reach 60.0
 set ::tap_buffer_delay 25.0
-proc branch_repeaters {distance} {
-    return [expr {max(0, int(ceil($distance / $::branch_reach)) - 1)}]
+set ::tree_reach 100.0
+proc branch_repeaters {distance {reach 0}} {
+    if {$reach == 0} {
+        set reach $::branch_reach
+    }
+    return [expr {max(0, int(ceil($distance / $reach)) - 1)}]
 }
 
 # Place a branch's buffers
@@ -103,19 +112,121 @@ proc path_segments {points} {
     }
     return $lengths
 }
-proc branch_points {source_x source_y x y first_stage} {
-    set repeaters [branch_repeaters [expr {abs($source_x - $x) + abs($source_y - $y)}]]
+# Route a branch around the macros
+# A straight line from a tree buffer to its load can cross a tile, which the top's wires pass only on M7, and
+# the router then takes the wire around the tile. On release 1.0, clknet_5_25_0_clk_regs joined a buffer
+# above the north tile row to three leaf buffers in the spine channel below it: a line of 95 um, about 200 um
+# of routed wire, and 211 ps of transition at the leaves at FF. A leg whose two L-shaped routes both cross a
+# macro goes instead over one corner of that macro, or over two corners of one side, 1 um outside it.
+proc leg_crosses {x0 y0 x1 y1} {
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {max($x0, $x1) > $left + 0.5 && min($x0, $x1) < $right - 0.5
+            && max($y0, $y1) > $bottom + 0.5 && min($y0, $y1) < $top - 0.5} {
+            return $box
+        }
+    }
+    return {}
+}
+proc free_corner {x0 y0 x1 y1} {
+    if {![llength [leg_crosses $x0 $y0 $x1 $y0]] && ![llength [leg_crosses $x1 $y0 $x1 $y1]]} {
+        return [list $x1 $y0]
+    }
+    if {![llength [leg_crosses $x0 $y0 $x0 $y1]] && ![llength [leg_crosses $x0 $y1 $x1 $y1]]} {
+        return [list $x0 $y1]
+    }
+    return {}
+}
+proc manhattan {from to} {
+    return [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+}
+proc route_points {x0 y0 x1 y1} {
+    set corner [free_corner $x0 $y0 $x1 $y1]
+    if {[llength $corner]} {
+        return [list [list $x0 $y0] $corner [list $x1 $y1]]
+    }
+    set boxes {}
+    foreach leg [list [list $x0 $y0 $x1 $y0] [list $x1 $y0 $x1 $y1] [list $x0 $y0 $x0 $y1] [list $x0 $y1 $x1 $y1]] {
+        set box [leg_crosses {*}$leg]
+        if {[llength $box] && $box ni $boxes} {
+            lappend boxes $box
+        }
+    }
+    set vias {}
+    foreach box $boxes {
+        lassign $box left bottom right top
+        set left [expr {$left - 1.0}]
+        set right [expr {$right + 1.0}]
+        set bottom [expr {$bottom - 1.0}]
+        set top [expr {$top + 1.0}]
+        lappend vias [list [list $left $bottom]] [list [list $left $top]] [list [list $right $bottom]] \
+            [list [list $right $top]] [list [list $left $bottom] [list $left $top]] \
+            [list [list $left $top] [list $left $bottom]] [list [list $right $bottom] [list $right $top]] \
+            [list [list $right $top] [list $right $bottom]] [list [list $left $bottom] [list $right $bottom]] \
+            [list [list $right $bottom] [list $left $bottom]] [list [list $left $top] [list $right $top]] \
+            [list [list $right $top] [list $left $top]]
+    }
+    set best {}
+    set best_length 1e9
+    foreach via $vias {
+        set points [concat [list [list $x0 $y0]] $via [list [list $x1 $y1]]]
+        set route [list [lindex $points 0]]
+        set length 0.0
+        foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+            set corner [free_corner {*}$from {*}$to]
+            if {![llength $corner]} {
+                set route {}
+                break
+            }
+            lappend route $corner $to
+            set length [expr {$length + [manhattan $from $to]}]
+        }
+        if {[llength $route] && $length < $best_length} {
+            set best $route
+            set best_length $length
+        }
+    }
+    if {![llength $best]} {
+        return [list [list $x0 $y0] [list $x1 $y1]]
+    }
+    return $best
+}
+proc route_length {route} {
+    set length 0.0
+    foreach from [lrange $route 0 end-1] to [lrange $route 1 end] {
+        set length [expr {$length + [manhattan $from $to]}]
+    }
+    return $length
+}
+proc route_point {route distance} {
+    foreach from [lrange $route 0 end-1] to [lrange $route 1 end] {
+        set leg [manhattan $from $to]
+        if {$distance <= $leg && $leg > 0} {
+            set fraction [expr {$distance / $leg}]
+            return [list [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}] \
+                [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]]
+        }
+        set distance [expr {$distance - $leg}]
+    }
+    return [lindex $route end]
+}
+
+proc branch_points {source_x source_y x y first_stage {reach 0}} {
+    if {$reach == 0} {
+        set reach $::branch_reach
+    }
+    set route [route_points $source_x $source_y $x $y]
+    set length [route_length $route]
+    set repeaters [branch_repeaters $length $reach]
     set path [list [list $source_x $source_y]]
     for {set stage 1} {$stage <= $repeaters} {incr stage} {
-        set fraction [expr {double($stage) / ($repeaters + 1)}]
-        lappend path [free_point [expr {$source_x + $fraction * ($x - $source_x)}] \
-            [expr {$source_y + $fraction * ($y - $source_y)}]]
+        lappend path [free_point {*}[route_point $route [expr {$length * $stage / ($repeaters + 1)}]]]
     }
     lappend path [list $x $y]
     for {set added 0} {$added < 4} {incr added} {
         set lengths [path_segments $path]
         set longest [tcl::mathfunc::max {*}$lengths]
-        if {$longest <= $::branch_reach} {
+        if {$longest <= $reach} {
             break
         }
         set index [lsearch -exact -real $lengths $longest]
@@ -127,13 +238,13 @@ proc branch_points {source_x source_y x y first_stage} {
     return [list $repeaters [lrange $path [expr {$first_stage ? 1 : 0}] end-1]]
 }
 
-proc build_branch {net source_x source_y term {first_stage 0}} {
+proc build_branch {net source_x source_y term {first_stage 0} {reach 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     lassign [term_centre $term] x y
     set name [string map {\\ {} . _ / _ [ _ ] _} "[[$term getInst] getName]_[[$term getMTerm] getName]"]
-    lassign [branch_points $source_x $source_y $x $y $first_stage] repeaters points
+    lassign [branch_points $source_x $source_y $x $y $first_stage $reach] repeaters points
     if {[$term getNet] ne "NULL"} {
         $term disconnect
     }
@@ -163,12 +274,25 @@ proc build_branch {net source_x source_y term {first_stage 0}} {
 # SRAMs, the lockups and the clock mux's test input are weighted at 0.5 ps/um, still above what the buffered
 # branch's own wire costs. At 1 ps/um three SRAMs took taps with a lead of 28 to 36 ps instead of 100 ps, and
 # weight4 missed hold at the fast corner.
-proc hang_on_tree {term target {weight 3.0}} {
+proc hang_on_tree {term target {weight 3.0} {exclude {}}} {
+    set best [best_tap $term $target $weight $exclude]
+    lassign $best net tap_x tap_y arrival
+    lassign [term_centre $term] x y
+    set repeaters [build_branch $net $tap_x $tap_y $term]
+    return [format "%s at %.1f ps, %.1f um away, %d repeaters" [$net getName] $arrival \
+        [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $repeaters]
+}
+
+# Tap that hang_on_tree takes, with the arrival that it expects at the pin
+proc best_tap {term target {weight 3.0} {exclude {}}} {
     lassign [term_centre $term] x y
     set best {}
     set best_score 1e9
     foreach tap $::tree_taps {
         lassign $tap net tap_x tap_y arrival
+        if {$net in $exclude} {
+            continue
+        }
         set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
         set buffers [expr {1 + [branch_repeaters $distance]}]
         set score [expr {abs($arrival + $buffers * $::tap_buffer_delay - $target) + $weight * $distance}]
@@ -179,14 +303,11 @@ proc hang_on_tree {term target {weight 3.0}} {
         set buffers [expr {1 + [lindex [branch_points $tap_x $tap_y $x $y 0] 0]}]
         set score [expr {abs($arrival + $buffers * $::tap_buffer_delay - $target) + $weight * $distance}]
         if {$score < $best_score} {
-            set best $tap
+            set best [list {*}$tap [expr {$arrival + $buffers * $::tap_buffer_delay}]]
             set best_score $score
         }
     }
-    lassign $best net tap_x tap_y arrival
-    set repeaters [build_branch $net $tap_x $tap_y $term]
-    return [format "%s at %.1f ps, %.1f um away, %d repeaters" [$net getName] $arrival \
-        [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $repeaters]
+    return $best
 }
 
 # Mean arrival at the clk registers
@@ -267,6 +388,59 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock the input port registers at the mean arrival
+# The port budgets count from the registers' mean arrival, with a hold budget of 0. On release 1.0 the tree
+# builder clocked the activation input registers 58 ps (fast corner) after that mean, so each input took
+# four or five hold buffers, whose delay at the slow corner left act_data[32] with +2.0 ps of setup. Each
+# leaf net that clocks an input port's first register and whose sinks arrive later than the mean is hung
+# again on the tap that brings its sinks to the mean.
+set port_inputs [get_ports {act_valid act_data[*] wgt_valid wgt_data[*] res_ready}]
+set port_leaves {}
+foreach cell [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [string match clknet_leaf_*_clk_regs [$net getName]] && $net ni $port_leaves} {
+        lappend port_leaves $net
+    }
+}
+set port_window 5.0
+set rehung 0
+foreach net $port_leaves {
+    set sinks {}
+    set driver NULL
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        } elseif {[regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
+            lappend sinks $term
+        }
+    }
+    if {$driver eq "NULL" || ![llength $sinks]} {
+        continue
+    }
+    set late [expr {[mean_arrival $sinks] - $register_mean}]
+    if {$late <= $port_window} {
+        continue
+    }
+    set input [$driver findITerm A]
+    set now [get_property [sta_pin $input] arrival_max_rise]
+    set expected [expr {$late + [lindex [best_tap $input [expr {$now - $late}] 0.5 [list $net]] 4] - $now}]
+    if {abs($expected) > $late - $port_window} {
+        utl::info FLW 966 [format "post-CTS: %s, %.1f ps after the mean, kept (the best tap gives %+.1f ps)" \
+            [$net getName] $late $expected]
+        continue
+    }
+    set tap [hang_on_tree $input [expr {$now - $late}] 0.5 [list $net]]
+    estimate_parasitics -placement
+    utl::info FLW 964 [format "post-CTS: %s, %.1f ps after the mean, hung on %s, now %+.1f ps" [$net getName] \
+        $late $tap [expr {[mean_arrival $sinks] - $register_mean}]]
+    incr rehung
+}
+utl::info FLW 965 "post-CTS: [llength $port_leaves] leaf nets clock the input port registers, $rehung hung earlier"
+
 # Remove the tree buffers that drive nothing now
 set removed 0
 while 1 {
@@ -292,13 +466,14 @@ while 1 {
 }
 utl::info FLW 959 "post-CTS: $removed clock buffers without loads removed"
 
-# Buffer the tree builder's long leaf wires
+# Buffer the tree builder's long wires
 # The tree builder can hang a lone sink on a net whose driver stands far away: the reset synchronizer of the
 # register domain sat 94 um from its driver, on a net with no repeater, and read 103 ps of clock slew at the
-# typical corner. Every sink of a tree net more than branch_reach from the net's driver gets repeaters
-# along the line to it, at most branch_reach apart, and no buffer at the driver, so that the repeater's
-# delay about cancels the wire's and the sink keeps its arrival. Loads that are the tree's own buffers are
-# left alone (their wires are wide and strongly driven), and so are the branches built above.
+# typical corner. Every load of a tree net, the tree's own buffers included, whose route around the macros
+# is longer than branch_reach gets repeaters along that route, at most branch_reach apart, and no buffer at
+# the driver, so that the repeaters' delay about cancels the wire's and the load keeps its arrival. The
+# tree's own buffers drive wide wires, so a buffer load's reach is tree_reach. The branches built above
+# already have their repeaters.
 set long_loads {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]
@@ -316,23 +491,24 @@ foreach net [$block getNets] {
     }
     lassign [term_centre $driver] driver_x driver_y
     foreach term [$net getITerms] {
-        if {![$term isInputSignal] || [regexp {^(BUF|INV|HB)} [[[$term getInst] getMaster] getName]]} {
+        if {![$term isInputSignal]} {
             continue
         }
         lassign [term_centre $term] x y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance > $::branch_reach} {
-            lappend long_loads [list $net $driver_x $driver_y $term $distance]
+        set distance [route_length [route_points $driver_x $driver_y $x $y]]
+        set reach [expr {[regexp {^(BUF|INV)} [[[$term getInst] getMaster] getName]] ? $::tree_reach : $::branch_reach}]
+        if {$distance > $reach} {
+            lappend long_loads [list $net $driver_x $driver_y $term $distance $reach]
         }
     }
 }
 foreach load $long_loads {
-    lassign $load net driver_x driver_y term distance
-    set repeaters [build_branch $net $driver_x $driver_y $term 1]
-    utl::info FLW 960 [format "post-CTS: %s/%s on %s, %.1f um from its driver, given %d repeaters" \
+    lassign $load net driver_x driver_y term distance reach
+    set repeaters [build_branch $net $driver_x $driver_y $term 1 $reach]
+    utl::info FLW 960 [format "post-CTS: %s/%s on %s, %.1f um of route from its driver, given %d repeaters" \
         [[$term getInst] getName] [[$term getMTerm] getName] [$net getName] $distance $repeaters]
 }
-utl::info FLW 961 "post-CTS: [llength $long_loads] long tree sinks given repeaters"
+utl::info FLW 961 "post-CTS: [llength $long_loads] long tree loads given repeaters"
 estimate_parasitics -placement
 
 # Balance the register domain's test clock

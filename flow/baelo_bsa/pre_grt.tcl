@@ -13,6 +13,10 @@ repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 $mode_pins
 
+# Bring the port cells that the repairs added to their pins
+source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] port_cells.tcl]
+place_port_cells pre-global-route 1
+
 # Legalize the new buffers
 detailed_placement
 check_placement -verbose
