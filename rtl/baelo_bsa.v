@@ -78,9 +78,19 @@ module baelo_bsa (
   wire        run_end;
 
   // Port registers
+  // The units keep their own handshake registers, which the ports copy.
+  /* verilator lint_off UNUSEDSIGNAL */
   wire        act_ready_q;
   wire        wgt_ready_q;
   wire        res_valid_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        act_ready_next;
+  wire        wgt_ready_next;
+  wire        res_valid_next;
+  wire        hold_next;
+  reg         act_ready_port;
+  reg         wgt_ready_port;
+  reg         res_valid_port;
 
   // Loader to issue
   wire        block_loaded;
@@ -261,11 +271,26 @@ module baelo_bsa (
   // Hold the functional units in reset during BIST
   assign func_rst_n = core_rst_n & ~bist_hold;
 
-  // Gate the port handshakes with the reset and the BIST hold
-  // The hold gates them too, because the units behind the ports enter reset at the edge after it rises.
-  assign act_ready = act_ready_q & func_rst_n;
-  assign wgt_ready = wgt_ready_q & func_rst_n;
-  assign res_valid = res_valid_q & func_rst_n;
+  // Launch each port handshake from one register
+  // Each holds its unit's handshake register gated by the BIST hold, so it falls at the edge at which the
+  // hold rises, one edge before the unit enters reset. rst_n clears it at once, without the reset tree. Its
+  // release needs no synchronizer, because the units stay in reset for two edges after it and hold every
+  // next value low.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      act_ready_port <= 1'b0;
+      wgt_ready_port <= 1'b0;
+      res_valid_port <= 1'b0;
+    end else begin
+      act_ready_port <= act_ready_next & ~hold_next;
+      wgt_ready_port <= wgt_ready_next & ~hold_next;
+      res_valid_port <= res_valid_next & ~hold_next;
+    end
+  end
+
+  assign act_ready = act_ready_port;
+  assign wgt_ready = wgt_ready_port;
+  assign res_valid = res_valid_port;
 
   // Scan chains are stitched by the flow
   assign scan_out = 16'd0;
@@ -298,6 +323,7 @@ module baelo_bsa (
     .bist_start_toggle (bist_start_toggle),
     .bist_abort_toggle (bist_abort_toggle),
     .bist_hold         (bist_hold),
+    .hold_next         (hold_next),
     .test_enable       (test_enable),
     .test_write        (test_write),
     .test_addr         (test_addr),
@@ -487,6 +513,7 @@ module baelo_bsa (
     .act_valid            (act_valid),
     .act_data             (act_data),
     .act_ready            (act_ready_q),
+    .act_ready_next       (act_ready_next),
     .low0_write_request   (low0_write_request),
     .low0_write_addr      (low0_write_addr),
     .low0_write_data      (low0_write_data),
@@ -660,6 +687,7 @@ module baelo_bsa (
     .wgt_base       (wgt_base),
     .wgt_valid      (wgt_valid),
     .wgt_ready      (wgt_ready_q),
+    .wgt_ready_next (wgt_ready_next),
     .wgt_data       (wgt_data),
     .store_write    (store_write),
     .store_addr     (store_addr),
@@ -1302,6 +1330,7 @@ module baelo_bsa (
     .unload_shift (unload_shift),
     .unload_data  (unload_data),
     .res_valid    (res_valid_q),
+    .res_valid_next (res_valid_next),
     .res_ready    (res_ready),
     .res_data     (res_data),
     .blocks_done  (blocks_done),

@@ -10,6 +10,7 @@ module bsa_loader (
   input  wire        act_valid,
   input  wire [63:0] act_data,
   output reg         act_ready,
+  output wire        act_ready_next,
   output reg         low0_write_request,
   output reg  [7:0]  low0_write_addr,
   output reg  [63:0] low0_write_data,
@@ -134,12 +135,10 @@ module bsa_loader (
                    (accept_beats_left_next >= 9'd2) |
                    ((accept_beats_left_next == 9'd1) & !act_ready);
 
+  assign act_ready_next = ~restart & fifo_room & beats_left & slot_free;
+
   always @(posedge clk) begin
-    if (restart) begin
-      act_ready <= 1'b0;
-    end else begin
-      act_ready <= fifo_room & beats_left & slot_free;
-    end
+    act_ready <= act_ready_next;
   end
 
   // Split the head beat into slices and test the high slice for zero

@@ -7,6 +7,7 @@ module bsa_mbist (
   input  wire        bist_start_toggle,
   input  wire        bist_abort_toggle,
   output reg         bist_hold,
+  output wire        hold_next,
   output reg         test_enable,
   output reg         test_write,
   output reg  [7:0]  test_addr,
@@ -67,11 +68,10 @@ module bsa_mbist (
   wire stop = abort_request | ~mode_synced;
   wire start = start_request & mode_synced & ~stop;
 
+  assign hold_next = rst_n & mode_synced;
+
   always @(posedge clk) begin
-    if (!rst_n)
-      bist_hold <= 1'b0;
-    else
-      bist_hold <= mode_synced;
+    bist_hold <= hold_next;
   end
 
   // Decode the current operation

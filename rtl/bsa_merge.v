@@ -15,6 +15,7 @@ module bsa_merge #(
   output reg  [7:0]   unload_shift,
   input  wire [191:0] unload_data,
   output reg          res_valid,
+  output wire         res_valid_next,
   input  wire         res_ready,
   output reg  [95:0]  res_data,
   output reg  [15:0]  blocks_done,
@@ -164,17 +165,20 @@ module bsa_merge #(
   assign take = res_valid & res_ready;
   assign load_output = ~res_valid | res_ready;
 
+  assign res_valid_next = !rst_n ? 1'b0 :
+                          clear ? res_valid & ~take :
+                          load_output ? skid_valid | push :
+                          res_valid;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
-      res_valid <= 1'b0;
+    res_valid <= res_valid_next;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n | clear)
       res_last <= 1'b0;
-    end else if (clear) begin
-      res_valid <= res_valid & ~take;
-      res_last <= 1'b0;
-    end else if (load_output) begin
-      res_valid <= skid_valid | push;
+    else if (load_output)
       res_last <= skid_valid ? skid_last : beat_last;
-    end
   end
 
   always @(posedge clk) begin

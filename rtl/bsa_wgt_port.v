@@ -9,6 +9,7 @@ module bsa_wgt_port (
   input  wire [7:0]   wgt_base,
   input  wire         wgt_valid,
   output reg          wgt_ready,
+  output wire         wgt_ready_next,
   input  wire [127:0] wgt_data,
   output reg  [7:0]   store_write,
   output reg  [7:0]   store_addr,
@@ -23,11 +24,10 @@ module bsa_wgt_port (
   wire restart;
 
   // Port registers
+  assign wgt_ready_next = rst_n & idle;
+
   always @(posedge clk) begin
-    if (!rst_n)
-      wgt_ready <= 1'b0;
-    else
-      wgt_ready <= idle;
+    wgt_ready <= wgt_ready_next;
   end
 
   always @(posedge clk) begin

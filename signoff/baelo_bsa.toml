@@ -160,6 +160,16 @@ from = ["u_mbist.*"]
 to = ["u_tap.*"]
 reason = "BIST status is read through the TAP only after the sequencer reports done"
 
+# The handshake port registers are cleared by rst_n itself, so that the ports fall with it. Their release is
+# not synchronized, because the units behind them are still in reset at the next two edges and hold every
+# next value at 0, which is the cleared state.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["act_ready_port", "wgt_ready_port", "res_valid_port"]
+modes = ["func", "bist"]
+reason = "rst_n clears the port registers at once; at its release their next value is 0 for two edges"
+
 # Shift and capture hold rst_n and reg_rst_n at 1 by case analysis, as the test procedure does, so the
 # resets cross only in func and bist.
 [[crossing]]
