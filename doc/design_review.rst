@@ -6,7 +6,8 @@ The plan of Baelo-BSA was reviewed against the requirements before design
 work, by working concrete cases through it and recomputing its budgets. Every
 fault below was shown with a failing case and fixed in the plan. Rows DR1 to
 DR13 come from the first review and rows R2-1 to R2-5 from a second review of
-the corrected plan. Testbench runs are named by their plusargs (test=NAME).
+the corrected plan. Row HC1 comes from the Liberty check of the release 1.0
+hand-off. Testbench runs are named by their plusargs (test=NAME).
 The tile's write-window assertions are active in every run.
 
 .. list-table::
@@ -203,3 +204,22 @@ The tile's write-window assertions are active in every run.
      - Count beats from a restart at a WGT_BASE write, CTRL.RUN and core
        reset. Beat n goes to tile pair n mod 4 at word WGT_BASE + n div 4.
      - test=cases (loads with and without a WGT_BASE write, address wrap)
+   * - HC1
+     - The hand-off Liberty view has one clock to output arc per port, but
+       act_ready, wgt_ready and res_valid each had three launch registers:
+       the unit's handshake register, the core reset synchronizer's last
+       stage through the reset tree's net, and the BIST hold. The earliest
+       clock to output of res_valid came 297.0 ps sooner than the view's arc
+       at SS and 206.6 ps sooner at FF, so a receiver timed from the view
+       sees up to that much more hold slack than it has (run record
+       closure_07_release).
+     - serious
+     - One port register per output at the top (act_ready_port,
+       wgt_ready_port, res_valid_port) takes its unit's next handshake value
+       gated by the next BIST hold, and rst_n clears it asynchronously. Each
+       port has one launch register, and its reset and BIST behaviour is
+       unchanged.
+     - test=resets (rst_n during a weight load and during a run), test=bist
+       and test=tap (ports low in BIST mode), make netsim-xcheck and
+       netsim-xcheck-synth, signoff equiv and rtl on the resynthesized top;
+       make handoff-liberty-check on the next routed top

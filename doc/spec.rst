@@ -399,9 +399,9 @@ Resets
 Each clock domain has its own active-low reset: rst_n for clk, reg_rst_n for
 reg_clk and trst_n for tck. rst_n and reg_rst_n are asserted asynchronously
 and released through bsa_reset_sync in their own domain, two edges after the
-pin rises. Every other register has a synchronous reset or none, because the
-ASAP7 scan flops have no reset pin, so the clock must run while its reset is
-asserted. Hold rst_n and reg_rst_n low for at least four cycles of their
+pin rises. Every other register, except the TAP's and the three port
+registers below, has a synchronous reset or none, because the ASAP7 scan
+flops have no reset pin, so the clock must run while its reset is asserted. Hold rst_n and reg_rst_n low for at least four cycles of their
 clocks. The tiles take the synchronized core reset on their rst_n pin.
 
 The TAP is reset by trst_n directly, without tck, as IEEE 1149.1 requires. Its
@@ -409,10 +409,46 @@ flops (DFFASRHQNx1, not scanned) are cleared asynchronously, and the
 controller follows TMS from the first tck edge after trst_n rises.
 
 No port accepts a transfer while the logic behind it is in reset. act_ready,
-wgt_ready and res_valid are register outputs ANDed with the synchronized core
-reset, which falls as soon as rst_n falls, so they drop within the cycle in
-which rst_n is asserted and no transfer happens at the next edge. reg_ack
-never rises while the core is in reset.
+wgt_ready and res_valid are each driven by a port register of its own at the
+top, which drives nothing but its port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Register
+     - Copies
+     - Next value
+   * - act_ready_port
+     - u_loader.act_ready
+     - act_ready_next and not hold_next
+   * - wgt_ready_port
+     - u_wgt_port.wgt_ready
+     - wgt_ready_next and not hold_next
+   * - res_valid_port
+     - u_merge.res_valid
+     - res_valid_next and not hold_next
+
+Each unit gives the next value of its own handshake register, its reset
+included, and the BIST sequencer gives hold_next, the next value of the BIST
+hold. A port register therefore holds its unit's handshake register ANDed with
+the BIST hold, and it falls at the edge at which the hold rises, one edge
+before the unit enters reset. rst_n clears the port registers asynchronously
+(DFFASRHQNx1, not scanned), so the ports drop within the cycle in which rst_n
+is asserted, and no transfer happens at the next edge. Their release needs no
+synchronizer, because the units are in reset at the first two edges after
+rst_n rises and every next value is 0 there. reg_ack never rises while the
+core is in reset.
+
+Each of these outputs is launched by one register, so the single clock to
+output arc of the hand-off Liberty view describes it. In release 1.0 the
+ports were the handshake registers ANDed with the synchronized core reset and
+the BIST hold, so each output had three launch registers, and the latest path
+ran from the reset synchronizer's last stage through the net of the core reset
+tree. The Liberty check of that release (make handoff-liberty-check, run record
+closure_07_release) read the earliest clock to output of res_valid, with the
+5% derate, 297.0 ps sooner than the view's arc at the slow corner and
+206.6 ps sooner at the fast corner.
 
 rst_n alone
 -----------
@@ -518,7 +554,8 @@ Test
 Scan
 ----
 
-Every flop except those of the TAP and of the reset synchronizers is scanned.
+Every flop except those of the TAP, of the reset synchronizers and the three
+handshake port registers is scanned.
 Each tile has four chains (scan_in[3:0] to scan_out[3:0]). The block boundary
 has 16 chains, and chain c (0 to 15) runs from scan_in[c] through a top
 segment and a lockup latch into chains 2(c mod 2) and 2(c mod 2)+1 of tile
