@@ -198,6 +198,7 @@ module bsa_tb;
   int           run_start_beats = 0;
   bit           weights_locked = 1'b0;
   bit           ports_blocked = 1'b0;
+  bit           mode_changing = 1'b0;
   bit           act_fired = 1'b0;
   bit           wgt_fired = 1'b0;
   bit           res_fired = 1'b0;
@@ -316,7 +317,7 @@ module bsa_tb;
     end
 
     // check result beats
-    if (res_waiting && !reset_between && rst_n) begin
+    if (res_waiting && !reset_between && rst_n && !mode_changing) begin
       if (!res_valid) begin
         fail("res_valid fell before the beat was taken");
       end else if (res_data != res_waiting_data) begin
@@ -393,13 +394,16 @@ module bsa_tb;
   // Register port
   bit reg_ack_before = 1'b0;
   bit core_reset_before = 1'b0;
+  bit reg_reset_at_edge = 1'b0;
 
+  // Hold reg_ack low from the first reg_clk edge that sees reg_rst_n low; the cycle in which reg_rst_n falls is free.
   initial begin : register_monitor
     forever begin
       @(posedge reg_clk);
+      reg_reset_at_edge = !reg_rst_n;
       #(REG_PERIOD - 0.2);
-      if (!reg_rst_n && reg_ack) begin
-        fail("reg_ack high with reg_rst_n asserted");
+      if (reg_reset_at_edge && reg_ack) begin
+        fail("reg_ack high after a reg_clk edge with reg_rst_n asserted");
       end
       if (reg_ack && !reg_ack_before && !rst_n && core_reset_before) begin
         fail("reg_ack rose while the core is in reset");
@@ -1390,10 +1394,58 @@ module bsa_tb;
     end
   endtask
 
+  // Wait for a clk cycle in which some data port transfers a beat.
+  task automatic pick_transfer_cycle(int limit);
+    int waited;
+    waited = 0;
+    while (1) begin
+      @(posedge clk);
+      #(0.3);
+      if ((act_valid && act_ready) || (wgt_valid && wgt_ready) || (res_valid && res_ready)) begin
+        return;
+      end
+      waited++;
+      if (waited > limit) begin
+        give_up("no cycle with a beat transferred");
+      end
+    end
+  endtask
+
+  // Wait for a clk cycle in which a weight beat is offered and wgt_ready is high.
+  task automatic pick_weight_cycle(int limit);
+    int waited;
+    waited = 0;
+    while (1) begin
+      @(posedge clk);
+      #(0.3);
+      if (wgt_valid && wgt_ready) begin
+        return;
+      end
+      waited++;
+      if (waited > limit) begin
+        give_up("no cycle with a weight beat offered and taken");
+      end
+    end
+  endtask
+
+  // Queue a load of the weight store from word 0 and return its command index.
+  task automatic queue_load(int channels, output int load);
+    int first;
+    first = commands.size();
+    add_load(channels, 0);
+    load = first + 1;
+    register_write(ADDR_WGT_BASE, 0);
+    for (int beat = 0; beat < commands[load].value; beat++) begin
+      wgt_queue.push_back(weight_pool[commands[load].first + beat]);
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     int first;
     int load;
+    int taken;
+    bit aborted;
 
     // rst_n in the middle of a weight load
     step_name = "rst_n during a weight load";
@@ -1406,13 +1458,7 @@ module bsa_tb;
     while (wgt_taken < 300) begin
       @(posedge clk);
     end
-    while (1) begin
-      @(posedge clk);
-      #(0.3);
-      if (wgt_valid && wgt_ready) begin
-        break;
-      end
-    end
+    pick_weight_cycle(100);
     rst_n = 1'b0;
     fork
       begin
@@ -1430,6 +1476,14 @@ module bsa_tb;
         rst_n = 1'b1;
         for (int beat = 0; beat < 1024; beat++) begin
           wgt_queue.push_back(weight_pool[commands[load].first + beat]);
+        end
+
+        // wgt_ready by the fourth rising edge after the release
+        wait_cycles(4);
+        #(0.5);
+        checks++;
+        if (!wgt_ready) begin
+          fail("wgt_ready low after the fourth clk edge after rst_n rose");
         end
       end
     join
@@ -1467,12 +1521,40 @@ module bsa_tb;
     join
     act_flush = 1'b1;
     wait_cycles(2);
+    register_expect(ADDR_GROUPS, 5, 32'h3F, "GROUPS written in the first reg_clk cycle after rst_n");
     register_expect(ADDR_STATUS, 32'h2, 32'h1F, "STATUS after rst_n");
     first = commands.size();
     add_load(256, 0);
     add_run(4, 2, 60);
     call_service(SERVICE_PLAY, first);
     progress("rst_n in a run: ports low at once, no activation taken before CTRL.RUN, next run correct");
+
+    // rst_n with a register write waiting for its acknowledge
+    step_name = "rst_n during a register write";
+    fork
+      register_access(1'b1, ADDR_GROUPS, 9, value, aborted);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge clk);
+        #(0.3);
+        if (reg_ack) begin
+          give_up("reg_ack already high when rst_n falls");
+        end
+        rst_n = 1'b0;
+        wait_cycles(12);
+        @(posedge clk);
+        #(0.47);
+        rst_n = 1'b1;
+      end
+    join
+    expect_equal(aborted, 0, "register write over rst_n cut");
+    register_read(ADDR_GROUPS, value);
+    checks++;
+    if (value[5:0] != 9 && value[5:0] != 32) begin
+      fail($sformatf("GROUPS reads %0d after a write over rst_n, expected 9 or 32", value[5:0]));
+    end
+    register_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write over rst_n");
+    progress("rst_n with a register write pending: write acknowledged after the reset");
 
     // reg_rst_n with a read in flight and the core busy
     step_name = "reg_rst_n during a run";
@@ -1483,13 +1565,14 @@ module bsa_tb;
       @(posedge clk);
     end
     fork
-      begin
-        bit aborted;
-        register_access(1'b0, ADDR_STATUS, '0, value, aborted);
-      end
+      register_access(1'b0, ADDR_STATUS, '0, value, aborted);
       begin
         @(posedge reg_clk);
         #(REG_PERIOD * 0.25 + REG_PERIOD * 1.43);
+        pick_transfer_cycle(4);
+        if (!reg_req) begin
+          give_up("register read over before reg_rst_n falls");
+        end
         reg_rst_n = 1'b0;
       end
     join
@@ -1501,10 +1584,67 @@ module bsa_tb;
     call_service(SERVICE_FINISH, first);
     progress("reg_rst_n: run unaffected, access from the first reg_clk cycle after it");
 
-    // trst_n in the middle of a scan, with the core busy
+    // reg_rst_n in the middle of a weight load
+    step_name = "reg_rst_n during a weight load";
+    queue_load(64, load);
+    while (wgt_queue.size() > 128) begin
+      @(posedge clk);
+    end
+    pick_weight_cycle(100);
+    taken = wgt_taken;
+    reg_rst_n = 1'b0;
+    repeat (6) @(posedge reg_clk);
+    checks++;
+    if (wgt_taken == taken) begin
+      fail("no weight beat taken while reg_rst_n is asserted");
+    end
+    #(2.9);
+    reg_rst_n = 1'b1;
+    register_expect(ADDR_WGT_BASE, 0, 32'hFF, "WGT_BASE in the first cycle after reg_rst_n");
+    wait_weights_taken(2000);
+    first = commands.size();
+    add_run(8, 2, 50);
+    call_service(SERVICE_PLAY, first);
+    progress("reg_rst_n in a weight load: no beat lost, run on the loaded weights correct");
+
+    // trst_n during a weight load, with a register read in flight
+    step_name = "trst_n during a weight load";
+    queue_load(64, load);
+    while (wgt_queue.size() > 128) begin
+      @(posedge clk);
+    end
+    tck = 1'b0;
+    fork
+      register_access(1'b0, ADDR_ID, '0, value, aborted);
+      begin
+        wait (reg_req === 1'b1);
+        pick_weight_cycle(100);
+        taken = wgt_taken;
+        trst_n = 1'b0;
+        #(31.7);
+        checks++;
+        if (wgt_taken == taken) begin
+          fail("no weight beat taken while trst_n is asserted");
+        end
+        trst_n = 1'b1;
+        tap_in_reset = 1'b1;
+      end
+    join
+    expect_equal(aborted, 0, "register read over trst_n cut");
+    expect_equal(value, ID_VALUE, "ID read over trst_n");
+    register_expect(ADDR_GROUPS, 8, 32'h3F, "GROUPS after trst_n");
+    #(4.1);
+    tap_expect_idcode("IDCODE from the first tck edge after trst_n in a weight load");
+    wait_weights_taken(2000);
+    first = commands.size();
+    add_run(8, 2, 50);
+    call_service(SERVICE_PLAY, first);
+    progress("trst_n in a weight load: register read and load unaffected, run correct");
+
+    // trst_n in the middle of a scan, with activations and results moving
     step_name = "trst_n during a run";
     first = commands.size();
-    add_run(16, 2, 50);
+    add_run(32, 6, 50);
     call_service(SERVICE_LAUNCH, first);
     tap_instruction(IR_BYPASS);
     tap_move(1'b1);
@@ -1513,7 +1653,16 @@ module bsa_tb;
     for (int index = 0; index < 3; index++) begin
       tap_move(1'b0);
     end
-    tap_pulse_trst(31.1);
+    tck = 1'b0;
+    while (res_taken < 150) begin
+      @(posedge clk);
+    end
+    pick_busy_cycle(1'b1, 3000);
+    trst_n = 1'b0;
+    #(31.1);
+    trst_n = 1'b1;
+    tap_in_reset = 1'b1;
+    #(4.1);
     tap_expect_idcode("IDCODE from the first tck edge after trst_n");
     call_service(SERVICE_FINISH, first);
     progress("trst_n: run unaffected, TAP back in IDCODE from the first edge");
@@ -1627,12 +1776,62 @@ module bsa_tb;
     logic [15:0] status;
     int first;
     int transfers;
+    int taken;
 
     // load weights, then lose them to BIST
     first = commands.size();
     add_load(64, 0);
     add_run(8, 1, 50);
     call_service(SERVICE_PLAY, first);
+
+    // enter BIST in the middle of a run, with a result beat held and beats waiting at both inputs
+    step_name = "BIST entry during a run";
+    taken = res_taken;
+    first = commands.size();
+    add_run(8, 24, 50);
+    call_service(SERVICE_LAUNCH, first);
+    while (res_taken < taken + 40) begin
+      @(posedge clk);
+    end
+    for (int beat = 0; beat < 4; beat++) begin
+      wgt_queue.push_back(128'h1);
+    end
+    res_hold = 1'b1;
+    wait_cycles(20);
+    if (!res_valid || !act_valid || !wgt_valid) begin
+      give_up("no result beat presented or no beat waiting before MODE = BIST");
+    end
+    mode_changing = 1'b1;
+    set_mode(2'b01);
+    checks++;
+    if (expect_queue.size() == 0 || act_queue.size() == 0) begin
+      fail("run over before MODE = BIST took effect");
+    end
+    wait_cycles(30);
+    ports_blocked = 1'b1;
+    act_flush = 1'b1;
+    wgt_flush = 1'b1;
+    expect_queue.delete();
+    expect_run.delete();
+    expect_block.delete();
+    expect_beat.delete();
+    act_allowed = 0;
+    weights_locked = 1'b0;
+    engine_running = 1'b0;
+    wait_cycles(2);
+    mode_changing = 1'b0;
+    res_hold = 1'b0;
+    for (int beat = 0; beat < 4; beat++) begin
+      wgt_queue.push_back(128'h1);
+    end
+    act_queue.push_back(64'h1);
+    act_queue_run.push_back(0);
+    expect_idle_ports(100, "port transfers after MODE = BIST in a run");
+    act_flush = 1'b1;
+    wgt_flush = 1'b1;
+    register_expect(ADDR_STATUS, 32'h12, 32'h17, "STATUS after MODE = BIST in a run");
+    register_expect(ADDR_BLOCKS_DONE, 0, 32'hFFFF, "BLOCKS_DONE after MODE = BIST in a run");
+    progress("BIST entry in a run: ports low, result withdrawn, run ended without DONE");
 
     // run a clean BIST with both ports offered
     step_name = "BIST pass";
