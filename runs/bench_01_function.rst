@@ -65,8 +65,8 @@ reg_clk cycle in which reg_rst_n falls, which the table does not require.
 Two variants of the top RTL, built only for this purpose and not committed, were run on the resets test.
 With the weight port's valid and wgt_ready also gated by reg_rst_n and trst_n, the run fails with ``no
 weight beat taken while reg_rst_n is asserted`` and ``no weight beat taken while trst_n is asserted``. With
-wgt_ready held low for six edges after the core reset, it fails with ``wgt_ready low after the fourth clk
-edge after rst_n rose``.
+wgt_ready held low for six edges after the core reset, it fails with ``wgt_ready still low after the
+fourth clk edge after rst_n rose``.
 
 Coverage and mutants
 --------------------

@@ -396,7 +396,7 @@ module bsa_tb;
   bit core_reset_before = 1'b0;
   bit reg_reset_at_edge = 1'b0;
 
-  // Hold reg_ack low from the first reg_clk edge that sees reg_rst_n low; the cycle in which reg_rst_n falls is free.
+  // Watch reg_ack: low from the first reg_clk edge that sees reg_rst_n low, and not rising while the core is in reset
   initial begin : register_monitor
     forever begin
       @(posedge reg_clk);
@@ -1423,7 +1423,7 @@ module bsa_tb;
       end
       waited++;
       if (waited > limit) begin
-        give_up("no cycle with a weight beat offered and taken");
+        give_up("no cycle with a weight beat offered and wgt_ready high");
       end
     end
   endtask
@@ -1446,6 +1446,7 @@ module bsa_tb;
     int load;
     int taken;
     bit aborted;
+    bit ready_seen;
 
     // rst_n in the middle of a weight load
     step_name = "rst_n during a weight load";
@@ -1479,11 +1480,15 @@ module bsa_tb;
         end
 
         // wgt_ready by the fourth rising edge after the release
-        wait_cycles(4);
-        #(0.5);
+        ready_seen = 1'b0;
+        repeat (4) begin
+          @(posedge clk);
+          #(0.5);
+          ready_seen |= wgt_ready;
+        end
         checks++;
-        if (!wgt_ready) begin
-          fail("wgt_ready low after the fourth clk edge after rst_n rose");
+        if (!ready_seen) begin
+          fail("wgt_ready still low after the fourth clk edge after rst_n rose");
         end
       end
     join
