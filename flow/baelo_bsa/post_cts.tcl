@@ -274,25 +274,12 @@ proc build_branch {net source_x source_y term {first_stage 0} {reach 0}} {
 # SRAMs, the lockups and the clock mux's test input are weighted at 0.5 ps/um, still above what the buffered
 # branch's own wire costs. At 1 ps/um three SRAMs took taps with a lead of 28 to 36 ps instead of 100 ps, and
 # weight4 missed hold at the fast corner.
-proc hang_on_tree {term target {weight 3.0} {exclude {}}} {
-    set best [best_tap $term $target $weight $exclude]
-    lassign $best net tap_x tap_y arrival
-    lassign [term_centre $term] x y
-    set repeaters [build_branch $net $tap_x $tap_y $term]
-    return [format "%s at %.1f ps, %.1f um away, %d repeaters" [$net getName] $arrival \
-        [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $repeaters]
-}
-
-# Tap that hang_on_tree takes, with the arrival that it expects at the pin
-proc best_tap {term target {weight 3.0} {exclude {}}} {
+proc hang_on_tree {term target {weight 3.0}} {
     lassign [term_centre $term] x y
     set best {}
     set best_score 1e9
     foreach tap $::tree_taps {
         lassign $tap net tap_x tap_y arrival
-        if {$net in $exclude} {
-            continue
-        }
         set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
         set buffers [expr {1 + [branch_repeaters $distance]}]
         set score [expr {abs($arrival + $buffers * $::tap_buffer_delay - $target) + $weight * $distance}]
@@ -303,11 +290,14 @@ proc best_tap {term target {weight 3.0} {exclude {}}} {
         set buffers [expr {1 + [lindex [branch_points $tap_x $tap_y $x $y 0] 0]}]
         set score [expr {abs($arrival + $buffers * $::tap_buffer_delay - $target) + $weight * $distance}]
         if {$score < $best_score} {
-            set best [list {*}$tap [expr {$arrival + $buffers * $::tap_buffer_delay}]]
+            set best $tap
             set best_score $score
         }
     }
-    return $best
+    lassign $best net tap_x tap_y arrival
+    set repeaters [build_branch $net $tap_x $tap_y $term]
+    return [format "%s at %.1f ps, %.1f um away, %d repeaters" [$net getName] $arrival \
+        [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $repeaters]
 }
 
 # Mean arrival at the clk registers
@@ -391,9 +381,11 @@ foreach inst [$block getInsts] {
 # Clock the input port registers at the mean arrival
 # The port budgets count from the registers' mean arrival, with a hold budget of 0. On release 1.0 the tree
 # builder clocked the activation input registers 58 ps (fast corner) after that mean, so each input took
-# four or five hold buffers, whose delay at the slow corner left act_data[32] with +2.0 ps of setup. Each
-# leaf net that clocks an input port's first register and whose sinks arrive later than the mean is hung
-# again on the tap that brings its sinks to the mean.
+# four or five hold buffers, whose delay at the slow corner left act_data[32] with +2.0 ps of setup. A leaf
+# buffer that clocks an input port's first registers later than the mean is moved up one level of the tree:
+# its input joins the net that feeds its parent buffer, which takes that buffer's delay off its sinks. It is
+# moved only where that brings the sinks nearer the mean. Hanging such leaves on a new branch from an
+# earlier tap made them later, because the near taps sit at the leaf's own level.
 set port_inputs [get_ports {act_valid act_data[*] wgt_valid wgt_data[*] res_ready}]
 set port_leaves {}
 foreach cell [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] {
@@ -407,39 +399,51 @@ foreach cell [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] {
     }
 }
 set port_window 5.0
-set rehung 0
+set raised 0
 foreach net $port_leaves {
     set sinks {}
-    set driver NULL
+    set leaf NULL
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
-            set driver [$term getInst]
+            set leaf [$term getInst]
         } elseif {[regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
             lappend sinks $term
         }
     }
-    if {$driver eq "NULL" || ![llength $sinks]} {
+    if {$leaf eq "NULL" || ![llength $sinks] || ![string match BUF* [[$leaf getMaster] getName]]} {
         continue
     }
     set late [expr {[mean_arrival $sinks] - $register_mean}]
     if {$late <= $port_window} {
         continue
     }
-    set input [$driver findITerm A]
-    set now [get_property [sta_pin $input] arrival_max_rise]
-    set expected [expr {$late + [lindex [best_tap $input [expr {$now - $late}] 0.5 [list $net]] 4] - $now}]
-    if {abs($expected) > $late - $port_window} {
-        utl::info FLW 966 [format "post-CTS: %s, %.1f ps after the mean, kept (the best tap gives %+.1f ps)" \
-            [$net getName] $late $expected]
+    set input [$leaf findITerm A]
+    set parent_net [$input getNet]
+    set parent NULL
+    foreach term [$parent_net getITerms] {
+        if {[$term isOutputSignal]} {
+            set parent [$term getInst]
+        }
+    }
+    if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
         continue
     }
-    set tap [hang_on_tree $input [expr {$now - $late}] 0.5 [list $net]]
+    set parent_input [$parent findITerm A]
+    set step [expr {[get_property [sta_pin $input] arrival_max_rise] - [get_property [sta_pin $parent_input] arrival_max_rise]}]
+    if {abs($late - $step) > $late - $port_window} {
+        utl::info FLW 966 [format "post-CTS: %s, %.1f ps after the mean, kept (its parent buffer takes %.1f ps)" \
+            [$net getName] $late $step]
+        continue
+    }
+    $input disconnect
+    $input connect [$parent_input getNet]
     estimate_parasitics -placement
-    utl::info FLW 964 [format "post-CTS: %s, %.1f ps after the mean, hung on %s, now %+.1f ps" [$net getName] \
-        $late $tap [expr {[mean_arrival $sinks] - $register_mean}]]
-    incr rehung
+    utl::info FLW 964 [format "post-CTS: %s, %.1f ps after the mean, moved from %s to %s, now %+.1f ps" \
+        [$net getName] $late [$parent_net getName] [[$parent_input getNet] getName] \
+        [expr {[mean_arrival $sinks] - $register_mean}]]
+    incr raised
 }
-utl::info FLW 965 "post-CTS: [llength $port_leaves] leaf nets clock the input port registers, $rehung hung earlier"
+utl::info FLW 965 "post-CTS: [llength $port_leaves] leaf nets clock the input port registers, $raised moved up a level"
 
 # Remove the tree buffers that drive nothing now
 set removed 0
