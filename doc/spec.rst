@@ -669,8 +669,23 @@ which are on one vertical edge, face the logic that drives them. They are
 never rotated by 90 degrees. The south row's unload buses cross the north row
 on M7, with a register in the spine channel.
 
-The first and last registers of each interface are placed within about 20 um
-of its pins, and each port that switches has a buffer.
+Every port net, the clocks and resets included, reaches exactly one cell, and
+that cell stands within 20 um of the pin: the port buffer of an input or an
+output, a tie cell for a constant output, or a buffer added at the pin in front
+of the logic wherever the logic lies farther. You therefore see at each pin the
+capacitance and drive of one cell. The figure follows from the kit's estimate
+for signal wire (0.173 fF/um and 0.032 kOhm/um): 20 um adds at most 3.5 fF to
+the 0.52 fF of a BUFx2 or BUFx4 input and about 1 ps of wire delay, so that an
+input pin stays under half of the 10 fF that an output is given, and the port
+budgets are spent inside the block. The supply ports are the only exception.
+
+The register port's crossing and read-data registers, its reset synchronizers
+and clock mux, and the TAP are fenced in the south band's west end, a region of
+38.88 x 20.5 um beside the west pins, so that the register port's 2.0 ns paths
+and the TAP's 8 ns paths run between neighbouring cells. The fence finds its
+cells by their instance names. It is exclusive, so the logic around its
+members stands at its edge. The tiles have no such rule, and their pin
+distances are given in the integration notes.
 
 Clock tree
 ----------
@@ -712,8 +727,28 @@ holds for the nets that the tree builder makes: any sink of a tree net further
 than 60 um from the net's driver gets repeaters along the line to it, no more
 than 60 um apart, with no buffer at the driver, so that the repeater's delay
 about cancels the wire's it saves. Without it, the register domain's reset
-synchronizer hung on a 94 um leaf wire and read 103 ps of clock slew. The clock slew limit is 60 ps
-at the typical corner.
+synchronizer hung on a 94 um leaf wire and read 103 ps of clock slew. A load
+that is one of the tree's own buffers is driven over a wide wire by a BUFx24,
+so it gets repeaters only beyond 100 um of route.
+
+Every such length is measured along a route around the macros, since the top's
+wires cross a tile only on M7. Where both L-shaped routes from the driver to the
+load cross a tile or an SRAM, the route goes over one or two corners of that
+macro, 1 um outside it, and the repeaters are spread along that route. On
+release 1.0 a tree buffer above the north tile row drove three leaf buffers in
+the spine channel below it over about 200 um of routed wire, for a line of
+95 um, and they read 211 ps of transition at the fast corner.
+
+Every pin of every clock tree (sinks, the tree's own buffer and inverter inputs,
+clock gates, the SRAMs' and the tiles' clock pins) must stay at or below 60 ps
+of transition at the typical corner. The slow and fast figures are recorded too.
+
+The input ports' first registers (``act_*``, ``wgt_*``, ``res_ready``) have a
+hold budget of 0 from the mean arrival of the registers. A leaf net that clocks
+such registers later than that mean is hung again on an earlier tap where one
+is near enough. On release 1.0 these leaves arrived up to 58 ps after the mean
+at the fast corner, so each activation input took four or five hold buffers,
+whose delay at the slow corner left ``act_data[32]`` with 2.0 ps of setup.
 
 The tree builder puts sibling buffers and its balancing loads on one branch
 point, and legalization then stacks them in adjacent rows, which share their
