@@ -95,6 +95,8 @@ proc place_port_cells {stage with_clocks} {
         # Put a buffer at the pin in front of the rest
         set name [string map {[ _ ] _} [$bterm getName]]
         set cell [expr {$clock ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+        set untouched [$net isDoNotTouch]
+        $net setDoNotTouch 0
         insert_buffer -buffer_cell $cell -net [$net getName] -location [list $target_x $target_y] \
             -buffer_name port_buffer_${name}_ -net_name port_net_${name}_
         set terms [[$bterm getNet] getITerms]
@@ -102,6 +104,7 @@ proc place_port_cells {stage with_clocks} {
             utl::error FLW 971 "$stage: port [$bterm getName] has [llength $terms] cells after its pin buffer"
         }
         set inst [[lindex $terms 0] getInst]
+        [$bterm getNet] setDoNotTouch $untouched
         if {$clock} {
             foreach term [$inst getITerms] {
                 if {[$term isOutputSignal]} {

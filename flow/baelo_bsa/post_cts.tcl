@@ -378,14 +378,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Clock the input port registers at the mean arrival
+# Clock the input port registers ahead of the mean arrival
 # The port budgets count from the registers' mean arrival, with a hold budget of 0. On release 1.0 the tree
 # builder clocked the activation input registers 58 ps (fast corner) after that mean, so each input took
-# four or five hold buffers, whose delay at the slow corner left act_data[32] with +2.0 ps of setup. A leaf
-# buffer that clocks an input port's first registers later than the mean is moved up one level of the tree:
-# its input joins the net that feeds its parent buffer, which takes that buffer's delay off its sinks. It is
-# moved only where that brings the sinks nearer the mean. Hanging such leaves on a new branch from an
-# earlier tap made them later, because the near taps sit at the leaf's own level.
+# four or five hold buffers, whose delay at the slow corner left act_data[32] with +2.0 ps of setup. The
+# hold cells are 2.6 times slower at SS than at FF and the tree's BUFx24 only 1.6 times, so every ps by
+# which these registers are clocked earlier at FF gains about one ps of setup at SS. A leaf buffer that
+# clocks an input port's first registers later than the mean is therefore moved up one level of the tree:
+# its input joins the net that feeds its parent buffer, which takes that buffer's delay off its sinks.
+# Hanging such leaves on a new branch from an earlier tap made them later, because the near taps stand at
+# the leaf's own level and the branch adds a buffer.
 set port_inputs [get_ports {act_valid act_data[*] wgt_valid wgt_data[*] res_ready}]
 set port_leaves {}
 foreach cell [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] {
@@ -398,7 +400,6 @@ foreach cell [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] {
         lappend port_leaves $net
     }
 }
-set port_window 5.0
 set raised 0
 foreach net $port_leaves {
     set sinks {}
@@ -414,7 +415,7 @@ foreach net $port_leaves {
         continue
     }
     set late [expr {[mean_arrival $sinks] - $register_mean}]
-    if {$late <= $port_window} {
+    if {$late <= 0} {
         continue
     }
     set input [$leaf findITerm A]
@@ -429,12 +430,6 @@ foreach net $port_leaves {
         continue
     }
     set parent_input [$parent findITerm A]
-    set step [expr {[get_property [sta_pin $input] arrival_max_rise] - [get_property [sta_pin $parent_input] arrival_max_rise]}]
-    if {abs($late - $step) > $late - $port_window} {
-        utl::info FLW 966 [format "post-CTS: %s, %.1f ps after the mean, kept (its parent buffer takes %.1f ps)" \
-            [$net getName] $late $step]
-        continue
-    }
     $input disconnect
     $input connect [$parent_input getNet]
     estimate_parasitics -placement
@@ -542,6 +537,17 @@ utl::info FLW 956 [format "post-CTS: register domain at %.1f ps in scan, test cl
     $domain_mean $tap [mean_arrival $register_domain]]
 unset ::env(SIGNOFF_MODE)
 read_sdc $::env(BSA_SDC)
+
+# Keep the repairs off the port nets
+# Hold repair put its buffers between an input pin and the port buffer, which then stood behind them and no
+# longer at the pin. The port nets stay untouched from here on, the ECO's included, so the buffers go
+# behind the port buffer.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        $net setDoNotTouch 1
+    }
+}
 
 # Repair setup in func
 repair_timing_helper -setup
