@@ -222,4 +222,9 @@ The tile's write-window assertions are active in every run.
      - test=resets (rst_n during a weight load and during a run), test=bist
        and test=tap (ports low in BIST mode), make netsim-xcheck and
        netsim-xcheck-synth, signoff equiv and rtl on the resynthesized top;
-       make handoff-liberty-check on the next routed top
+       make handoff-liberty-check on the next routed top. An independent
+       review of the change against the specification found no fault in
+       func, bist or scan with resets of four cycles or more, and two
+       wording points, now in the specification (section Resets): the
+       four-cycle minimum of rst_n holds in scan modes too, and the release
+       argument holds in func and bist.

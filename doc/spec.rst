@@ -402,7 +402,7 @@ and released through bsa_reset_sync in their own domain, two edges after the
 pin rises. Every other register, except the TAP's and the three port
 registers below, has a synchronous reset or none, because the ASAP7 scan
 flops have no reset pin, so the clock must run while its reset is asserted. Hold rst_n and reg_rst_n low for at least four cycles of their
-clocks. The tiles take the synchronized core reset on their rst_n pin.
+clocks, in every mode, scan modes included. The tiles take the synchronized core reset on their rst_n pin.
 
 The TAP is reset by trst_n directly, without tck, as IEEE 1149.1 requires. Its
 flops (DFFASRHQNx1, not scanned) are cleared asynchronously, and the
@@ -436,8 +436,11 @@ the BIST hold, and it falls at the edge at which the hold rises, one edge
 before the unit enters reset. rst_n clears the port registers asynchronously
 (DFFASRHQNx1, not scanned), so the ports drop within the cycle in which rst_n
 is asserted, and no transfer happens at the next edge. Their release needs no
-synchronizer, because the units are in reset at the first two edges after
-rst_n rises and every next value is 0 there. reg_ack never rises while the
+synchronizer, because in func and bist the units are in reset at the first
+two edges after rst_n rises and every next value is 0 there. In scan modes the
+synchronizers pass rst_n through, and a pulse shorter than a cycle would clear
+a port register while its unit kept its handshake register, which the
+four-cycle minimum rules out. reg_ack never rises while the
 core is in reset.
 
 Each of these outputs is launched by one register, so the single clock to

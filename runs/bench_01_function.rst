@@ -92,8 +92,17 @@ scan mode and an IR capture outside the bench's sequences take.
 Survivors
 ---------
 
-Two mutants survive. Neither changes any output of the block in any cycle, but the command's proof did
-not decide them within its time, so they stay listed as survivors rather than as proved equivalent.
+Three mutants survive the top's run on the RTL with the handshake port registers (``signoff run
+signoff/baelo_bsa.toml --only lock,design,bench,mutants,coverage -j 4``, 777 s of mutants)::
+
+    PASS  mutants      2 of 2 items passed, 777 s
+            note: survivor 15 (all): rtl/bsa_icg.v:10: u_tile0.u_accumulator.accumulator_row[0].u_icg.clk inverted at pin CLK of u_tile1.u_weights.bank_word[11].u_icg.u_cell
+            note: survivor 98 (control): rtl/bsa_wgt_fetch.v:139: u_weight_fetch0.weight_write stuck at 1
+            note: survivor 106 (control): rtl/baelo_bsa.v:285: u_mbist.hold_next stuck at 0 in '~hold_next', in the logic of act_ready_port
+
+The first two were drawn before the change too. None of the three changes an output of the block that the
+specification fixes, but the command's proof did not decide them within its time, so they stay listed as
+survivors rather than as proved equivalent.
 
 ``u_weight_fetch0.weight_write`` stuck at 1 (control)
     The fetch unit loads ``weight_bank``, ``weight_word`` and ``weight_data`` only in the cycle that it
@@ -119,8 +128,20 @@ not decide them within its time, so they stay listed as survivors rather than as
     changes either. A check that the word changes only at a rising edge would need the bank's flops
     inside the tile.
 
-No port of the block and no pin of the tile that the bench can reach shows either mutant. They are listed
-here and in the README's open items.
+``u_mbist.hold_next`` stuck at 0 in the gate of ``act_ready_port``
+    The port register then takes the loader's next ready value without the BIST hold, so on entry to
+    BIST ``act_ready`` falls one clk edge after the hold rises, when the loader enters its reset, instead
+    of at the same edge. MODE is written through the TAP, on tck, and reaches the clk domain through a
+    two-flop synchronizer, so the edge at which the hold rises lies two or three clk edges after the
+    Update-DR edge, and the specification fixes no edge for it ("act_ready is low while MODE is BIST",
+    and a run is ended without DONE). A beat that a source moves in the extra cycle is lost as every beat
+    of the ended run is, so no register or result differs. The bench's BIST-entry test checks that the
+    ports fall and stay low and that the run ends without DONE, which the mutant also does. A test that
+    fixes the cycle would need the hold itself, inside dut, or a specified latency that allows no
+    resolution cycle for the synchronizer.
+
+No port of the block and no pin of the tile that the bench can reach shows any of the three mutants. They
+are listed here and in the README's open items.
 
 Not checked here
 ----------------
