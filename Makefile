@@ -191,6 +191,8 @@ top-cluster-drop:
 		|| { echo "top-cluster-drop: FAIL, see $(WORK_HOME)/logs/asap7/baelo_bsa/cluster_drop/cluster_drop.log"; exit 1; }
 
 # Floorplan and scan targets of both levels
+# The top is also held to its port boundary (every cell on a port's net within 20 um of its pin); the tile's
+# distances are reported only.
 .PHONY: check-floorplan check-floorplan-tile check-floorplan-top
 check-floorplan: check-floorplan-tile check-floorplan-top
 
@@ -421,8 +423,8 @@ CORNER_CODE_fast = FF
 word_of = $(word $(1),$(subst -, ,$(2)))
 CELL_MIX_DBS ?= $(TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 
-.PHONY: own-checks own-flat-timing own-cell-mix own-port-skew own-port-slew own-ir-target
-own-checks: own-flat-timing own-cell-mix own-port-skew own-port-slew own-ir-target
+.PHONY: own-checks own-flat-timing own-cell-mix own-port-skew own-port-slew own-ir-target own-boundary
+own-checks: own-flat-timing own-cell-mix own-port-skew own-port-slew own-ir-target own-boundary
 
 # Flat timing of the top with its eight tiles, one mode and corner a session (own-flat-MODE-CORNER)
 own-flat-timing: $(foreach mode,$(TOP_MODES),$(foreach corner,slow fast,own-flat-$(mode)-$(corner)))
@@ -456,6 +458,12 @@ own-slew-%:
 # Static IR drop of both levels against the block's target
 own-ir-target:
 	python3 $(PROJECT_ROOT)/scripts/ir_target.py
+
+# Port boundary of the top's final database
+BOUNDARY_CHECK = $(FLOORPLAN_CHECK) --config $(PROJECT_ROOT)/flow/baelo_bsa/config.mk --only boundary
+
+own-boundary:
+	$(BOUNDARY_CHECK) $(TOP_RESULTS)/6_final.odb
 
 # Estimates on the latest placed stages, before sign-off has run
 TILE_STAGE ?= 4_cts
@@ -511,11 +519,12 @@ SKEW_NEGATIVE = SKEW_DB=$(NEGATIVE_DB) SKEW_SPEF=$(CASES)/port_skew_clock_only.s
 SLEW_NEGATIVE = $(OWN_ENV) TILE_VIEWS=$(TILE_RESULTS) SLEW_DB=$(TOP_BASE_RESULTS)/6_final.odb \
 	SLEW_SPEF=$(TOP_BASE_RESULTS)/6_final.spef $(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/port_slew.tcl
 IR_NEGATIVE = python3 $(PROJECT_ROOT)/scripts/ir_target.py --tile $(CASES)/ir_target_unread_rail.json
+BOUNDARY_NEGATIVE = $(BOUNDARY_CHECK) $(CASES)/boundary_far_output.def.txt
 
 .PHONY: own-negative own-flat-timing-negative own-cell-mix-negative own-port-skew-negative own-port-slew-negative \
-	own-ir-target-negative
+	own-ir-target-negative own-boundary-negative
 own-negative: own-flat-timing-negative own-cell-mix-negative own-port-skew-negative own-port-slew-negative \
-	own-ir-target-negative \
+	own-ir-target-negative own-boundary-negative \
 	scan-definitions-negative tap-definitions-negative mode-sdc-check-negative handoff-negative \
 	handoff-liberty-check-negative tile-eco-negative tile-eco-swap-negative
 
@@ -535,6 +544,10 @@ own-port-slew-negative:
 
 own-ir-target-negative:
 	$(call expect_failure,IR target with a tile report whose VSS drop was not measured,$(IR_NEGATIVE),cannot read drop/VSS)
+
+# The output buffer of reg_rdata[2] where the 1.0 top placed it, 142 um from its pin
+own-boundary-negative:
+	$(call expect_failure,port boundary of a top whose reg_rdata buffer is far from its pin,$(BOUNDARY_NEGATIVE),FAIL port boundary: 1 of 3 ports)
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level

@@ -36,6 +36,14 @@ PIN_SIDES = {
 }
 SETTINGS = ["MAX_ROUTING_LAYER", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "TILE_VIEWS"]
 
+# Port boundary of the top
+# Every cell on a port's net, clocks and resets included, must sit within the limit of the pin, so that the
+# pin sees the load and drive of one cell beside it. The distance is Manhattan, from the nearest edge of the
+# pin's shapes to the centre of the cell pin's shapes. An exception names the port and gives its reason.
+BOUNDARY_LIMIT = 20.0
+BOUNDARY_EXCEPTIONS = {}
+BOUNDARY_LEVELS = ["baelo_bsa"]
+
 failures = []
 keep_alive = []
 
@@ -72,7 +80,7 @@ def read_settings(config, project_root):
 def read_block(path, settings):
     if not os.path.exists(path):
         stop(f"check_floorplan: FAIL, {path} does not exist")
-    if path.endswith(".def"):
+    if path.endswith((".def", ".def.txt")):
         tech = Tech()
         for lef in [settings["TECH_LEF"]] + settings["SC_LEF"].split() + settings["ADDITIONAL_LEFS"].split():
             if not os.path.exists(lef):
@@ -370,6 +378,86 @@ def check_chains(block, level, tile_db):
     report(not broken, "synchronizers", f"first stages that feed more than their second stage: {broken[:3] or 'none'}")
 
 
+def terminal_point(term):
+    found, x, y = term.getAvgXY()
+    if found:
+        return x, y
+    box = term.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def manhattan(box, x, y):
+    return max(box.xMin() - x, 0, x - box.xMax()) + max(box.yMin() - y, 0, y - box.yMax())
+
+
+def boundary_distances(block):
+    # Farthest cell pin on each port's net, in um, with the number of cell pins on it
+    rows, unplaced = [], []
+    for term in block.getBTerms():
+        net = term.getNet()
+        if net is None or term.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = [box for pin in term.getBPins() for box in pin.getBoxes()]
+        if not boxes:
+            unplaced.append(term.getName())
+            continue
+        cells = list(net.getITerms())
+        worst, farthest = None, "no cell on the net"
+        for cell in cells:
+            x, y = terminal_point(cell)
+            distance = microns(block, min(manhattan(box, x, y) for box in boxes))
+            if worst is None or distance > worst:
+                worst = distance
+                farthest = f"{cell.getInst().getName()}/{cell.getMTerm().getName()} " \
+                           f"({cell.getInst().getMaster().getName()})"
+        rows.append((term.getName(), worst, len(cells), net.getSigType(), farthest))
+    rows.sort(key=lambda row: -1 if row[1] is None else row[1], reverse=True)
+    return rows, unplaced
+
+
+def check_boundary(block, level):
+    rows, unplaced = boundary_distances(block)
+    judged = level in BOUNDARY_LEVELS
+    print(f"INFO port boundary: {len(rows)} ports with a net, farthest cell pin from each pin "
+          f"(Manhattan, limit {BOUNDARY_LIMIT:g} um{'' if judged else ', reported only at this level'})")
+    print(f"  {'port':<18} {'um':>8} {'pins':>6}  {'type':<7} farthest cell pin")
+    shown = [row for row in rows if row[1] is None or row[1] > BOUNDARY_LIMIT][:20] or rows[:10]
+    for name, worst, count, kind, farthest in shown:
+        distance = "-" if worst is None else f"{worst:.1f}"
+        note = "  (excepted)" if name in BOUNDARY_EXCEPTIONS else ""
+        print(f"  {name:<18} {distance:>8} {count:>6}  {kind:<7} {farthest}{note}")
+    over = [row for row in rows if row[1] is None or row[1] > BOUNDARY_LIMIT]
+
+    # Summarize each bus
+    buses = {}
+    for name, worst, _, _, _ in rows:
+        bus = buses.setdefault(re.sub(r"\[\d+\]$", "", name), [0, 0, 0.0])
+        bus[0] += 1
+        bus[1] += worst is None or worst > BOUNDARY_LIMIT
+        bus[2] = max(bus[2], worst or 0.0)
+    print(f"  {'bus':<18} {'ports':>6} {'over':>6} {'worst um':>9}")
+    for bus, (count, far, worst) in sorted(buses.items(), key=lambda item: -item[1][2]):
+        print(f"  {bus:<18} {count:>6} {far:>6} {worst:>9.1f}")
+
+    excepted = [row for row in over if row[0] in BOUNDARY_EXCEPTIONS]
+    missed = [row for row in over if row[0] not in BOUNDARY_EXCEPTIONS]
+    for name, reason in sorted(BOUNDARY_EXCEPTIONS.items()):
+        print(f"INFO boundary exception {name}: {reason}")
+    unknown = sorted(set(BOUNDARY_EXCEPTIONS) - {row[0] for row in rows})
+    if judged and unknown:
+        report(False, "boundary exceptions", f"no such port with a net: {unknown}")
+    worst = max((row[1] for row in rows if row[1] is not None), default=0.0)
+    text = (f"{len(missed)} of {len(rows)} ports have a cell over {BOUNDARY_LIMIT:g} um from their pin, "
+            f"{len(excepted)} excepted, {len(unplaced)} unplaced, worst {worst:.1f} um")
+    if missed:
+        text += ": " + ", ".join(f"{name} {'no cell' if far is None else f'{far:.1f}'}"
+                                 for name, far, _, _, _ in missed[:10])
+    if judged:
+        report(not missed and not unplaced, "port boundary", text)
+    else:
+        print(f"INFO port boundary: {text}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed database to the floorplan and scan targets.")
     parser.add_argument("database", help="placed database (.odb) or DEF")
@@ -377,6 +465,7 @@ def main():
     parser.add_argument("--synth", help="synthesized database of the tile (default: 1_synth.odb beside the database)")
     parser.add_argument("--tile-db", help="stitched tile database, for the top's chains "
                         "(default: the tile's 3_place.odb)")
+    parser.add_argument("--only", choices=["boundary"], help="run one check alone, on any stage's database")
     args = parser.parse_args()
     project_root = os.path.abspath(os.environ.get("PROJECT_ROOT", os.getcwd()))
 
@@ -390,6 +479,12 @@ def main():
     die = block.getDieArea()
     print(f"INFO design: {level}, die {microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um")
 
+    if args.only == "boundary":
+        check_boundary(block, level)
+        if failures:
+            stop(f"check_floorplan: FAIL ({len(failures)}: {', '.join(failures)})")
+        stop("check_floorplan: PASS", 0)
+
     synth = args.synth or os.path.join(os.path.dirname(os.path.abspath(args.database)), "1_synth.odb")
     check_utilization(block, level, synth)
     if level == "bsa_tile":
@@ -399,6 +494,7 @@ def main():
     check_pins(block, level)
     check_layers(block, level, settings)
     check_chains(block, level, args.tile_db or os.path.join(settings.get("TILE_VIEWS", ""), "3_place.odb"))
+    check_boundary(block, level)
 
     if failures:
         stop(f"check_floorplan: FAIL ({len(failures)}: {', '.join(failures)})")
