@@ -138,9 +138,9 @@ if {$loaded + $partly} {
 }
 
 # Read the constraints without their case analysis
-# Every mode's clocks, drivers and loads are the same, and the modes differ by constants alone. Without them
-# both inputs of the clock mux and every gate pass their transitions, so each pin reads its worst over the
-# modes.
+# The modes differ in clock periods and constants, and every mode has the same drivers and loads. Without the
+# constants both inputs of the clock mux and every clock gate pass their transitions, so each pin reads its
+# worst over the modes.
 set constraints [setting CLOCK_SLEW_SDC [file join $root constraints $level.sdc]]
 if {![file exists $constraints]} {
     stop "no constraints at $constraints"
@@ -285,9 +285,13 @@ proc span {net_name} {
         return "-"
     }
     set block [ord::get_db_block]
+    # The database keeps the brackets of a name escaped, where the timer does not
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
-        return ""
+        set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+    }
+    if {$net eq "NULL"} {
+        return "-"
     }
     set xs {}
     set ys {}
@@ -319,12 +323,12 @@ foreach row [lrange $rows 0 19] {
 }
 set net_rows [lsort -real -decreasing -index 1 [lmap {net entry} $worst_net {list $net {*}$entry}]]
 puts ""
-puts [format "%-40s %9s %9s %6s  %-8s %s" net "slew ps" "span um" loads clock "worst pin"]
+puts [format "%-52s %9s %9s %6s  %-8s %s" net "slew ps" "span um" loads clock "worst pin"]
 foreach row [lrange $net_rows 0 9] {
     lassign $row net worst name clock
     set loads [expr {[llength [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]] + \
         [llength [get_ports -quiet -of_objects [get_nets $net] -filter "direction == output"]]}]
-    puts [format "%-40s %9.1f %9s %6d  %-8s %s" $net $worst [span $net] $loads [join $clock ,] $name]
+    puts [format "%-52s %9.1f %9s %6d  %-8s %s" $net $worst [span $net] $loads [join $clock ,] $name]
 }
 puts ""
 foreach clock [lsort -unique [concat {*}[lmap row $rows {lindex $row 5}]]] {
