@@ -423,8 +423,8 @@ CORNER_CODE_fast = FF
 word_of = $(word $(1),$(subst -, ,$(2)))
 CELL_MIX_DBS ?= $(TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 
-.PHONY: own-checks own-flat-timing own-cell-mix own-port-skew own-port-slew own-ir-target own-boundary
-own-checks: own-flat-timing own-cell-mix own-port-skew own-port-slew own-ir-target own-boundary
+.PHONY: own-checks own-flat-timing own-cell-mix own-port-skew own-port-slew own-ir-target own-boundary own-clock-slew
+own-checks: own-flat-timing own-cell-mix own-port-skew own-port-slew own-ir-target own-boundary own-clock-slew
 
 # Flat timing of the top with its eight tiles, one mode and corner a session (own-flat-MODE-CORNER)
 own-flat-timing: $(foreach mode,$(TOP_MODES),$(foreach corner,slow fast,own-flat-$(mode)-$(corner)))
@@ -464,6 +464,19 @@ BOUNDARY_CHECK = $(FLOORPLAN_CHECK) --config $(PROJECT_ROOT)/flow/baelo_bsa/conf
 
 own-boundary:
 	$(BOUNDARY_CHECK) $(TOP_RESULTS)/6_final.odb
+
+# Transition at every clock tree pin of each level, on sign-off's layout and parasitics
+# (own-clock-slew-LEVEL-CORNER). The 60 ps limit holds at the typical corner; the slow and fast corners are
+# reported.
+CORNER_CODE_typical = TT
+own-clock-slew: $(foreach level,bsa_tile baelo_bsa,$(foreach corner,typical slow fast,own-clock-slew-$(level)-$(corner)))
+
+own-clock-slew-%:
+	$(OWN_ENV) TILE_VIEWS=$(TILE_RESULTS) CLOCK_SLEW_CORNER=$(call word_of,2,$*) \
+		CLOCK_SLEW_DB=$(SIGNOFF_OUT)/$(call word_of,1,$*)/layout/final.odb \
+		CLOCK_SLEW_SPEF=$(SIGNOFF_OUT)/$(call word_of,1,$*)/parasitics/$(CORNER_CODE_$(call word_of,2,$*)).spef \
+		CLOCK_SLEW_SCRATCH=$(OWN_SCRATCH)/clock_slew/$* \
+		$(OPENROAD) -no_init -no_splash -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/clock_slew.tcl
 
 # Estimates on the latest placed stages, before sign-off has run
 TILE_STAGE ?= 4_cts
@@ -520,11 +533,15 @@ SLEW_NEGATIVE = $(OWN_ENV) TILE_VIEWS=$(TILE_RESULTS) SLEW_DB=$(TOP_BASE_RESULTS
 	SLEW_SPEF=$(TOP_BASE_RESULTS)/6_final.spef $(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/port_slew.tcl
 IR_NEGATIVE = python3 $(PROJECT_ROOT)/scripts/ir_target.py --tile $(CASES)/ir_target_unread_rail.json
 BOUNDARY_NEGATIVE = $(BOUNDARY_CHECK) $(CASES)/boundary_far_output.def.txt
+CLOCK_SLEW_NEGATIVE = CLOCK_SLEW_NETLIST=$(CASES)/clock_slew_long_net.v CLOCK_SLEW_TOP=clock_slew_long_net \
+	CLOCK_SLEW_SPEF=$(CASES)/clock_slew_long_net.spef.txt CLOCK_SLEW_SDC=$(CASES)/clock_slew_long_net.sdc \
+	CLOCK_SLEW_SCRATCH=$(OWN_SCRATCH)/clock_slew/negative \
+	$(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/clock_slew.tcl
 
 .PHONY: own-negative own-flat-timing-negative own-cell-mix-negative own-port-skew-negative own-port-slew-negative \
-	own-ir-target-negative own-boundary-negative
+	own-ir-target-negative own-boundary-negative own-clock-slew-negative
 own-negative: own-flat-timing-negative own-cell-mix-negative own-port-skew-negative own-port-slew-negative \
-	own-ir-target-negative own-boundary-negative \
+	own-ir-target-negative own-boundary-negative own-clock-slew-negative \
 	scan-definitions-negative tap-definitions-negative mode-sdc-check-negative handoff-negative \
 	handoff-liberty-check-negative tile-eco-negative tile-eco-swap-negative
 
@@ -548,6 +565,10 @@ own-ir-target-negative:
 # The output buffer of reg_rdata[2] where the 1.0 top placed it, 142 um from its pin
 own-boundary-negative:
 	$(call expect_failure,port boundary of a top whose reg_rdata buffer is far from its pin,$(BOUNDARY_NEGATIVE),FAIL port boundary: 1 of 3 ports)
+
+# The 1.0 top's clock net clknet_5_25_0_clk_regs, its wire reduced to a ladder of the extracted figures
+own-clock-slew-negative:
+	$(call expect_failure,clock slew of a long clock net of the 1.0 top,$(CLOCK_SLEW_NEGATIVE),over 60 ps in the clock trees of clock_slew_long_net)
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level
