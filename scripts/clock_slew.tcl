@@ -257,6 +257,18 @@ if {![dict size $tree]} {
 }
 say "[dict size $tree] clock tree pins on [dict size $nets] nets, $sinks sinks"
 
+# Refuse a register clock pin that no tree reaches
+set unreached {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet *]] {
+    set port [$pin liberty_port]
+    if {$port ne "NULL" && [get_property $port is_register_clock] && ![dict exists $tree [get_full_name $pin]]} {
+        lappend unreached [get_full_name $pin]
+    }
+}
+if {[llength $unreached]} {
+    stop "[llength $unreached] register clock pins are on no clock tree: [join [lrange $unreached 0 4] {, }]"
+}
+
 # Read each pin's transition
 set rows {}
 set worst_net {}
