@@ -206,7 +206,6 @@ proc add_tree_pin {name net role clock pin} {
 say "walking the clock trees"
 set tree {}
 set nets {}
-set sinks 0
 foreach clock [all_clocks] {
     set drivers [get_property $clock sources]
     set source_names [lmap source $drivers {get_full_name $source}]
@@ -236,12 +235,10 @@ foreach clock [all_clocks] {
             }
             if {[$load is_top_level_port]} {
                 add_tree_pin $load_name $net_name port $clock $load
-                incr sinks
                 continue
             }
             if {[ends_tree $load]} {
                 add_tree_pin $load_name $net_name sink $clock $load
-                incr sinks
                 continue
             }
             add_tree_pin $load_name $net_name tree $clock $load
@@ -255,6 +252,7 @@ foreach clock [all_clocks] {
 if {![dict size $tree]} {
     stop "no clock tree pin found in $level"
 }
+set sinks [llength [lmap entry [dict values $tree] {if {[lindex $entry 1] in {sink port}} {list 1} else continue}]]
 say "[dict size $tree] clock tree pins on [dict size $nets] nets, $sinks sinks"
 
 # Refuse a register clock pin that no tree reaches
@@ -342,6 +340,32 @@ foreach row [lrange $net_rows 0 9] {
         [llength [get_ports -quiet -of_objects [get_nets $net] -filter "direction == output"]]}]
     puts [format "%-52s %9.1f %9s %6d  %-8s %s" $net $worst [span $net] $loads [join $clock ,] $name]
 }
+# Summarize each kind of pin
+proc kind {role cell} {
+    switch -glob -- $cell {
+        fakeram* {return "SRAM clock"}
+        bsa_tile {return "tile clock"}
+        ICG* {return "clock gate"}
+    }
+    return [dict get {driver "source or output" tree "tree cell input" sink "register clock" port "output port"} $role]
+}
+set kinds {}
+foreach row $rows {
+    lassign $row name worst role cell
+    set key [kind $role $cell]
+    if {![dict exists $kinds $key]} {
+        dict set kinds $key [list 0 0 $worst $name]
+    }
+    lassign [dict get $kinds $key] count over most pin
+    dict set kinds $key [list [incr count] [expr {$over + ($worst > $limit)}] $most $pin]
+}
+puts ""
+puts [format "%-18s %7s %7s %9s  %s" kind pins over "worst ps" "worst pin"]
+dict for {key entry} $kinds {
+    lassign $entry count over most pin
+    puts [format "%-18s %7d %7d %9.1f  %s" $key $count $over $most $pin]
+}
+
 puts ""
 foreach clock [lsort -unique [concat {*}[lmap row $rows {lindex $row 5}]]] {
     set mine [lmap row $rows {if {$clock in [lindex $row 5]} {lindex $row 1} else continue}]
