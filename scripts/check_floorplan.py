@@ -42,6 +42,14 @@ SETTINGS = ["MAX_ROUTING_LAYER", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "TILE_
 # pin's shapes to the centre of the cell pin's shapes. An exception names the port and gives its reason.
 BOUNDARY_LIMIT = 20.0
 BOUNDARY_EXCEPTIONS = {}
+
+# The placed database has no clock tree yet: the clock pins still drive their sinks, and the flow puts their
+# buffer at the pin once the tree stands. The final database holds them to the rule.
+BOUNDARY_PLACED_EXCEPTIONS = {
+    "clk": "no clock tree before CTS; its pin buffer is added after the tree is built",
+    "reg_clk": "no clock tree before CTS; its pin buffer is added after the tree is built",
+    "tck": "no clock tree before CTS; its pin buffer is added after the tree is built",
+}
 BOUNDARY_LEVELS = ["baelo_bsa"]
 
 failures = []
@@ -415,7 +423,7 @@ def boundary_distances(block):
     return rows, unplaced
 
 
-def check_boundary(block, level):
+def check_boundary(block, level, exceptions):
     rows, unplaced = boundary_distances(block)
     judged = level in BOUNDARY_LEVELS
     print(f"INFO port boundary: {len(rows)} ports with a net, farthest cell pin from each pin "
@@ -424,7 +432,7 @@ def check_boundary(block, level):
     shown = [row for row in rows if row[1] is None or row[1] > BOUNDARY_LIMIT][:20] or rows[:10]
     for name, worst, count, kind, farthest in shown:
         distance = "-" if worst is None else f"{worst:.1f}"
-        note = "  (excepted)" if name in BOUNDARY_EXCEPTIONS else ""
+        note = "  (excepted)" if name in exceptions else ""
         print(f"  {name:<18} {distance:>8} {count:>6}  {kind:<7} {farthest}{note}")
     over = [row for row in rows if row[1] is None or row[1] > BOUNDARY_LIMIT]
 
@@ -439,11 +447,11 @@ def check_boundary(block, level):
     for bus, (count, far, worst) in sorted(buses.items(), key=lambda item: -item[1][2]):
         print(f"  {bus:<18} {count:>6} {far:>6} {worst:>9.1f}")
 
-    excepted = [row for row in over if row[0] in BOUNDARY_EXCEPTIONS]
-    missed = [row for row in over if row[0] not in BOUNDARY_EXCEPTIONS]
-    for name, reason in sorted(BOUNDARY_EXCEPTIONS.items()):
+    excepted = [row for row in over if row[0] in exceptions]
+    missed = [row for row in over if row[0] not in exceptions]
+    for name, reason in sorted(exceptions.items()):
         print(f"INFO boundary exception {name}: {reason}")
-    unknown = sorted(set(BOUNDARY_EXCEPTIONS) - {row[0] for row in rows})
+    unknown = sorted(set(exceptions) - {row[0] for row in rows})
     if judged and unknown:
         report(False, "boundary exceptions", f"no such port with a net: {unknown}")
     worst = max((row[1] for row in rows if row[1] is not None), default=0.0)
@@ -480,7 +488,7 @@ def main():
     print(f"INFO design: {level}, die {microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um")
 
     if args.only == "boundary":
-        check_boundary(block, level)
+        check_boundary(block, level, BOUNDARY_EXCEPTIONS)
         if failures:
             stop(f"check_floorplan: FAIL ({len(failures)}: {', '.join(failures)})")
         stop("check_floorplan: PASS", 0)
@@ -494,7 +502,7 @@ def main():
     check_pins(block, level)
     check_layers(block, level, settings)
     check_chains(block, level, args.tile_db or os.path.join(settings.get("TILE_VIEWS", ""), "3_place.odb"))
-    check_boundary(block, level)
+    check_boundary(block, level, BOUNDARY_PLACED_EXCEPTIONS)
 
     if failures:
         stop(f"check_floorplan: FAIL ({len(failures)}: {', '.join(failures)})")
