@@ -92,6 +92,7 @@ proc free_point {x y} {
 set ::branch_reach 60.0
 set ::tap_buffer_delay 25.0
 set ::tree_reach 100.0
+set ::macro_reach 30.0
 proc branch_repeaters {distance {reach 0}} {
     if {$reach == 0} {
         set reach $::branch_reach
@@ -242,6 +243,14 @@ proc build_branch {net source_x source_y term {first_stage 0} {reach 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+    # Drive a macro's clock pin harder and from nearer
+    # An SRAM's clock pin takes 25 fF, ten times a BUFx24 input, and on the first 1.1 build a branch's last
+    # 60 um into it read up to 136 ps at the typical corner (global-route estimate), as did a tile's.
+    if {[[[$term getInst] getMaster] isBlock]} {
+        set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+        set reach $::macro_reach
+    }
     lassign [term_centre $term] x y
     set name [string map {\\ {} . _ / _ [ _ ] _} "[[$term getInst] getName]_[[$term getMTerm] getName]"]
     lassign [branch_points $source_x $source_y $x $y $first_stage $reach] repeaters points
@@ -400,7 +409,10 @@ foreach cell [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] {
         lappend port_leaves $net
     }
 }
+# Each net takes at most moved_limit leaves, so that the nets above stay within the clock slew rule
 set raised 0
+set moved_limit 3
+set moved_onto [dict create]
 foreach net $port_leaves {
     set sinks {}
     set leaf NULL
@@ -430,6 +442,11 @@ foreach net $port_leaves {
         continue
     }
     set parent_input [$parent findITerm A]
+    set upper [[$parent_input getNet] getName]
+    if {[dict exists $moved_onto $upper] && [dict get $moved_onto $upper] >= $moved_limit} {
+        continue
+    }
+    dict incr moved_onto $upper
     $input disconnect
     $input connect [$parent_input getNet]
     estimate_parasitics -placement
