@@ -1,0 +1,155 @@
+Release 1.1
+===========
+
+Release 1.0 (layout of commit 7db4eb4) signed off, and its hand-off records listed what chip integration
+would still meet: port nets up to 153 um long, one clock-to-output arc per output where the layout has
+outputs 297 ps apart, a register clock net with 211 ps of transition at a buffer input, mode files up to
+3.39 ps away from sign-off, and an input port whose hold buffers left 2.0 ps of setup. This record covers
+the changes for 1.1 at the block's boundary, its clock trees, its handshake outputs and its margins, each
+with the tool's lines, the cause, the fix and the figures before and after, and the run that builds 1.1.
+The hand-off views and mode files are in ``closure_08_handoff_views``.
+
+Release 1.0 was rebuilt first from a clean clone of commit 2801d4a, as the reference for the figures
+below: the tile read SIGNOFF PASS (28 passed) again.
+
+Port cells at the pins
+----------------------
+
+On the placed 1.0 top, 99 of the 413 port nets reached a cell more than 20 um from the pin (a probe of
+``3_place.odb``, Manhattan distance from the pin to the cell's centre)::
+
+    154.2 tck          u_tap.data_shift[9]  (DFFASRHQNx1)
+    153.2 scan_in[9]   input256             (BUFx2)
+    146.0 reg_rdata[9] output412            (BUFx2)
+    ...
+     70.7 wgt_data[46] input328             (BUFx2)
+     54.5 res_data[24] output429            (BUFx2)
+
+Two causes: the global placer puts a port buffer anywhere along the line from its pin to its logic, and
+the register port and TAP logic was spread along the south tile row, up to 145 um east of the west pins,
+because it connects to the register file in the middle as well as to its pins.
+
+Fix (``flow/baelo_bsa/port_cells.tcl``, ``macro_place.tcl``, ``pins.tcl``): the register port's crossing
+and read-data registers, its reset synchronizers and clock mux, and the TAP are fenced (an exclusive
+region found by instance name) in the south band's west end, 38.88 x 20.5 um, and the west pins are
+constrained beside it. After global placement, before detailed placement, after the clock tree (for the
+clock pins) and before global routing, every port's lone buffer or tie cell is moved to its pin, and a
+port net that reaches several cells or a logic cell gets a buffer at the pin in front of them. On the
+first build, the placed top had 5 port nets over 20 um before the tree (clk, tck, reg_clk and the two
+supplies), and the fenced cells lay within 41 x 10 um of the west pins.
+
+The fence at first made global placement loop: with the routability mode on, the placer went back to its
+snapshot every 300 iterations, and after 2,590 iterations the main region's overflow was still 0.63 and
+the fence's 0.37 (release 1.0 converged at 0.099 in 1,096). The top takes about 6% of its free area, and
+routability mode had inflated its cells by 0.13% on 1.0, so the top is now placed for timing and wire
+length alone (``GPL_ROUTABILITY_DRIVEN = 0``). It then converged in 387 iterations.
+
+Clock branches around the macros
+--------------------------------
+
+``clknet_5_25_0_clk_regs`` of 1.0 joins a BUFx24 above the north tile row, at (234.9, 245.6), to three
+leaf buffers in the spine channel below it, at y = 155, across ``u_tile6``. The line is 95 um and the
+routed wire about 200 um, and the leaves read 211 ps of transition at FF. The post-CTS rule that buffers
+long tree wires measured straight lines and left the tree's own buffers out.
+
+Fix (``flow/baelo_bsa/post_cts.tcl``): every length that the post-CTS steps use is measured along a route
+around the macros. Where both L-shaped routes between two points cross a tile or an SRAM, the route goes
+over one corner, or two corners of one side, of a macro that they cross, 1 um outside it. Repeaters are
+spread along that route. Loads that are tree buffers now get repeaters beyond 100 um of route, sinks
+beyond 60 um as before.
+
+Input port registers ahead of the mean arrival
+----------------------------------------------
+
+The top's worst setup path on 1.0 was ``act_data[32]`` to ``u_loader.input_data[32]`` at +2.0 ps, through
+four HB1xp67 hold buffers and the port buffer. A probe of the 1.0 top after the tree (fast libraries,
+placement parasitics) shows why they are there::
+
+    clkbuf_leaf_178_clk_regs/Y  295.5  u_weight_fetch2.sram_wdata[48]/CLK   (reference register)
+    clkbuf_leaf_244_clk_regs/Y  353.8  u_loader.input_data[32]/CLK
+    hold9384 hold7037 input156 hold7038 _21465_ hold7039 -> D    slack 7.3 (MET)
+
+The port budgets count from the registers' mean arrival, and an input's hold budget is 0, so an input
+register clocked 58 ps after the mean needs about 70 ps of data delay at FF, the derate, the 8 ps of
+uncertainty and the flow's 15 ps hold margin included. The hold cell is 2.6 times slower at SS than at FF
+(HB1xp67, 12 against 31 ps), while a BUFx24 of the tree is about 1.6 times slower, so every ps by which
+such a register is clocked earlier at FF gains about one ps of setup at SS.
+
+Three rules were tried, each on a start of the 1.1 run and judged after the tree (slow corner, placement
+parasitics):
+
+=========================================  ==================================================================
+rule                                       result
+=========================================  ==================================================================
+new branch from an earlier tap             every leaf later than before (``clknet_leaf_238_clk_regs`` from
+                                           +41.9 to +46.6 ps after the mean): the near taps stand at the
+                                           leaf's own level, and the branch adds a buffer
+leaf buffer moved up one level where that  moved leaves' input registers -13 to +34 ps of setup, kept leaves'
+brings it nearer the mean                  -31 to -69 ps (``u_loader.input_valid`` -68.8 ps)
+every late leaf moved up one level         worst setup after the post-CTS repair -29.7 ps (1.0: -21.1 ps),
+                                           TNS -393 ps (1.0: -409 ps); but 12 leaves on one net
+                                           (``clknet_4_6_0_clk_regs``) read 200 to 218 ps of clock
+                                           transition at TT at global route
+=========================================  ==================================================================
+
+The rule kept moves a leaf buffer that clocks an input port's first registers later than the mean up one
+level of the tree, its input joined to the net that feeds its parent buffer, with at most three leaves
+moved onto one net.
+
+The second start also showed hold repair putting its buffers between an input pin and its port buffer
+(``act_valid``, three HB1xp67 ahead of ``input198``), so that 43 pins took a second buffer before global
+routing. The port nets are marked do-not-touch before the post-CTS repairs, and the repairs and the ECO
+then put their buffers behind the port buffer.
+
+Clock routing
+-------------
+
+The own clock-slew check (``scripts/clock_slew.tcl``) on the 1.0 top at the typical corner::
+
+    clock_slew: FAIL, 79 pins on 21 nets over 60 ps in the clock trees of baelo_bsa at the typical corner,
+    worst 190.9 ps: clknet_5_25_0_clk_regs, clknet_5_2_0_clk_regs, clknet_5_16_0_clk_regs, ...
+
+    kind                  pins    over  worst ps  worst pin
+    tree cell input        753      71     190.9  clkbuf_leaf_118_clk_regs/A
+    SRAM clock              13       8      97.1  u_sram_weight4.u_macro/clk
+
+Besides the detour above, level-5 nets of 51 to 125 um with 9 to 18 BUFx24 loads read 88 to 130 ps. Their
+wires run on M4 and M5 (``clknet_5_2_0_clk_regs``: 37.7 um of M4, 46.3 um of M5), at 0.02 kOhm/um, and
+their loads are 2.45 fF each. An SRAM's clock pin takes 25 fF.
+
+A trial at global route on the third start's tree (``estimate_parasitics -global_routing``, typical
+libraries, every input pin of every clock net) compared the routing of the clock nets:
+
+=========================================  ==============  =====================================
+clock routing                              pins over 60    worst pins
+=========================================  ==============  =====================================
+default width, M2 to M7                    230 of 5,224    267.8 ps (172 um route, one repeater),
+                                                           218 ps on ``clknet_4_6_0_clk_regs``
+double width and spacing, M5 to M7         36 of 5,224     135.7 ps at ``u_sram_weight0``'s clock
+                                                           pin, 86 ps on ``clknet_4_6_0_clk_regs``
+=========================================  ==============  =====================================
+
+The fourth start therefore routes every clock net at double width and spacing on M5 to M7
+(``pre_grt.tcl``), drives each macro clock pin with a BUFx24 over at most 30 um, and moves at most three
+leaves onto one net. The same trial on the fourth start's tree, with the flow's rule, read::
+
+    over 60: 10 of 5258
+       69.9 clknet_tap_u_sram_weight5_u_macro_clk u_sram_weight5.u_macro/clk
+       68.9 clknet_5_29_0_clk_regs             clkbuf_leaf_116_clk_regs/A
+       67.5 clknet_tap_u_sram_weight0_u_macro_clk_3 u_sram_weight0.u_macro/clk
+       61.1 clknet_5_1_0_clk_regs              clkbuf_leaf_170_clk_regs/A
+
+``clknet_5_29_0_clk_regs`` is this build's counterpart of the 1.0 detour net; its loads are tree buffers,
+so they get one repeater only at 100 um of route. The start was left to run, because another start could
+not have finished within the session.
+
+Handshake outputs from one register
+-----------------------------------
+
+The RTL change and its review are in the design review (row HC1) and the specification (section
+Resets). The bench, the four-state reset check and the mutants were run on it as follows.
+
+Mutant survivors
+----------------
+
+See ``bench_01_function`` (section Survivors).
