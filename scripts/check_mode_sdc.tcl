@@ -141,6 +141,16 @@ if {$role eq "mode"} {
     set stream [open $constraints]
     set mode_text [read $stream]
     close $stream
+
+    # Hold the file to the corner that its header names
+    # The reference pins of a mode file are those nearest the mean arrival at one corner.
+    if {![regexp -line {^# Corner: (\S+)} $mode_text -> written]} {
+        stop "$constraints names no corner in its header (# Corner: slow or fast)"
+    }
+    if {$written ne $corner} {
+        stop "$constraints is written for the $written corner and is read at $corner"
+    }
+
     set count 0
     set number 0
     foreach line [split $mode_text \n] {

@@ -1,4 +1,5 @@
 # Tile mode file that still needs the sign-off helper
+# Corner: slow (SS)
 
 set_units -time ps -capacitance fF
 

@@ -1,4 +1,5 @@
 # Tile mode file without the unload output budget
+# Corner: slow (SS)
 
 set_units -time ps -capacitance fF
 
