@@ -85,7 +85,8 @@ handoff-top: handoff-top-views
 	$(OPENROAD) -python -no_init -no_splash $(PROJECT_ROOT)/scripts/handoff_lef.py $(TOP_RESULTS)/6_final.odb \
 		$(HANDOFF_VIEW_RESULTS)/baelo_bsa.lef $(HANDOFF_TOP_DIR)/lef/baelo_bsa.lef \
 		--bumps $(PROJECT_ROOT)/signoff/baelo_bsa.bumps.toml
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW_RESULTS)/baelo_bsa_$(corner).lib) $(HANDOFF_TOP_DIR)/lib/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW_RESULTS)/baelo_bsa_$(corner).lib \
+		$(HANDOFF_VIEW_RESULTS)/baelo_bsa_$(corner)_early.lib) $(HANDOFF_TOP_DIR)/lib/
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_TOP_DIR)/netlist/baelo_bsa.v
 	POWER_NETLIST_DB=$(TOP_RESULTS)/6_final.odb POWER_NETLIST_OUT=$(HANDOFF_TOP_DIR)/netlist/baelo_bsa.pg.v \
 		$(HANDOFF_OPENROAD) $(PROJECT_ROOT)/scripts/power_netlist.tcl
@@ -93,29 +94,42 @@ handoff-top: handoff-top-views
 		$(HANDOFF_TOP_DIR)/spef/baelo_bsa_$(corner).spef;)
 
 # Write the top's LEF and Liberty views, one session each
+# VIEW_HANDOFF gives the Liberty views their derated checks and measured clock-to-output tables, and writes an
+# early view beside each (flow/common/views.tcl, section "Hand-off views").
 handoff-top-views:
 	@cmp -s $(TOP_RESULTS)/6_final.odb $(HANDOFF_VIEW_RESULTS)/6_final.odb || { \
 		echo "handoff: FAIL, $(HANDOFF_VIEW_RESULTS)/6_final.odb is not $(TOP_RESULTS)/6_final.odb"; exit 1; }
 	rm -f $(HANDOFF_VIEW_RESULTS)/baelo_bsa.lef $(HANDOFF_VIEW_RESULTS)/baelo_bsa_*.lib
 	@for view in lef $(HANDOFF_CORNERS); do \
 		echo "handoff: baelo_bsa $$view view in $(HANDOFF_VIEW_RESULTS)"; \
-		VIEW=$$view $(HANDOFF_TOP_ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl \
+		VIEW=$$view VIEW_HANDOFF=1 $(HANDOFF_TOP_ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl \
 			RUN_LOG_NAME_STEM=7_views_$$view run > /dev/null || exit 1; \
 		grep -q '^views: wrote' $(HANDOFF_VIEW_LOGS)/7_views_$$view.log \
 			|| { echo "handoff: FAIL, no $$view view; see $(HANDOFF_VIEW_LOGS)/7_views_$$view.log"; exit 1; }; \
 	done
-	@for view in baelo_bsa.lef $(foreach corner,$(HANDOFF_CORNERS),baelo_bsa_$(corner).lib); do \
+	@for view in baelo_bsa.lef $(foreach corner,$(HANDOFF_CORNERS),baelo_bsa_$(corner).lib baelo_bsa_$(corner)_early.lib); do \
 		test -s $(HANDOFF_VIEW_RESULTS)/$$view || { echo "handoff: FAIL, $(HANDOFF_VIEW_RESULTS)/$$view was not written"; exit 1; }; \
 	done
 
 # Manifest of every file with its run and commit
+# The set must hold exactly these files.
+HANDOFF_LEVEL_FILES = $(1)/gds/$(1).gds $(1)/lef/$(1).lef $(1)/netlist/$(1).v $(1)/netlist/$(1).pg.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)/lib/$(1)_$(corner).lib $(1)/spef/$(1)_$(corner).spef) \
+	$(foreach mode,$(2),$(foreach corner,$(MODE_SDC_CORNERS),$(1)/sdc/$(1)_$(mode)_$(corner).sdc))
+HANDOFF_FILES = $(call HANDOFF_LEVEL_FILES,bsa_tile,$(TILE_MODES)) $(call HANDOFF_LEVEL_FILES,baelo_bsa,$(TOP_MODES)) \
+	$(foreach corner,$(HANDOFF_CORNERS),baelo_bsa/lib/baelo_bsa_$(corner)_early.lib) \
+	definitions/bsa_tile.scan.json definitions/baelo_bsa.scan.json definitions/baelo_bsa.tap.json
+
 handoff-manifest:
+	@echo "handoff-manifest: $(words $(HANDOFF_FILES)) files expected"
 	$(HANDOFF_PY) manifest $(HANDOFF_DIR) --allow-open $(HANDOFF_ALLOW_OPEN) \
-		--run bsa_tile $(HANDOFF_SIGNOFF_TILE) --run baelo_bsa $(HANDOFF_SIGNOFF_TOP)
+		--run bsa_tile $(HANDOFF_SIGNOFF_TILE) --run baelo_bsa $(HANDOFF_SIGNOFF_TOP) --expect $(HANDOFF_FILES)
 
 # Liberty views against the routed top
 # Each view is held to the routed top at its corner: sign-off's netlist and parasitics with the tile's view of
-# that corner and the top's constraints without the driving cells, as the views were written.
+# that corner and the top's constraints without the driving cells, as the views were written. The late and
+# the early view are read as the maximum and minimum library and derated as the constraints derate every cell
+# and net, which is how the integration guide has them read.
 # A figure may differ by up to 5 ps, under the 8 ps hold uncertainty of every clock.
 LIBERTY_CHECK_TOLERANCE ?= 5
 LIBERTY_CHECK_VIEWS ?= $(HANDOFF_DIR)/baelo_bsa/lib
@@ -142,11 +156,12 @@ handoff-liberty-layout-%:
 # Compare the view of one corner with the layout (handoff-liberty-check-CORNER)
 handoff-liberty-check-%: handoff-liberty-layout-%
 	LIBERTY_CHECK_SIDE=view LIBERTY_CHECK_CORNER=$* $(LIBERTY_CHECK_SETTINGS) \
-		LIBERTY_CHECK_VIEW=$(LIBERTY_CHECK_VIEWS)/baelo_bsa_$*.lib LIBERTY_CHECK_TOLERANCE=$(LIBERTY_CHECK_TOLERANCE) \
-		$(LIBERTY_CHECK)
+		LIBERTY_CHECK_VIEW=$(LIBERTY_CHECK_VIEWS)/baelo_bsa_$*.lib \
+		LIBERTY_CHECK_EARLY_VIEW=$(LIBERTY_CHECK_VIEWS)/baelo_bsa_$*_early.lib \
+		LIBERTY_CHECK_TOLERANCE=$(LIBERTY_CHECK_TOLERANCE) $(LIBERTY_CHECK)
 
 # Inputs that must stop the hand-off, and a view that must fail its check
-# The slow view stands against the layout at the fast corner.
+# The slow views stand against the layout at the fast corner.
 .PHONY: handoff-negative handoff-liberty-check-negative
 HANDOFF_NEGATIVE = $(OWN_SCRATCH)/handoff_negative
 
@@ -158,8 +173,12 @@ handoff-negative:
 		--level baelo_bsa $(CASES)/handoff_other_database $(HANDOFF_NEGATIVE),6_final.odb is not the)
 	$(call expect_failure,hand-off with a missing tile GDS,$(MAKE) --no-print-directory handoff-inputs \
 		TILE_RESULTS=$(CASES)/handoff_open_run,input $(CASES)/handoff_open_run/6_final.gds is missing)
+	@mkdir -p $(HANDOFF_NEGATIVE)/set/baelo_bsa/gds && echo "layout" > $(HANDOFF_NEGATIVE)/set/baelo_bsa/gds/baelo_bsa.gds
+	$(call expect_failure,hand-off set that lacks all files but the top GDS,$(HANDOFF_PY) manifest $(HANDOFF_NEGATIVE)/set \
+		--run baelo_bsa $(CASES)/handoff_other_database --expect $(HANDOFF_FILES),$(words $(filter-out \
+		baelo_bsa/gds/baelo_bsa.gds,$(HANDOFF_FILES))) missing and 0 not in the set)
 
 handoff-liberty-check-negative: handoff-liberty-layout-fast
 	$(call expect_failure,slow Liberty view against the layout at the fast corner,LIBERTY_CHECK_SIDE=view \
 		LIBERTY_CHECK_CORNER=fast $(LIBERTY_CHECK_SETTINGS) LIBERTY_CHECK_VIEW=$(LIBERTY_CHECK_VIEWS)/baelo_bsa_slow.lib \
-		LIBERTY_CHECK_TOLERANCE=$(LIBERTY_CHECK_TOLERANCE) $(LIBERTY_CHECK),differ from the layout by more than)
+		LIBERTY_CHECK_EARLY_VIEW=$(LIBERTY_CHECK_VIEWS)/baelo_bsa_slow_early.lib LIBERTY_CHECK_TOLERANCE=$(LIBERTY_CHECK_TOLERANCE) $(LIBERTY_CHECK),differ from the layout by more than)

@@ -139,6 +139,18 @@ def manifest(args):
         print(f"handoff: {relative} {path.stat().st_size} bytes")
     if not files:
         stop(f"{folder} holds no files")
+    if args.expect:
+        written = {entry["path"] for entry in files}
+        missing = sorted(set(args.expect) - written)
+        extra = sorted(written - set(args.expect))
+        for path in missing:
+            print(f"handoff: missing {path}")
+        for path in extra:
+            print(f"handoff: not in the set {path}")
+        if missing or extra:
+            stop(f"{folder} holds {len(files)} files, {len(missing)} missing and {len(extra)} not in the set of "
+                 f"{len(args.expect)}")
+        print(f"handoff: the {len(files)} files are the set")
 
     dirty = bool(git("status", "--porcelain"))
     record = {
@@ -164,5 +176,6 @@ writing = commands.add_parser("manifest")
 writing.add_argument("folder")
 writing.add_argument("--allow-open", default="0")
 writing.add_argument("--run", nargs=2, action="append", required=True, metavar=("LEVEL", "RUN"))
+writing.add_argument("--expect", nargs="*", default=[], metavar="PATH", help="every file that the set must hold")
 args = parser.parse_args()
 check(args) if args.command == "check" else manifest(args)

@@ -164,7 +164,8 @@ if {$side eq "layout"} {
     }
 
     # Measure with the constraints' derates, then without them
-    # The view is written without on-chip variation, so the second set tells a derate from a fault of the view.
+    # The second set shows how much of each difference the derates make, which tells a derate that the view
+    # misses from another fault of the view.
     say "measuring with the 5% derates of the constraints"
     set derated [measure $groups]
     unset_timing_derate
@@ -186,13 +187,14 @@ if {$side eq "layout"} {
 
 # View side
 set view [setting LIBERTY_CHECK_VIEW]
+set early_view [setting LIBERTY_CHECK_EARLY_VIEW]
 set tolerance [setting LIBERTY_CHECK_TOLERANCE]
-foreach file [list $netlist $sdc $view $table] {
+foreach file [list $netlist $sdc $view $early_view $table] {
     if {![file exists $file]} {
         stop "$file does not exist"
     }
 }
-say "view side, $corner corner: $view"
+say "view side, $corner corner: $view (late) and $early_view (early)"
 
 # Wrap the view in a top with the routed top's ports
 set stream [open $netlist]
@@ -211,7 +213,8 @@ puts $stream [string trim $declarations]
 puts $stream " baelo_bsa view ($connections);"
 puts $stream "endmodule"
 close $stream
-read_liberty $view
+read_liberty -max $view
+read_liberty -min $early_view
 read_verilog $wrapper
 link_design liberty_check
 
@@ -236,12 +239,25 @@ close $stream
 # With an ideal clock, OpenSTA takes the view's clock tree paths out of its arcs.
 set_propagated_clock [all_clocks]
 set stream [open $sdc]
+set derates 0
 foreach line [split [read $stream] \n] {
     if {[regexp {^\s*set_load\M} $line]} {
         eval $line
     }
+
+    # Derate the view's arcs as the chip derates the block
+    # Only the constraints' derates on every cell and net apply. Those on named cells (the SRAMs) name
+    # cells inside the block, which the view holds in its arcs.
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+[0-9.]+\s*$} $line]} {
+        say "view side derate: [string trim $line]"
+        eval $line
+        incr derates
+    }
 }
 close $stream
+if {!$derates} {
+    stop "$sdc holds no derate on every cell and net"
+}
 foreach {name clock direction} $groups {
     if {$direction eq "input"} {
         set_input_delay 0 -clock $clock [group_ports $name]
@@ -251,8 +267,8 @@ foreach {name clock direction} $groups {
 }
 
 # Compare each group, check and edge at its worst bit
-# The table gives the layout with the constraints' derates, the view, their difference at the bit where it is
-# largest, and the largest difference from the layout without derates.
+# The table gives the layout with the constraints' derates, the derated view, their difference at the bit
+# where it is largest, and the largest difference from the layout without derates.
 set labels {out_max "clock to out, max" out_min "clock to out, min" setup "setup" hold "hold"}
 set failed 0
 set lines {}

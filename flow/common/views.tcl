@@ -55,5 +55,297 @@ report_parasitic_annotation
 # Write the timing model
 set library $stem\_$view.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$view -cell_name $::env(DESIGN_NAME) $library
-mark_generated $library "/* $generator, $view corner */"
+if {![info exists ::env(VIEW_HANDOFF)] || $::env(VIEW_HANDOFF) ne "1"} {
+    mark_generated $library "/* $generator, $view corner */"
+    puts "views: wrote $library"
+    exit
+}
+
+# Hand-off views: derated checks and an early view
+# write_timing_model sets the session's derates, port delays and loads aside while it times the block, and
+# gives each output one clock-to-output arc, from the latest arrival. A derate that the chip puts on the
+# block's arcs scales a clock-to-output arc as the derate scales the paths inside, but it cannot reproduce a
+# setup or hold arc, which is a late path less an early one. Each check arc therefore gets the difference that
+# the constraints' derates make to it, and a second view per corner takes the earliest clock to output.
+
+# Read the arcs and the line of each table
+set stream [open $library]
+set lines [split [read $stream] \n]
+close $stream
+set arcs {}
+set arc -1
+set index 0
+set pins {}
+set pin ""
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+        dict set pins $pin [dict create direction "" capacitance ""]
+    } elseif {[regexp {^\s*bus\(} $line]} {
+        set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> direction]} {
+        dict set pins $pin direction $direction
+    } elseif {$pin ne "" && [regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;} $line -> capacitance]} {
+        dict set pins $pin capacitance [list $index $capacitance]
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+        incr arc
+        dict set arcs $arc [dict create pin $pin related "" type "" tables {}]
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+        dict set arcs $arc related $related
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+        dict set arcs $arc type $type
+    } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {$arc >= 0 && [regexp {^\s*index_1\("([^"]*)"\);\s*$} $line -> axis]} {
+        dict set arcs $arc axes $table [lmap value [split $axis ,] { string trim $value }]
+    } elseif {[regexp {^\s*values\("([^"]*)"\);\s*$} $line -> values]} {
+        dict set arcs $arc tables $table $index
+    } elseif {[regexp {^\s*values\(} $line]} {
+        puts "views: FAIL, table values over several lines at line [expr {$index + 1}] of $library"
+        exit 1
+    }
+    incr index
+}
+
+# Name the clock of each clock pin
+set clock_of {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict set clock_of [get_full_name $source] [get_name $clock]
+    }
+}
+
+# Return the setup or hold figure of one data and clock edge, as write_timing_model counts it
+proc check_figure {port clock check data_edge clock_edge} {
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    set ends [find_timing_paths -${data_edge}_from $port -${clock_edge}_to [get_clocks $clock] -path_delay $delay]
+    if {![llength $ends]} {
+        return ""
+    }
+    set end [lindex $ends 0]
+    set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+    if {$check eq "setup"} {
+        return [sta::time_sta_ui [expr {$data - [$end target_clk_delay] + [$end margin]}]]
+    }
+    return [sta::time_sta_ui [expr {[$end target_clk_delay] - $data + [$end margin]}]]
+}
+
+proc check_figures {arcs clock_of} {
+    set figures {}
+    dict for {arc fields} $arcs {
+        if {![regexp {^(setup|hold)_(rising|falling)$} [dict get $fields type] -> check clock_edge]} {
+            continue
+        }
+        set port [get_ports [dict get $fields pin]]
+        set clock [dict get $clock_of [dict get $fields related]]
+        set clock_edge [dict get {rising rise falling fall} $clock_edge]
+        foreach {table data_edge} {rise_constraint rise fall_constraint fall} {
+            if {[dict exists $fields tables $table]} {
+                dict set figures $arc $table [check_figure $port $clock $check $data_edge $clock_edge]
+            }
+        }
+    }
+    return $figures
+}
+
+# Time the checks with the derates, then without
+puts "views: timing the check arcs with the constraints' derates"
+set derated [check_figures $arcs $clock_of]
+unset_timing_derate
+puts "views: timing the check arcs without derates"
+set nominal [check_figures $arcs $clock_of]
+
+# Give each check arc the derates' difference
+# An arc without a timed path in this session (a check that an exception removes) keeps the written value.
+set changed 0
+set kept 0
+set largest 0.0
+set largest_at ""
+dict for {arc tables} $derated {
+    dict for {table value} $tables {
+        set plain [dict get $nominal $arc $table]
+        if {$value eq "" || $plain eq ""} {
+            incr kept
+            continue
+        }
+        set line_index [dict get $arcs $arc tables $table]
+        regexp {values\("([^"]*)"\)} [lindex $lines $line_index] -> written
+        set difference [expr {$value - $plain}]
+        lset lines $line_index [regsub {values\("[^"]*"\)} [lindex $lines $line_index] \
+            [format {values("%.5f")} [expr {$written + $difference}]]]
+        incr changed
+        if {abs($difference) > abs($largest)} {
+            set largest $difference
+            set largest_at "[dict get $arcs $arc pin] [dict get $arcs $arc type] $table"
+        }
+    }
+}
+puts [format "views: %d check values derated, the largest by %+.2f ps (%s); %d without a timed path kept" \
+    $changed $largest $largest_at $kept]
+
+# Time the clocked outputs at every load of their tables
+# write_timing_model gives each output pin the capacitance of its own wire, which a timer adds to the load, and
+# takes the driver's delay at that total. That leaves out the wire's resistance to the load, worth up to 17 ps
+# on the long register-port wires. The clocked arcs therefore get the arrival and transition measured at the
+# port with each load of their axis, without derates, the earliest in the early view and the latest in the
+# late one, and their pins a capacitance of 0. OpenSTA times a load set after the parasitics as the load
+# before it, so the parasitics are read again after each load.
+set clocked {}
+set loads {}
+dict for {arc fields} $arcs {
+    if {[dict get $fields type] ni {rising_edge falling_edge}} {
+        continue
+    }
+    dict set clocked [dict get $fields pin] 1
+    foreach table {cell_rise cell_fall rise_transition fall_transition} {
+        if {![dict exists $fields axes $table]} {
+            puts "views: FAIL, the $table table of [dict get $fields pin] has no load axis"
+            exit 1
+        }
+        foreach load [dict get $fields axes $table] {
+            dict set loads $load 1
+        }
+    }
+}
+set measured {}
+foreach load [lsort -real [dict keys $loads]] {
+    set_load $load [all_outputs]
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+    sta::worst_slack_cmd max
+    dict for {arc fields} $arcs {
+        if {[dict get $fields type] ni {rising_edge falling_edge}} {
+            continue
+        }
+        set port [get_ports [dict get $fields pin]]
+        set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+        set clock [dict get $clock_of [dict get $fields related]]
+        set clock_edge [expr {[dict get $fields type] eq "rising_edge" ? "rise" : "fall"}]
+        set clock_mark [dict get {rise ^ fall v} $clock_edge]
+        set edge_time [[sta::find_clock $clock] time $clock_edge]
+        foreach output_edge {rise fall} {
+            set times {}
+            foreach side {min max} {
+                set paths [$vertex path_iterator $output_edge $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {[regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> name mark]
+                        && $name eq $clock && $mark eq $clock_mark} {
+                        dict lappend times $side [expr {[$path arrival] - $edge_time}]
+                    }
+                }
+                $paths finish
+            }
+            if {![dict exists $times min] || ![dict exists $times max]} {
+                puts "views: FAIL, no early and late arrival at [dict get $fields pin] $output_edge from $clock"
+                exit 1
+            }
+            dict set measured $arc $output_edge $load [list \
+                [sta::time_sta_ui [tcl::mathfunc::min {*}[dict get $times min]]] \
+                [sta::time_sta_ui [tcl::mathfunc::max {*}[dict get $times max]]] \
+                [get_property $port slew_min_$output_edge] [get_property $port slew_max_$output_edge]]
+        }
+    }
+}
+puts "views: timed [dict size $clocked] clocked outputs at [dict size $loads] loads"
+
+# Return a table's value at one load, on the line through its two nearest points
+proc table_value {axis values load} {
+    set last [expr {[llength $axis] - 1}]
+    if {$last == 0} {
+        return [lindex $values 0]
+    }
+    set upper 1
+    while {$upper < $last && [lindex $axis $upper] < $load} {
+        incr upper
+    }
+    set lower [expr {$upper - 1}]
+    lassign [lrange $axis $lower $upper] x0 x1
+    lassign [lrange $values $lower $upper] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+proc table_line {line values} {
+    set text [join [lmap value $values { format %.5f $value }] ","]
+    return [regsub {values\("[^"]*"\)} $line "values(\"$text\")"]
+}
+
+# Write the clocked tables of both views
+set early_lines $lines
+set widest 0.0
+set widest_at ""
+set tables 0
+set fields_of {cell_rise {rise 0 1} cell_fall {fall 0 1} rise_transition {rise 2 3} fall_transition {fall 2 3}}
+dict for {arc arc_fields} $arcs {
+    if {[dict get $arc_fields type] ni {rising_edge falling_edge}} {
+        continue
+    }
+    dict for {table choice} $fields_of {
+        lassign $choice output_edge early_field late_field
+        set line_index [dict get $arc_fields tables $table]
+        set early_values {}
+        set late_values {}
+        foreach load [dict get $arc_fields axes $table] {
+            set figures [dict get $measured $arc $output_edge $load]
+            lappend early_values [lindex $figures $early_field]
+            lappend late_values [lindex $figures $late_field]
+            if {$early_field == 0 && [lindex $figures 1] - [lindex $figures 0] > $widest} {
+                set widest [expr {[lindex $figures 1] - [lindex $figures 0]}]
+                set widest_at "[dict get $arc_fields pin] $output_edge at $load fF"
+            }
+        }
+        lset lines $line_index [table_line [lindex $lines $line_index] $late_values]
+        lset early_lines $line_index [table_line [lindex $early_lines $line_index] $early_values]
+        incr tables
+    }
+}
+
+# Move the other arcs of a clocked output along the load axis by the capacitance that its pin loses
+set moved 0
+dict for {arc arc_fields} $arcs {
+    set pin [dict get $arc_fields pin]
+    if {[dict get $arc_fields type] in {rising_edge falling_edge} || ![dict exists $clocked $pin]} {
+        continue
+    }
+    set capacitance [lindex [dict get $pins $pin capacitance] 1]
+    dict for {table line_index} [dict get $arc_fields tables] {
+        if {![dict exists $arc_fields axes $table]} {
+            continue
+        }
+        set axis [dict get $arc_fields axes $table]
+        regexp {values\("([^"]*)"\)} [lindex $lines $line_index] -> written
+        set written [lmap value [split $written ,] { string trim $value }]
+        set values [lmap load $axis { table_value $axis $written [expr {$load + $capacitance}] }]
+        lset lines $line_index [table_line [lindex $lines $line_index] $values]
+        lset early_lines $line_index [table_line [lindex $early_lines $line_index] $values]
+        incr moved
+    }
+}
+foreach pin [dict keys $clocked] {
+    if {[dict get $pins $pin capacitance] eq ""} {
+        puts "views: FAIL, output $pin has no capacitance line"
+        exit 1
+    }
+    set line_index [lindex [dict get $pins $pin capacitance] 0]
+    foreach name {lines early_lines} {
+        lset $name $line_index [regsub {capacitance\s*:\s*[-0-9.eE+]+} [lindex [set $name] $line_index] "capacitance : 0.0000"]
+    }
+}
+puts [format "views: %d clocked tables measured, %d tables of other arcs moved, the widest early to late spread %.2f ps (%s)" \
+    $tables $moved $widest $widest_at]
+
+# Write both views
+set early $stem\_$view\_early.lib
+set library_name $::env(DESIGN_NAME)_$view
+set first [lsearch -regexp $early_lines "^library \\($library_name\\) \\\{"]
+if {$first < 0} {
+    puts "views: FAIL, $library has no line library ($library_name)"
+    exit 1
+}
+lset early_lines $first "library (${library_name}_early) \{"
+foreach {path text} [list $library $lines $early $early_lines] {
+    set stream [open $path w]
+    puts -nonewline $stream [join $text \n]
+    close $stream
+}
+mark_generated $library "/* $generator, $view corner, late view: latest clock to output; checks with the 5% derates */"
+mark_generated $early "/* $generator, $view corner, early view: earliest clock to output; checks with the 5% derates */"
 puts "views: wrote $library"
+puts "views: wrote $early"
