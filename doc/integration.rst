@@ -551,7 +551,10 @@ example in a flat LVS or in flat timing.
        (north and south edges), blockages over the whole die on M1 to M7,
        and the VDD and VSS pins on the M8 and M9 straps of the power grid
    * - ``baelo_bsa/lib/baelo_bsa_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - Timing model at the slow (SS), typical (TT) and fast (FF) corner
+     - Late timing model at the slow (SS), typical (TT) and fast (FF) corner
+   * - ``baelo_bsa/lib/baelo_bsa_slow_early.lib``, ``_typical_early.lib``,
+       ``_fast_early.lib``
+     - Early timing model at the same corners
    * - ``baelo_bsa/netlist/baelo_bsa.v``
      - Final netlist, the one that sign-off timed and extracted
    * - ``baelo_bsa/netlist/baelo_bsa.pg.v``
@@ -559,11 +562,13 @@ example in a flat LVS or in flat timing.
        and so are the fill, tap and decap cells
    * - ``baelo_bsa/spef/baelo_bsa_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - Parasitics of the sign-off run at SS, TT and FF
-   * - ``baelo_bsa/sdc/baelo_bsa_MODE.sdc``
-     - Constraints of each mode: ``func``, ``bist``, ``shift`` and ``capture``
+   * - ``baelo_bsa/sdc/baelo_bsa_MODE_CORNER.sdc``
+     - Constraints of each mode (``func``, ``bist``, ``shift`` and
+       ``capture``) at the slow and the fast corner, for example
+       ``baelo_bsa_func_slow.sdc``
    * - ``bsa_tile/...``
      - The same files for the tile, whose modes are ``func``, ``shift`` and
-       ``capture``
+       ``capture``, with one Liberty view per corner
    * - ``definitions/baelo_bsa.scan.json``, ``bsa_tile.scan.json``
      - Chain definitions of both levels, traced from the final databases
    * - ``definitions/baelo_bsa.tap.json``
@@ -572,15 +577,58 @@ example in a flat LVS or in flat timing.
      - Size, SHA-256, sign-off run and verdict of every file, and the commit
        that wrote the set
 
-Each Liberty view is written by ``write_timing_model`` in a session that has
-only one corner loaded, together with the tile's view of the same corner. The
-session reads the top's functional constraints without ``set_driving_cell``.
-The arcs therefore count from the clock pin and contain the block's clock
-tree. The clock pins carry the tree's insertion delay as
-``min_clock_tree_path`` and ``max_clock_tree_path``. You must time the block
-with propagated clocks, because OpenSTA with an ideal clock subtracts these
-insertion delays from the arcs. The three SPEF files contain the same
-extraction, because the kit has one set of extraction rules.
+The set holds 40 files, which ``MANIFEST.json`` lists. The three SPEF files
+contain the same extraction, because the kit has one set of extraction rules.
+
+Liberty views
+-------------
+
+Each corner of the top has a late and an early Liberty view. Read the late
+view as the maximum library and the early view as the minimum library of the
+same corner, and derate the block as your chip derates its cells and nets.
+Sign-off derates by 5% early and late, and in OpenSTA that reads:
+
+.. code-block:: tcl
+
+   read_liberty -max baelo_bsa_slow.lib
+   read_liberty -min baelo_bsa_slow_early.lib
+   set_timing_derate -early -cell_delay 0.95
+   set_timing_derate -late -cell_delay 1.05
+
+Do not put a check derate (``-cell_check``) on the block, because its setup
+and hold arcs already hold the block's own 5%.
+
+Each view is written in a session that has only one corner loaded, together
+with the tile's view of the same corner, the top's functional constraints
+without ``set_driving_cell`` and the extraction. The arcs count from the clock
+pin and contain the block's clock tree. The clock pins carry the tree's
+insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``. You
+must time the block with propagated clocks, because OpenSTA with an ideal
+clock subtracts these insertion delays from the arcs.
+
+The views start from what ``write_timing_model`` of the installed OpenSTA
+(3.1.0, in OpenROAD 26Q2) writes. It models one corner per call and has no
+choice of early or late. While it times the block, it sets the session's
+derates, port delays and port loads aside. It gives each output one
+clock-to-output arc for each clock edge, from the latest arrival, so the
+earliest arrival is lost. It gives each input a setup arc from the latest data
+path and a hold arc from the earliest, both without derates. An output's
+table is the driver's delay over its load, offset to the arrival at the port
+without load, and the pin's capacitance is that of its own wire, which a
+timer adds to your load.
+
+The hand-off completes each view in the same session
+(``flow/common/views.tcl``, section "Hand-off views"):
+
+* Every setup and hold arc gets the difference that the 5% derates make to
+  it, timed from that pin. Your derate cannot make that difference, because
+  a check arc is a late path less an early one.
+* Every clocked output's tables are the arrival and the transition measured
+  at the port with each load of the table's axis, without derates. The late
+  view takes the latest and the early view the earliest. These outputs get a
+  pin capacitance of 0, so that the tables include the port wire's
+  resistance. Another arc of such an output would be moved along the load
+  axis by the capacitance that the pin gave up, but the 1.0 netlist has none.
 
 Power pins
 ----------
@@ -624,11 +672,14 @@ The per-mode constraints come from ``make mode-sdc`` and the definitions from
 Liberty check
 -------------
 
-``make handoff-liberty-check`` holds each Liberty view of the top to the
+``make handoff-liberty-check`` holds the Liberty views of the top to the
 routed top at the same corner. The routed top is timed from sign-off's
 netlist and parasitics with the tile's view and the same constraints, again
-without driving cells. With every port's delay at 0 from its clock and no
-clock uncertainty, the check compares the following figures bit by bit:
+without driving cells, and with sign-off's 5% derates. The views are read as
+section `Liberty views`_ tells you to read them: the late view as the maximum
+and the early view as the minimum library, with the constraints' derates on
+every cell and net. With every port's delay at 0 from its clock and no clock
+uncertainty, the check compares the following figures bit by bit:
 
 * clock to output (earliest and latest) at ``act_ready``, ``res_valid``,
   ``res_data``, ``reg_ack`` and ``reg_rdata``;
@@ -638,14 +689,11 @@ clock uncertainty, the check compares the following figures bit by bit:
 A figure that differs by more than ``LIBERTY_CHECK_TOLERANCE`` (5 ps) fails
 the check.
 
-The check also times the routed top without the derates, which tells a
-derate from an error of the view. On the views of the release run
-(``closure_07_release``) every corner fails the check. The figures below are
-the view minus the routed top, in ps, over the worst bit of each group of the
-ports above.
-A negative figure means that the view is optimistic for setup and hold, and a
-positive one on the earliest clock to output means that it is optimistic for
-hold at the receiving register.
+The check also times the routed top without the derates, which shows how
+much of each figure the derates make. On the rebuild of release 1.0
+(``closure_08_handoff_views``) the views pass the check at every corner.
+The figures below are the view minus the routed top, in ps, over the worst
+bit of each group of the ports above.
 
 .. list-table:: Liberty views against the routed top (view minus layout, ps)
    :header-rows: 1
@@ -655,44 +703,25 @@ hold at the receiving register.
      - SS
      - TT
      - FF
-   * - Setup and hold at the inputs, 5% derate
-     - -39.4 to -20.6
-     - -29.5 to -14.8
-     - -24.0 to -11.4
-   * - Setup and hold at the inputs, no derate
-     - 0.0
-     - 0.0
-     - 0.0
-   * - Latest clock to output, 5% derate
-     - -43.3 to -23.9
-     - -33.9 to -19.8
-     - -28.9 to -17.9
-   * - Latest clock to output, no derate
-     - -15.5 to -0.7
-     - -16.3 to -0.7
-     - -16.7 to -0.7
-   * - Earliest clock to output, 5% derate
-     - +36.5 to +297.0
-     - +24.5 to +239.7
-     - +16.7 to +206.6
+   * - Setup and hold at the inputs
+     - -0.01 to +0.01
+     - -0.01 to +0.01
+     - -0.01 to +0.01
+   * - Latest clock to output
+     - -0.39 to +0.43
+     - -0.29 to +0.14
+     - -0.22 to +0.19
+   * - Earliest clock to output
+     - -0.37 to +0.38
+     - -0.26 to +0.03
+     - -0.21 to +0.17
 
-Three things follow for your analysis:
-
-* The views hold nominal timing. The block's own 5% on-chip variation, which
-  sign-off applies, is not in them, and it is worth up to 40 ps at the input
-  checks and 44 ps at the outputs at SS. Add it as margin at the block's
-  ports.
-* The views have one clock-to-output arc per output, the latest. Its value
-  also serves as the earliest arrival, which the routed top reaches up to
-  297 ps sooner (``res_valid`` at SS). Check hold at the registers that
-  capture ``act_ready``, ``res_valid``, ``res_data``, ``reg_ack`` and
-  ``reg_rdata`` against the earliest figures of the routed top, not against
-  the view.
-* Without derates, clock to output is within 1 ps at ``act_ready`` and
-  ``res_valid`` but up to 17 ps short at ``reg_rdata`` (at FF), the port
-  group that differs most. Its outputs drive long wires to the west edge
-  (section `Pins`_); on the third start, before the ECO's port repeaters,
-  the view was up to 31 ps short there.
+The derates are worth up to 42.7 ps at the outputs (``res_valid`` at SS) and
+39.4 ps at the inputs (``wgt_data`` hold at SS). At SS the earliest clock to
+output of ``res_valid`` is 555.9 ps and the latest 896.3 ps, because two
+registers drive the port through a gate. The views on the release run itself held no derate
+and no early arc. They missed the routed top by up to 43.3 ps at SS with the
+derates and by 297 ps on the earliest clock to output (``closure_07_release``).
 
 Ten bits of ``reg_rdata`` are constant and have no arc in either the view or
 the layout.
@@ -701,8 +730,10 @@ the layout.
 Constraints per mode
 ====================
 
-Each level is handed off with one SDC file for each of its modes, three for
-the tile and four for the top. The files are written from the committed
+Each level is handed off with one SDC file for each of its modes and for each
+of the slow and the fast corner, six for the tile and eight for the top. Read
+each file only at its own corner, which its name and its header line
+``# Corner:`` give. The files are written from the committed
 constraints (``constraints/bsa_tile.sdc`` and ``constraints/baelo_bsa.sdc``),
 which stay the source for the flow and for sign-off. Those pick their mode from
 the environment and count the port budgets with a procedure of the sign-off
@@ -712,41 +743,44 @@ own and reads on its own in any SDC timer. Every file begins with a header
 that names the script, the source and the netlist it was written on. Do not
 edit a mode file; change the source and write the files again.
 
-The files are placed in ``build/handoff/<level>/sdc/<level>_<mode>.sdc``.
+The files are placed in ``build/handoff/<level>/sdc/<level>_<mode>_<corner>.sdc``,
+for example ``bsa_tile_shift_slow.sdc``. The two files of a mode differ only
+in their header and in the reference pins of their port budgets (section
+`Port budgets and the netlist`_). The table gives each mode.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 24 28 22
 
-   * - File
+   * - Files
      - Clocks (period, setup uncertainty)
      - Held by case analysis
      - Scan port budget
-   * - ``bsa_tile_func.sdc``
+   * - ``bsa_tile_func_*.sdc``
      - clk 943.4 ps, 30 ps
      - scan_en 0, test_mode 0
      - 283 ps
-   * - ``bsa_tile_shift.sdc``
+   * - ``bsa_tile_shift_*.sdc``
      - clk 10 ns, 200 ps
      - scan_en 1, test_mode 1
      - 3 ns
-   * - ``bsa_tile_capture.sdc``
+   * - ``bsa_tile_capture_*.sdc``
      - clk 10 ns, 200 ps
      - scan_en 0, test_mode 1
      - 3 ns
-   * - ``baelo_bsa_func.sdc``
+   * - ``baelo_bsa_func_*.sdc``
      - clk 943.4 ps, 30 ps; reg_clk 4 ns, 80 ps; tck 20 ns, 400 ps
      - test_mode 0, bist_mode 0, scan_en 0
      - 283 ps
-   * - ``baelo_bsa_bist.sdc``
+   * - ``baelo_bsa_bist_*.sdc``
      - as func
      - test_mode 0, bist_mode 1, scan_en 0
      - 283 ps
-   * - ``baelo_bsa_shift.sdc``
+   * - ``baelo_bsa_shift_*.sdc``
      - clk 10 ns, 200 ps; reg_clk and tck as func
      - test_mode 1, bist_mode 0, scan_en 1
      - 3 ns
-   * - ``baelo_bsa_capture.sdc``
+   * - ``baelo_bsa_capture_*.sdc``
      - clk 10 ns, 200 ps; reg_clk and tck as func
      - test_mode 1, bist_mode 0, scan_en 0
      - 3 ns
@@ -779,20 +813,16 @@ Port budgets and the netlist
 Port budgets count from the mean clock arrival at the level's own registers
 (the SRAMs and the tiles are left out). A mode file names, with
 ``-reference_pin``, the register clock pin whose arrival is nearest that mean
-at both the slow and the fast corner of the handed-off netlist, and the timer
-takes that pin's arrival at each corner. The option is part of the SDC
+at its corner of the handed-off netlist, the one that sign-off names at that
+corner, and the timer takes that pin's arrival. The option is part of the SDC
 ``set_input_delay`` and ``set_output_delay`` commands, and OpenSTA reads and
 writes it. The reference pins and the case-analysis pins name instances of one
 netlist, so the mode files fit only the netlist in their header (the sign-off
 run's ``layout/final.v``). Write them again whenever that netlist changes.
 
-Because one pin stands for the mean at both corners, a path that starts or
-ends at a port can differ from sign-off by that pin's distance from the mean
-and by the spread of its early and late arrivals against those of the
-register that sign-off names at one corner. On the release run that is up to
-1.25 ps in the top's files and 3.39 ps in the tile's, at the slow corner
-(section `Checks on the release run`_). The check below allows at most
-0.5 ps.
+A file read at the other corner would count from a register that is near the
+mean only at its own corner, so ``mode-sdc-check`` refuses it. There is no
+file for the typical corner.
 
 Writing and checking the files
 ------------------------------
@@ -802,10 +832,10 @@ and the tile's views:
 
 .. code-block:: shell
 
-   make mode-sdc                 # write all seven files
-   make mode-sdc-check           # read each one alone at the slow and the fast corner
+   make mode-sdc                 # write all 14 files
+   make mode-sdc-check           # read each one alone at its corner
    make mode-sdc-compare         # worst slacks against the sources, within 0.5 ps
-   make mode-sdc-check-negative  # two bad mode files, which must fail
+   make mode-sdc-check-negative  # three bad mode files, which must fail
 
 ``TOP_SIGNOFF`` and ``TILE_SIGNOFF`` name the sign-off run folders (by default
 ``build/signoff/baelo_bsa`` and ``build/signoff/bsa_tile``), whose
@@ -815,7 +845,8 @@ reads for its eight tiles. Each session uses one thread, so ``make -j3`` runs
 three at a time.
 
 ``mode-sdc`` reads each source as sign-off reads it, after the clock tree and
-with both corners loaded, and records every constraint command with its line.
+the parasitics, with only the file's corner loaded, and records every
+constraint command with its line.
 It then writes the commands with their objects named, each group under the
 comments above it in the source. A comment block that speaks of the source's
 own Tcl (an environment variable) keeps only its title. The file is then read
@@ -823,8 +854,9 @@ back in a fresh session, and the constraints that the timer holds must equal
 those that the source left, line for line as ``write_sdc`` writes them.
 
 ``mode-sdc-check`` reads each file alone, one command at a time, with the
-netlist and the SPEF of one corner, and fails on:
+netlist and the SPEF of its corner, and fails on:
 
+- a header that names no corner or another corner than the one read
 - a line that is not one whole SDC command, or that holds a variable, a
   second command or a query other than ``get_*``, ``all_*`` and
   ``current_design``
@@ -860,35 +892,36 @@ and SPEF of the release run (``closure_07_release``), all seven files pass
 ``check_setup`` reported the eight tiles' ``rst_n`` pins as unconstrained
 endpoints in the top's shift and capture files).
 
-On the same run ``mode-sdc-compare`` finds 9 of the 14 pairs of worst slacks
-within 0.5 ps of their source, and five at the slow corner farther apart,
-each with the mode file the more pessimistic:
+The files of release 1.0 named one reference register for both corners, and
+``mode-sdc-compare`` found five of its 14 pairs of worst slacks farther than
+0.5 ps from their source at the slow corner, up to 3.39 ps (the tile's
+``scan_in[3]``) and 1.25 ps in the top's setup on ``act_data[32]``. With one
+file per corner, on the rebuild of the release (``closure_08_handoff_views``)
+all 14 files pass ``mode-sdc-check`` and ``mode-sdc-compare`` finds every
+pair equal to its source:
 
 .. list-table:: Mode files against their source at the slow corner (ps)
    :header-rows: 1
    :widths: 34 33 33
 
    * - Files
-     - Setup, mode file and source
-     - Hold, mode file and source
+     - Worst setup slack
+     - Worst hold slack
+   * - bsa_tile func
+     - 7.431
+     - 19.537
    * - bsa_tile shift, capture
-     - 6,607.0 and 6,610.4
-     - equal
+     - 6,610.400
+     - 19.537
    * - baelo_bsa func, bist
-     - 0.76 and 2.01
-     - 14.26 and 15.11
+     - 2.012
+     - 15.114
    * - baelo_bsa shift, capture
-     - equal
-     - 14.26 and 14.85
+     - 684.471
+     - 14.848
 
-The tile's setup path is ``scan_in[3]`` into an unload register and the
-top's is ``act_data[32]`` into the loader, both port paths. The tile's mode
-files name a register whose mid-point between early and late clock arrival
-is within 0.06 ps of the mean at both corners. Sign-off, with one corner
-loaded, names another register for the slow corner, and the two registers'
-late arrivals, from which an input's data is launched, are 3.39 ps apart.
-If your timer reads the mode files, the top's worst setup path reads
-+0.76 ps at the slow corner where sign-off reads +2.01 ps.
+If your timer reads the slow corner's func file, the top's worst setup path
+(``act_data[32]`` into the loader) reads +2.01 ps, as in sign-off.
 
 
 Estimates
@@ -913,8 +946,10 @@ Some figures rest on models that are not final, and they are estimates:
   paths out of the tiles, +35.8 ps on those into them and +2.6 ps over all
   paths, and at the slow corner the worst setup is +2.0 ps
   (``closure_07_release``).
-* The hand-off Liberty views of the top hold nominal timing and one clock to
-  output arc per output (section `Liberty check`_).
+* The hand-off Liberty views of the top model the block at the 10 fF or
+  other load that you give each output, and the 5% derate as sign-off
+  applies it. Their check arcs hold the block's derate from the extraction
+  of the hand-off run (sections `Liberty views`_ and `Liberty check`_).
 
 
 Open misses
@@ -946,15 +981,16 @@ What is open, and what you must allow for:
        repeaters on two long wires. It rests on the SRAMs' typical-only
        view (see `Estimates`_).
    * - Mode files against their source
-     - ``make mode-sdc-compare`` fails on five of its 14 comparisons, all at
-       the slow corner and with the mode file the more pessimistic: up to
-       1.25 ps at the top and 3.39 ps at the tile (section `Checks on the
-       release run`_).
+     - The set handed off with the release has one file per mode, which
+       misses its source by up to 1.25 ps at the top and 3.39 ps at the
+       tile. A set written now has one file per mode and corner, and each
+       equals its source (section `Checks on the release run`_). There is
+       no file for the typical corner.
    * - Liberty views of the top
-     - ``make handoff-liberty-check`` fails at every corner: the views hold
-       no derate and no early clock to output (section `Liberty check`_).
-       Time the block's ports with the margins given there, or use the
-       netlist and SPEF.
+     - The set handed off with the release has views without derate or
+       early arc, which fail ``make handoff-liberty-check`` by up to 297 ps.
+       A set written now has a late and an early view per corner, within
+       0.43 ps of the routed top (section `Liberty check`_).
    * - Register clock tree
      - ``clknet_5_25_0_clk_regs`` runs about 200 um, with 70 ps of wire and
        211 ps of slew at a leaf buffer's input at the fast corner. No
