@@ -115,10 +115,12 @@ Runs on the rebuild
 ===========================================  ==============================================================
 target                                       result
 ===========================================  ==============================================================
-``make handoff``                             PASS in 10 minutes: both verdicts SIGNOFF PASS, 40 files, manifest
-                                             ``"status": "signed off"`` (work tree with the uncommitted
-                                             documents)
+``make handoff``                             PASS in 12 minutes: both verdicts SIGNOFF PASS, 40 files, manifest
+                                             ``"status": "signed off"``, commit ce793ee, ``work_tree_dirty``
+                                             false; the 40 checksums match the files
 ``make handoff-liberty-check``               PASS at SS, TT and FF, every figure within 0.43 ps
+``make handoff-liberty-check-negative``      PASS: the slow views at the fast corner fail, 55 figures
+                                             over 5 ps
 ``make mode-sdc``                            PASS: 14 files, each read back equal to its source (452 lines
                                              in the tile's)
 ``make mode-sdc-check``                      PASS: 14 files, each alone at its corner
