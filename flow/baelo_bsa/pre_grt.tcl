@@ -13,20 +13,12 @@ repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 $mode_pins
 
-# Route the clock trees wide on M5 to M7
-# Clock wire on M4 and M5 at the default width has 0.02 kOhm/um, and on release 1.0 level-5 nets of 60 to
-# 125 um with 9 to 13 BUFx24 loads read 88 to 130 ps at the typical corner. A global-route trial on the
-# first 1.1 build took the pins over 60 ps there from 230 to 36 with double width and spacing on M5 to M7.
-create_ndr -name clock_wide -spacing {M4:M7 *2} -width {M4:M7 *2}
-set clock_nets 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
-        assign_ndr -ndr clock_wide -net [$net getName]
-        incr clock_nets
-    }
-}
+# Route the clock trees on M5 to M7
+# Clock wire on M4 at 0.02 kOhm/um gave level-5 nets of 60 to 125 um with 9 to 13 BUFx24 loads 88 to
+# 130 ps at the typical corner on release 1.0. Double width and spacing on M4 to M7 did better at global
+# route, but the detailed router could not keep the wide wires rectangular on M4 and M5 (5,079 Rect Only
+# violations after two passes), so the clock nets keep the default width and only leave M2 to M4.
 set_routing_layers -signal M2-M7 -clock M5-M7
-utl::info FLW 974 "pre-global-route: $clock_nets clock nets routed wide on M5 to M7"
 
 # Bring the port cells that the repairs added to their pins
 source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] port_cells.tcl]
