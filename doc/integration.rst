@@ -15,9 +15,11 @@ instructions, chain definitions and the BIST sequence) is described in the
 Baelo-BSA test access guide. This guide gives what you need to place, power,
 clock, constrain, reset and test the block.
 
-Every figure below names the run that made it. The block is not signed off,
-and the misses that were open at the time of those runs are listed under
-`Open misses`_.
+Every figure below names the run that made it. The layout figures are those
+of release 1.0 (commit 7db4eb4) and of its rebuild, and the hand-off views and
+mode files are described as the current scripts write them, which were run
+on that rebuild. Release 1.1 has not been built yet. The misses that were
+open at the time of those runs are listed under `Open misses`_.
 
 
 Outline and orientation
@@ -140,6 +142,7 @@ move in a rebuild.
 
 .. pin table end
 
+The pin table and the figures in this paragraph are those of release 1.0.
 Every port that switches has a buffer. The cells on the port nets of the
 activation and weight interfaces lie within about 25 um of their pins, and
 those of the result interface within 61 um. The register port, the TAP and
@@ -151,6 +154,35 @@ corner (``reg_rdata[13]``; ``scripts/port_slew.tcl`` on the release run). Keep
 the load on the register port's and the scan outputs near that 10 fF, or
 check their transition with your own load and wire. The block has no
 boundary-scan register and none of its ports is meant to be a chip pin.
+
+Release 1.1 is to hold every top port net to one cell within 20 um of its
+pin (specification, section Top), and ``make own-boundary`` checks that rule
+on the final database. On the 1.0 rebuild it read 81 of 411 ports over,
+worst ``scan_in[9]`` at 153.2 um.
+
+The tile has no such rule. On its final database of the 1.0 rebuild, 10 of
+its 146 port nets reach a cell more than 20 um from the pin, measured as
+Manhattan distance from the pin shape to the cell pin (the floorplan check's
+figure, reported only at the tile):
+
+.. list-table:: Tile pins farthest from their first cell (1.0 rebuild)
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Pin
+     - Farthest cell (um)
+   * - scan_out[3]
+     - 51.6
+   * - scan_out[2]
+     - 48.1
+   * - clk
+     - 46.6
+   * - weight_word[2]
+     - 36.3
+   * - weight_write, weight_bank
+     - 35.2
+   * - unload_data[7]
+     - 20.4
 
 
 Power
@@ -995,10 +1027,13 @@ What is open, and what you must allow for:
      - ``clknet_5_25_0_clk_regs`` runs about 200 um, with 70 ps of wire and
        211 ps of slew at a leaf buffer's input at the fast corner. No
        sign-off item holds buffer inputs; the ECO's hold steps cover the
-       skew that it causes.
+       skew that it causes. ``make own-clock-slew`` on the 1.0 rebuild reads
+       79 tree pins on 21 nets over 60 ps at the typical corner, worst
+       190.9 ps on that net (195.3 ps at the fast corner).
    * - SRAM clock pins
      - Held to their view's own transition limit, not to the 60 ps of the
-       register clock pins.
+       register clock pins. ``make own-clock-slew`` reads up to 97.1 ps at
+       the typical corner (``u_sram_weight4``), 8 of 13 over 60 ps.
    * - ECO estimates
      - Nets that the top's ECO changed are timed in the ECO on placement
        estimates; sign-off reads their extraction and passes.
