@@ -140,16 +140,73 @@ leaves onto one net. The same trial on the fourth start's tree, with the flow's 
        61.1 clknet_5_1_0_clk_regs              clkbuf_leaf_170_clk_regs/A
 
 ``clknet_5_29_0_clk_regs`` is this build's counterpart of the 1.0 detour net; its loads are tree buffers,
-so they get one repeater only at 100 um of route. The start was left to run, because another start could
-not have finished within the session.
+so they get one repeater only at 100 um of route.
+
+The fourth start's detailed routing did not converge. The wide wires on M4 and M5 break the kit's Rect
+Only rule where they jog or meet a pin::
+
+    Number of violations = 13601.      (first pass; release 1.0: 7854)
+    Number of violations = 6130.       (second pass; release 1.0: 639)
+    Rect Only     M4 1676   M5 3403   M6 71
+
+It was stopped in its third pass. The fifth start (commit 2aee916) routes the clock nets at the default
+width on M5 to M7, so it keeps the upper layers' lower resistance without the wide shapes. Whether that
+meets 60 ps at every tree pin is not known yet; a rule that gives the tree's own buffers the 60 um reach
+of the sinks, and wide clock wires on M6 and M7 only, are the next two to judge at global route.
 
 Handshake outputs from one register
 -----------------------------------
 
-The RTL change and its review are in the design review (row HC1) and the specification (section
-Resets). The bench, the four-state reset check and the mutants were run on it as follows.
+The RTL change is in the design review (row HC1) and the specification (section Resets). On the
+synthesized top each of ``act_ready``, ``wgt_ready`` and ``res_valid`` now has one launch register, a
+DFFASRHQNx1 cleared by ``rst_n`` whose QN drives one inverter to the port; 1.0's synthesis had five for
+each (the unit's register, ``u_mbist.bist_hold``, ``u_reset_sync.u_stage2``, ``u_tap.test_mode`` through the
+scan bypass, and ``rst_n``). Runs on the change:
 
-Mutant survivors
-----------------
+===================================================  ===========================================
+run                                                  result
+===================================================  ===========================================
+``signoff ... --only equiv,rtl`` on the synthesized  PASS equiv 6 of 6, PASS rtl 7 of 7
+top
+``signoff ... --only crossings`` on it               PASS 15 of 15, with a crossing entry for
+                                                     ``rst_n`` at the three port registers
+``--only lock,design,bench,mutants,coverage``        PASS; three survivors, one on the new gate
+                                                     (``bench_01_function``)
+``make netsim-xcheck``, ``netsim-xcheck-synth``      PASS
+independent review against the specification         no fault; two wording points taken into the
+                                                     specification
+===================================================  ===========================================
 
-See ``bench_01_function`` (section Survivors).
+The equivalence run had no routed database, so its layout-side check was made on the synthesized
+netlist; the RTL-to-netlist proof (``rtl``) is the real one. The change's clock to output has not been
+timed on a layout yet.
+
+Rebuild of release 1.0
+----------------------
+
+A clean ``make -k signoff-levels`` of commit 2801d4a read SIGNOFF PASS at the tile (28 passed) and at the
+top (31 passed). The new own checks on it, which must fail there::
+
+    make check-floorplan-top (3_place.odb)   FAIL: 96 of 411 ports over 20 um
+    make own-boundary (6_final.odb)          FAIL: 81 of 411, scan_in[9] 153.2 um, tck 142.9 um
+    make own-clock-slew (typical corner)     tile PASS 50.7 ps; top FAIL 190.9 ps, 79 pins on 21 nets
+
+The hand-off views and mode files written by the current scripts on that rebuild pass
+``make handoff-liberty-check`` and ``make mode-sdc-compare`` (``closure_08_handoff_views``).
+
+Starts of the 1.1 run
+---------------------
+
+=====  =======  =============================================  ========================================
+start  commit   stopped at                                     why
+=====  =======  =============================================  ========================================
+1      af26cde  clock tree                                     branch rule made input leaves later
+2      7e992b0  clock tree                                     kept leaves -31 to -69 ps; hold buffers
+                                                               ahead of port buffers
+3      f23cd90  global route, after a trial on its tree        230 clock pins over 60 ps at TT
+4      9f2ebbf  detailed routing, third pass                   Rect Only violations from wide clock
+                                                               wires
+5      2aee916  (running)
+=====  =======  =============================================  ========================================
+
+The tile is the same in every start, and it read SIGNOFF PASS (28 passed) in the fourth.

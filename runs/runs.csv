@@ -44,3 +44,8 @@ closure_07_release_tile_dc55f26,final,7.4,0.0,3.0,0,0,4328.3
 closure_07_release_top_porttrial,eco,2.0,0.0,4.3,0,0,-
 closure_07_release_top_7db4eb4,final,2.0,0.0,4.3,0,0,3664.4
 closure_07_release_tile_7db4eb4,final,7.4,0.0,3.0,0,0,4328.3
+closure_09_rebuild_1_0_tile_2801d4a,final,7.4,0.0,3.0,0,0,4328.3
+closure_09_rebuild_1_0_top_2801d4a,final,2.0,0.0,4.3,0,0,3664.4
+closure_09_release_1_1_top_start2,cts,-61.0,-1157.1,12.1,-,not routed,-
+closure_09_release_1_1_top_start3,cts,-29.7,-393.1,11.8,-,not routed,-
+closure_09_release_1_1_top_start4,cts,-29.1,-368.4,13.0,-,not routed,-
