@@ -206,7 +206,34 @@ start  commit   stopped at                                     why
 3      f23cd90  global route, after a trial on its tree        230 clock pins over 60 ps at TT
 4      9f2ebbf  detailed routing, third pass                   Rect Only violations from wide clock
                                                                wires
-5      2aee916  (running)
+5      2aee916  (see below)
 =====  =======  =============================================  ========================================
+
+Fifth start
+-----------
+
+The fifth start (commit 2aee916, clock nets at default width on M5 to M7) routed clean: 6,904 violations
+after the first pass (1.0: 7,854), 564 after the second, none after the fifth, in 29 minutes. Figures of
+its routed base, before the top's ECO:
+
+==========================================  ================  ==================
+figure                                      release 1.0 base  fifth start base
+==========================================  ================  ==================
+worst setup after global route (flow)       +20.3 ps          +21.3 ps
+global-route overflow                       0                 0
+worst setup, flow's final report (slow)     -19.30 ps         +24.29 ps
+setup TNS, flow's final report              -269.1 ps         0
+worst hold, flow's final report (slow)      -7.25 ps          -17.45 ps (scan_in[14])
+port boundary (``--only boundary``)         81 of 411 over    PASS, worst 10.2 um (tck)
+clock-tree pins over 60 ps at TT            79 on 21 nets     34 on 6 nets
+worst clock-tree pin at TT                  190.9 ps          98.0 ps
+SRAM clock pins at TT                       97.1 ps           52.8 ps
+==========================================  ================  ==================
+
+The 1.0 column's boundary and clock figures are from its final database and sign-off extraction, the fifth
+start's from the routed base and the flow's own extraction (``6_final.spef``). The clock-tree misses left
+are level-5 nets of 50 to 101 um with 6 to 18 BUFx24 loads (``clknet_5_16_0_clk_regs`` 98.0 ps,
+``clknet_5_29_0_clk_regs`` 88.3 ps, ``clknet_5_1_0_clk_regs`` 88.0 ps); their loads are tree buffers, which
+get repeaters only beyond 100 um of route.
 
 The tile is the same in every start, and it read SIGNOFF PASS (28 passed) in the fourth.
