@@ -236,4 +236,22 @@ are level-5 nets of 50 to 101 um with 6 to 18 BUFx24 loads (``clknet_5_16_0_clk_
 ``clknet_5_29_0_clk_regs`` 88.3 ps, ``clknet_5_1_0_clk_regs`` 88.0 ps); their loads are tree buffers, which
 get repeaters only beyond 100 um of route.
 
+The top's ECO on the fifth start closed setup and slew but left three SRAM inputs short of hold at the
+fast corner (changed nets estimated)::
+
+    eco: u_sram_weight4.u_macro/wd_in[36] left at -22.5 ps of hold, its setup slack 76.52523 ps
+    eco: u_sram_weight4.u_macro/wd_in[35] left at -21.8 ps of hold, its setup slack 81.553764 ps
+    eco: u_sram_weight4.u_macro/wd_in[37] left at -17.9 ps of hold, its setup slack 82.707283 ps
+    eco after (changed nets estimated): fast setup 145.1 ps, hold -22.5 ps
+
+The cause is the macro-pin rule of the fourth start. The SRAM's clock branch is now built with a 30 um
+reach, but the tap is still chosen by the repeaters that a 60 um reach would give. ``u_sram_weight4``
+took the same tap as on 1.0 (``clknet_2_3_0_clk_regs``, 165.6 um away) with five repeaters instead of two::
+
+    1.0:          u_sram_weight4.u_macro clock on clknet_2_3_0_clk_regs at 331.8 ps, 166.7 um away, 2 repeaters
+    fifth start:  u_sram_weight4.u_macro clock on clknet_2_3_0_clk_regs at 339.8 ps, 165.6 um away, 5 repeaters
+
+The three added buffers take most of the 100 ps lead that the SRAM's 50 ps input hold relies on. The fix
+is to score the taps of a macro pin with the reach that its branch is built with. It has not been run.
+
 The tile is the same in every start, and it read SIGNOFF PASS (28 passed) in the fourth.
