@@ -254,4 +254,14 @@ took the same tap as on 1.0 (``clknet_2_3_0_clk_regs``, 165.6 um away) with five
 The three added buffers take most of the 100 ps lead that the SRAM's 50 ps input hold relies on. The fix
 is to score the taps of a macro pin with the reach that its branch is built with. It has not been run.
 
+Own checks on the fifth start's sign-off layout and extraction (run by hand while its sign-off ran)::
+
+    make own-boundary                      PASS: 0 of 411 ports over 20 um, worst 10.2 um
+    make own-clock-slew (baelo_bsa, TT)    FAIL: 35 pins on 7 nets over 60 ps, worst 98.0 ps
+                        (baelo_bsa, SS)    REPORT: worst 97.1 ps; (FF) worst 102.8 ps
+                        (bsa_tile, TT)     PASS: worst 53.2 ps
+    make own-slew-baelo_bsa                PASS: every output port at most 72.3 ps at SS (1.0: 286.2 ps)
+
+The ECO's port-repeater rule, kept as a guard, found nothing ("eco: 0 output ports given a repeater").
+
 The tile is the same in every start, and it read SIGNOFF PASS (28 passed) in the fourth.
