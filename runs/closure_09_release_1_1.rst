@@ -264,4 +264,13 @@ Own checks on the fifth start's sign-off layout and extraction (run by hand whil
 
 The ECO's port-repeater rule, kept as a guard, found nothing ("eco: 0 output ports given a repeater").
 
+Sign-off of the fifth start's top fails at least its clock check, on the skew at the port registers::
+
+    FAIL  clocks       36 of 38 items passed, 885 s
+            fail port_skew/func/SS/clk: 0.049783 ns (at most 0.04717), u_loader.input_data[12]$_DFFE_PP_/CLK at 0.4241, mean 0.4738; 18 of 407 port registers over
+
+Moving an input port's leaf up a level takes a whole buffer's delay (36 to 50 ps at SS) off its registers,
+and some of them then stand more than 5% of the period ahead of the mean. The move must be limited by the
+port-skew bar as well, for example to leaves whose registers would stay within about 35 ps of the mean.
+
 The tile is the same in every start, and it read SIGNOFF PASS (28 passed) in the fourth.
