@@ -273,4 +273,29 @@ Moving an input port's leaf up a level takes a whole buffer's delay (36 to 50 ps
 and some of them then stand more than 5% of the period ahead of the mean. The move must be limited by the
 port-skew bar as well, for example to leaves whose registers would stay within about 35 ps of the mean.
 
+The top's sign-off of the fifth start ended::
+
+    PASS  slack        84 of 84 items passed, 351 s
+    FAIL  rebuilt      2 of 5 items passed, 0 s
+            fail views/bsa_tile/bsa_tile_fast.lib: 139 entries differ from build/flow/results/asap7/bsa_tile/eco/bsa_tile_fast.lib: bsa_tile/slc_first_group/timing/rise_constraint/values (73.77091 against 74.74786), ...
+    FAIL  record       19 of 21 items passed, 0 s
+            fail cell_area_um2: 3717.3, recorded as 3640.3 (within 72.8)
+            fail excepted_endpoints: 996, recorded as 980 (within 0.02)
+    SIGNOFF FAIL baelo_bsa (not signed off): 28 passed; failed: clocks, rebuilt, record
+
+Its timing passes in every mode and corner: setup +15.6 ps at SS (1.0: +2.01 ps) and hold +6.5 ps at FF
+(1.0: +4.25 ps), so the aim of +10 ps and +5 ps is met at the top on this layout; the three
+``u_sram_weight4`` inputs that the ECO left short on its estimate pass on sign-off's extraction. The record
+check compares with ``signoff/`` figures of release 1.0 and will be brought to the layout that is released.
+
+The ``rebuilt`` failure is the tile. Its inputs are those of 1.0, and the rebuild of 1.0 in ``/work/base10``
+gave views equal to the committed ones, but this start's tile, built in another clone folder, came out
+different (setup +10.1 ps against +7.4 ps, the same cell area), and its views differ from the committed ones
+by about 1 ps on the slice inputs' checks. The synthesized tile netlists of the two builds differ in the
+source attributes that carry the clone's path. That the path changes the tile's layout is not proven; it
+is the only difference found in the inputs.
+
+The own checks, the hand-off and the netlist simulations of ``make -k signoff`` did not run on this start
+before the work had to stop.
+
 The tile is the same in every start, and it read SIGNOFF PASS (28 passed) in the fourth.

@@ -49,3 +49,5 @@ closure_09_rebuild_1_0_top_2801d4a,final,2.0,0.0,4.3,0,0,3664.4
 closure_09_release_1_1_top_start2,cts,-61.0,-1157.1,12.1,-,not routed,-
 closure_09_release_1_1_top_start3,cts,-29.7,-393.1,11.8,-,not routed,-
 closure_09_release_1_1_top_start4,cts,-29.1,-368.4,13.0,-,not routed,-
+closure_09_release_1_1_top_start5,final,15.6,0.0,6.5,0,0,3717.3
+closure_09_release_1_1_tile_start5,final,10.1,0.0,3.0,0,0,4328.3
