@@ -5,10 +5,10 @@ baelo_bsa,bench_block_cycles_to_ns,4472.7
 baelo_bsa,bench_sparse_block_cycles,256
 baelo_bsa,bench_sparse_block_cycles_from_ns,2058
 baelo_bsa,bench_sparse_block_cycles_to_ns,3024.6
-baelo_bsa,cell_area_um2,3640.31
+baelo_bsa,cell_area_um2,3717.33
 baelo_bsa,core_area_um2,115491
 baelo_bsa,die_area_um2,118458
-baelo_bsa,excepted_endpoints,980
+baelo_bsa,excepted_endpoints,996
 baelo_bsa,exceptions,24
 baelo_bsa,hold_slack_ns,0.004336
 baelo_bsa,max_delays_ns,0.9434

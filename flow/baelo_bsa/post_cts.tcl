@@ -45,20 +45,6 @@ proc mean_arrival {terms} {
     return [expr {$total / [llength $terms]}]
 }
 
-# Collect the register tree taps
-# Every load pin of an ungated net of the clk register tree is a tap, with its place and slow arrival.
-set ::tree_taps {}
-foreach net [$block getNets] {
-    if {![string match clknet_*_clk_regs [$net getName]] && [$net getName] ne "clk_regs"} {
-        continue
-    }
-    foreach term [$net getITerms] {
-        if {[$term isInputSignal] && [[[$term getInst] getMaster] getType] eq "CORE"} {
-            lappend ::tree_taps [list $net {*}[term_centre $term] [get_property [sta_pin $term] arrival_max_rise]]
-        }
-    }
-}
-
 # Keep a point out of the macros
 # A repeater that lands on a tile or an SRAM is moved to the nearest edge of that macro, 1 um outside, so that
 # the legalizer finds a site in the channel beside it.
@@ -91,7 +77,7 @@ proc free_point {x y} {
 # (typical corner). One unbuffered branch of 100 to 200 um read up to 277 ps there.
 set ::branch_reach 60.0
 set ::tap_buffer_delay 25.0
-set ::tree_reach 100.0
+set ::tree_reach 60.0
 set ::macro_reach 30.0
 proc branch_repeaters {distance {reach 0}} {
     if {$reach == 0} {
@@ -285,18 +271,19 @@ proc build_branch {net source_x source_y term {first_stage 0} {reach 0}} {
 # weight4 missed hold at the fast corner.
 proc hang_on_tree {term target {weight 3.0}} {
     lassign [term_centre $term] x y
+    set reach [expr {[[[$term getInst] getMaster] isBlock] ? $::macro_reach : $::branch_reach}]
     set best {}
     set best_score 1e9
     foreach tap $::tree_taps {
         lassign $tap net tap_x tap_y arrival
         set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        set buffers [expr {1 + [branch_repeaters $distance]}]
+        set buffers [expr {1 + [branch_repeaters $distance $reach]}]
         set score [expr {abs($arrival + $buffers * $::tap_buffer_delay - $target) + $weight * $distance}]
         # Count the repeaters that the branch will get only where the tap can still win
         if {$score - 4 * $::tap_buffer_delay >= $best_score} {
             continue
         }
-        set buffers [expr {1 + [lindex [branch_points $tap_x $tap_y $x $y 0] 0]}]
+        set buffers [expr {1 + [lindex [branch_points $tap_x $tap_y $x $y 0 $reach] 0]}]
         set score [expr {abs($arrival + $buffers * $::tap_buffer_delay - $target) + $weight * $distance}]
         if {$score < $best_score} {
             set best $tap
@@ -321,6 +308,146 @@ foreach inst [$block getInsts] {
 }
 set register_mean [mean_arrival $clock_terms]
 utl::info FLW 954 [format "post-CTS: mean clk arrival at %d registers %.1f ps" [llength $clock_terms] $register_mean]
+
+# Clock the input port registers ahead of the mean arrival
+# The port budgets count from the registers' mean arrival, with a hold budget of 0. On release 1.0 the tree
+# builder clocked the activation input registers 58 ps (fast corner) after that mean, so each input took
+# four or five hold buffers, whose delay at the slow corner left act_data[32] with +2.0 ps of setup. The
+# hold cells are 2.6 times slower at SS than at FF and the tree's BUFx24 only 1.6 times, so every ps by
+# which these registers are clocked earlier at FF gains about one ps of setup at SS. A leaf buffer that
+# clocks an input port's first registers later than the mean is therefore moved up one level of the tree:
+# its input joins the net that feeds its parent buffer, which takes that buffer's delay off its sinks.
+# Hanging such leaves on a new branch from an earlier tap made them later, because the near taps stand at
+# the leaf's own level and the branch adds a buffer.
+# A move also loads the net above, and every register under that net comes later. On the fifth 1.1 start
+# the 24 moves raised the mean by 31 ps, and the moved leaves' registers then stood up to 60 ps ahead of it
+# (placement estimate), 49.8 ps at sign-off, against sign-off's port skew allowance of 47.2 ps (5% of the
+# period). So the latest leaves move first, the mean is measured again after each move, and a move is
+# taken back when any moved leaf's earliest register would stand more than port_lead ahead of the mean.
+# The estimate here read 5 to 12 ps more than sign-off's extraction for the same registers.
+# The fifth start also judged the leaves after the SRAM, lockup and tile branches had loaded the tree, but
+# against the mean taken before them, so they looked up to 47 ps late. The moves now come first and the
+# branches' taps are collected after them. On the fifth start's tree every move then overshot the bar (48
+# to 58 ps) and was taken back, and the port registers stood 24 ps ahead of the mean to 18 ps after it at
+# the end of this stage.
+set port_lead 38.0
+proc leaf_registers {net} {
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
+            lappend sinks $term
+        }
+    }
+    return $sinks
+}
+proc earliest_arrival {nets} {
+    set earliest 1e9
+    foreach net $nets {
+        foreach term [leaf_registers $net] {
+            set earliest [expr {min($earliest, [get_property [sta_pin $term] arrival_max_rise])}]
+        }
+    }
+    return $earliest
+}
+set port_inputs [get_ports {act_valid act_data[*] wgt_valid wgt_data[*] res_ready}]
+set port_leaves {}
+foreach cell [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [string match clknet_leaf_*_clk_regs [$net getName]] && $net ni $port_leaves} {
+        lappend port_leaves $net
+    }
+}
+set candidates {}
+foreach net $port_leaves {
+    set sinks [leaf_registers $net]
+    if {[llength $sinks]} {
+        lappend candidates [list $net [expr {[mean_arrival $sinks] - $register_mean}]]
+    }
+}
+# Each net takes at most moved_limit leaves, so that the nets above stay within the clock slew rule
+set raised 0
+set taken_back 0
+set moved_limit 3
+set moved_onto [dict create]
+set moved_nets {}
+foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    set net [lindex $candidate 0]
+    set sinks [leaf_registers $net]
+    set leaf NULL
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set leaf [$term getInst]
+        }
+    }
+    if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
+        continue
+    }
+    set late [expr {[mean_arrival $sinks] - $register_mean}]
+    if {$late <= 0} {
+        continue
+    }
+    set input [$leaf findITerm A]
+    set parent_net [$input getNet]
+    set parent NULL
+    foreach term [$parent_net getITerms] {
+        if {[$term isOutputSignal]} {
+            set parent [$term getInst]
+        }
+    }
+    if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
+        continue
+    }
+    set parent_input [$parent findITerm A]
+    set upper [[$parent_input getNet] getName]
+    if {[dict exists $moved_onto $upper] && [dict get $moved_onto $upper] >= $moved_limit} {
+        continue
+    }
+
+    # Move the leaf and measure the mean again
+    $input disconnect
+    $input connect [$parent_input getNet]
+    estimate_parasitics -placement
+    set mean [mean_arrival $clock_terms]
+    set lead [expr {$mean - [earliest_arrival [concat $moved_nets [list $net]]]}]
+    if {$lead > $port_lead} {
+        $input disconnect
+        $input connect $parent_net
+        estimate_parasitics -placement
+        utl::info FLW 966 [format "post-CTS: %s, %.1f ps after the mean, kept on %s: moved, a register would lead the mean by %.1f ps" \
+            [$net getName] $late [$parent_net getName] $lead]
+        incr taken_back
+        continue
+    }
+    dict incr moved_onto $upper
+    lappend moved_nets $net
+    set register_mean $mean
+    utl::info FLW 964 [format "post-CTS: %s, %.1f ps after the mean, moved from %s to %s, now %+.1f ps, mean %.1f ps" \
+        [$net getName] $late [$parent_net getName] [[$parent_input getNet] getName] \
+        [expr {[mean_arrival $sinks] - $mean}] $mean]
+    incr raised
+}
+set register_mean [mean_arrival $clock_terms]
+utl::info FLW 965 [format "post-CTS: %d leaf nets clock the input port registers, %d moved up a level, %d kept, mean %.1f ps" \
+    [llength $port_leaves] $raised $taken_back $register_mean]
+
+# Collect the register tree taps
+# Every load pin of an ungated net of the clk register tree is a tap, with its place and slow arrival, taken
+# after the leaf moves above.
+set ::tree_taps {}
+foreach net [$block getNets] {
+    if {![string match clknet_*_clk_regs [$net getName]] && [$net getName] ne "clk_regs"} {
+        continue
+    }
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [[[$term getInst] getMaster] getType] eq "CORE"} {
+            lappend ::tree_taps [list $net {*}[term_centre $term] [get_property [sta_pin $term] arrival_max_rise]]
+        }
+    }
+}
 
 # Tap the SRAM clocks
 # Each SRAM clock pin joins the register tree 100 ps (slow) before the mean arrival at the flops that drive
@@ -387,76 +514,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Clock the input port registers ahead of the mean arrival
-# The port budgets count from the registers' mean arrival, with a hold budget of 0. On release 1.0 the tree
-# builder clocked the activation input registers 58 ps (fast corner) after that mean, so each input took
-# four or five hold buffers, whose delay at the slow corner left act_data[32] with +2.0 ps of setup. The
-# hold cells are 2.6 times slower at SS than at FF and the tree's BUFx24 only 1.6 times, so every ps by
-# which these registers are clocked earlier at FF gains about one ps of setup at SS. A leaf buffer that
-# clocks an input port's first registers later than the mean is therefore moved up one level of the tree:
-# its input joins the net that feeds its parent buffer, which takes that buffer's delay off its sinks.
-# Hanging such leaves on a new branch from an earlier tap made them later, because the near taps stand at
-# the leaf's own level and the branch adds a buffer.
-set port_inputs [get_ports {act_valid act_data[*] wgt_valid wgt_data[*] res_ready}]
-set port_leaves {}
-foreach cell [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL" && [string match clknet_leaf_*_clk_regs [$net getName]] && $net ni $port_leaves} {
-        lappend port_leaves $net
-    }
-}
-# Each net takes at most moved_limit leaves, so that the nets above stay within the clock slew rule
-set raised 0
-set moved_limit 3
-set moved_onto [dict create]
-foreach net $port_leaves {
-    set sinks {}
-    set leaf NULL
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            set leaf [$term getInst]
-        } elseif {[regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
-            lappend sinks $term
-        }
-    }
-    if {$leaf eq "NULL" || ![llength $sinks] || ![string match BUF* [[$leaf getMaster] getName]]} {
-        continue
-    }
-    set late [expr {[mean_arrival $sinks] - $register_mean}]
-    if {$late <= 0} {
-        continue
-    }
-    set input [$leaf findITerm A]
-    set parent_net [$input getNet]
-    set parent NULL
-    foreach term [$parent_net getITerms] {
-        if {[$term isOutputSignal]} {
-            set parent [$term getInst]
-        }
-    }
-    if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
-        continue
-    }
-    set parent_input [$parent findITerm A]
-    set upper [[$parent_input getNet] getName]
-    if {[dict exists $moved_onto $upper] && [dict get $moved_onto $upper] >= $moved_limit} {
-        continue
-    }
-    dict incr moved_onto $upper
-    $input disconnect
-    $input connect [$parent_input getNet]
-    estimate_parasitics -placement
-    utl::info FLW 964 [format "post-CTS: %s, %.1f ps after the mean, moved from %s to %s, now %+.1f ps" \
-        [$net getName] $late [$parent_net getName] [[$parent_input getNet] getName] \
-        [expr {[mean_arrival $sinks] - $register_mean}]]
-    incr raised
-}
-utl::info FLW 965 "post-CTS: [llength $port_leaves] leaf nets clock the input port registers, $raised moved up a level"
-
 # Remove the tree buffers that drive nothing now
 set removed 0
 while 1 {
@@ -487,9 +544,10 @@ utl::info FLW 959 "post-CTS: $removed clock buffers without loads removed"
 # register domain sat 94 um from its driver, on a net with no repeater, and read 103 ps of clock slew at the
 # typical corner. Every load of a tree net, the tree's own buffers included, whose route around the macros
 # is longer than branch_reach gets repeaters along that route, at most branch_reach apart, and no buffer at
-# the driver, so that the repeaters' delay about cancels the wire's and the load keeps its arrival. The
-# tree's own buffers drive wide wires, so a buffer load's reach is tree_reach. The branches built above
-# already have their repeaters.
+# the driver, so that the repeaters' delay about cancels the wire's and the load keeps its arrival. A tree
+# buffer's load has its own reach, tree_reach: at 100 um a trial of this stage left 63 tree pins over 60 ps
+# at the typical corner at global route, on 12 nets, and at 60 um 25 pins on 5 nets. The branches built
+# above already have their repeaters.
 set long_loads {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]
@@ -526,6 +584,81 @@ foreach load $long_loads {
 }
 utl::info FLW 961 "post-CTS: [llength $long_loads] long tree loads given repeaters"
 estimate_parasitics -placement
+
+# Split the heavily loaded tree nets
+# Level-5 nets of the register tree drive 9 to 18 BUFx24 leaf buffers, whose inputs take most of the net's
+# capacitance: on the fifth 1.1 start seven of them read up to 98 ps at the typical corner at sign-off, and a
+# trial of this stage read 89 ps at global route on one with twelve loads clustered 40 to 60 um from its
+# driver. A net whose slowest load reads more than split_slew at the slow corner (placement estimate, which
+# read 1 to 7 ps above the typical corner's global-route figure there) gets a twin of its driver beside it,
+# fed from the same net, and the twin takes the half of the loads on one side of the median of the loads'
+# longer spread. Both halves keep the driver's stage count, so the arrivals move by a few ps only.
+set split_slew 55.0
+proc load_slew {term} {
+    set pin [sta_pin $term]
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+        continue
+    }
+    set driver NULL
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver $term
+        } elseif {[$term isInputSignal]} {
+            lappend loads $term
+        }
+    }
+    if {$driver eq "NULL" || [llength $loads] < 4 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set slowest 0.0
+    foreach term $loads {
+        set slowest [expr {max($slowest, [load_slew $term])}]
+    }
+    if {$slowest <= $split_slew} {
+        continue
+    }
+
+    # Halve the loads along their longer spread
+    set xs {}
+    set ys {}
+    foreach term $loads {
+        lassign [term_centre $term] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered {}
+    foreach term $loads {
+        lappend ordered [list $term [lindex [term_centre $term] $axis]]
+    }
+    set ordered [lsort -real -index 1 $ordered]
+    set moved [lrange $ordered [expr {[llength $ordered] / 2}] end]
+
+    # Place the twin beside the driver
+    set source [$driver getInst]
+    set twin [odb::dbInst_create $block [$source getMaster] [$source getName]_twin]
+    $twin setLocation {*}[$source getLocation]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$source findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    $twin_net setSigType CLOCK
+    [$twin findITerm Y] connect $twin_net
+    foreach item $moved {
+        set term [lindex $item 0]
+        $term disconnect
+        $term connect $twin_net
+    }
+    utl::info FLW 974 [format "post-CTS: %s, %d loads up to %.1f ps, %d moved to %s" [$net getName] \
+        [llength $loads] $slowest [llength $moved] [$twin getName]]
+    incr split
+}
+estimate_parasitics -placement
+utl::info FLW 975 "post-CTS: $split tree nets split"
 
 # Balance the register domain's test clock
 # In scan, clk reaches the register domain through the clock mux and a short tree of its own, about 350 ps
