@@ -198,25 +198,47 @@ proc route_point {route distance} {
     return [lindex $route end]
 }
 
-proc branch_points {source_x source_y x y first_stage {reach 0}} {
+# A macro's branch keeps only its last segment within last_reach: the macro's large clock pin is the load
+# that needs the short wire, and the segments before it drive a buffer input as any other branch does.
+proc branch_points {source_x source_y x y first_stage {reach 0} {last_reach 0}} {
     if {$reach == 0} {
         set reach $::branch_reach
     }
+    if {$last_reach == 0} {
+        set last_reach $reach
+    }
     set route [route_points $source_x $source_y $x $y]
     set length [route_length $route]
-    set repeaters [branch_repeaters $length $reach]
     set path [list [list $source_x $source_y]]
-    for {set stage 1} {$stage <= $repeaters} {incr stage} {
-        lappend path [free_point {*}[route_point $route [expr {$length * $stage / ($repeaters + 1)}]]]
+    if {$last_reach >= $reach} {
+        set repeaters [branch_repeaters $length $reach]
+        for {set stage 1} {$stage <= $repeaters} {incr stage} {
+            lappend path [free_point {*}[route_point $route [expr {$length * $stage / ($repeaters + 1)}]]]
+        }
+    } elseif {$length <= $last_reach} {
+        set repeaters 0
+    } else {
+        set run [expr {$length - $last_reach}]
+        set steps [expr {max(1, int(ceil($run / $reach)))}]
+        for {set stage 1} {$stage < $steps} {incr stage} {
+            lappend path [free_point {*}[route_point $route [expr {$run * $stage / $steps}]]]
+        }
+        lappend path [free_point {*}[route_point $route $run]]
+        set repeaters $steps
     }
     lappend path [list $x $y]
     for {set added 0} {$added < 4} {incr added} {
         set lengths [path_segments $path]
-        set longest [tcl::mathfunc::max {*}$lengths]
-        if {$longest <= $reach} {
+        set excess {}
+        foreach segment [lrange $lengths 0 end-1] {
+            lappend excess [expr {$segment - $reach}]
+        }
+        lappend excess [expr {[lindex $lengths end] - $last_reach}]
+        set worst [tcl::mathfunc::max {*}$excess]
+        if {$worst <= 0} {
             break
         }
-        set index [lsearch -exact -real $lengths $longest]
+        set index [lsearch -exact -real $excess $worst]
         lassign [lindex $path $index] from_x from_y
         lassign [lindex $path $index+1] to_x to_y
         set path [linsert $path $index+1 [free_point [expr {($from_x + $to_x) / 2.0}] [expr {($from_y + $to_y) / 2.0}]]]
@@ -232,14 +254,18 @@ proc build_branch {net source_x source_y term {first_stage 0} {reach 0}} {
 
     # Drive a macro's clock pin harder and from nearer
     # An SRAM's clock pin takes 25 fF, ten times a BUFx24 input, and on the first 1.1 build a branch's last
-    # 60 um into it read up to 136 ps at the typical corner (global-route estimate), as did a tile's.
+    # 60 um into it read up to 136 ps at the typical corner (global-route estimate), as did a tile's. Only that
+    # last segment is held to macro_reach: with every segment at 30 um, the sixth start's u_sram_weight4 had no
+    # early tap worth its repeaters, was clocked after its drivers, and its input hold cells cost a setup miss.
+    set last_reach 0
     if {[[[$term getInst] getMaster] isBlock]} {
         set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-        set reach $::macro_reach
+        set reach $::branch_reach
+        set last_reach $::macro_reach
     }
     lassign [term_centre $term] x y
     set name [string map {\\ {} . _ / _ [ _ ] _} "[[$term getInst] getName]_[[$term getMTerm] getName]"]
-    lassign [branch_points $source_x $source_y $x $y $first_stage $reach] repeaters points
+    lassign [branch_points $source_x $source_y $x $y $first_stage $reach $last_reach] repeaters points
     if {[$term getNet] ne "NULL"} {
         $term disconnect
     }
@@ -271,19 +297,19 @@ proc build_branch {net source_x source_y term {first_stage 0} {reach 0}} {
 # weight4 missed hold at the fast corner.
 proc hang_on_tree {term target {weight 3.0}} {
     lassign [term_centre $term] x y
-    set reach [expr {[[[$term getInst] getMaster] isBlock] ? $::macro_reach : $::branch_reach}]
+    set last_reach [expr {[[[$term getInst] getMaster] isBlock] ? $::macro_reach : $::branch_reach}]
     set best {}
     set best_score 1e9
     foreach tap $::tree_taps {
         lassign $tap net tap_x tap_y arrival
         set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        set buffers [expr {1 + [branch_repeaters $distance $reach]}]
+        set buffers [expr {1 + ($distance <= $last_reach ? 0 : int(ceil(($distance - $last_reach) / $::branch_reach)))}]
         set score [expr {abs($arrival + $buffers * $::tap_buffer_delay - $target) + $weight * $distance}]
         # Count the repeaters that the branch will get only where the tap can still win
         if {$score - 4 * $::tap_buffer_delay >= $best_score} {
             continue
         }
-        set buffers [expr {1 + [lindex [branch_points $tap_x $tap_y $x $y 0 $reach] 0]}]
+        set buffers [expr {1 + [lindex [branch_points $tap_x $tap_y $x $y 0 $::branch_reach $last_reach] 0]}]
         set score [expr {abs($arrival + $buffers * $::tap_buffer_delay - $target) + $weight * $distance}]
         if {$score < $best_score} {
             set best $tap

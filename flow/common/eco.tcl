@@ -437,7 +437,31 @@ report_eco "after repair (changed nets estimated)"
 # drives only its pin, so it gives less than it does on a wire, and its slow edge raises the flop's hold
 # time: an HB1xp67 there gave 12 ps and took 6 ps back, so the cell is an HB4xp67 (about 39 ps at the fast
 # corner), and an endpoint that is still short gets another, up to three.
+# The cell's slow delay grows with its pin's load: in front of an SRAM's wd_in pin (5.3 fF with its wire) an
+# HB4xp67 took 160 ps at the slow corner, and an input with 122.3 ps of setup missed by 9.6 ps at sign-off
+# (sixth 1.1 start). So after each pass a cell whose endpoint then misses setup on the estimate is taken
+# back, and that endpoint is left as it was.
 set hold_floor [expr {$::env(ECO_HOLD_MARGIN) / 2.0}]
+set taken_back [dict create]
+proc take_back_delay_cell {name} {
+    set term [sta::sta_to_db_pin [get_pins $name]]
+    set output [$term getNet]
+    set cell NULL
+    foreach other [$output getITerms] {
+        if {[$other isOutputSignal]} {
+            set cell [$other getInst]
+        }
+    }
+    if {$cell eq "NULL" || [[$cell getMaster] getName] ne $::env(ECO_HOLD_CELL)
+        || ![string match eco_hold* [$cell getName]] || [llength [$output getITerms]] != 2} {
+        utl::error FLW 976 "eco: the delay cell in front of $name is not where it was put"
+    }
+    set input [[$cell findITerm A] getNet]
+    $term disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    $term connect $input
+}
 for {set pass 1} {$pass <= 3} {incr pass} {
     set short {}
     foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 10000 -endpoint_path_count 1 \
@@ -445,7 +469,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         lappend short [get_full_name [get_property $end endpoint]] [get_property $end slack]
     }
     set delayed 0
+    set given {}
     foreach {name slack} $short {
+        if {[dict exists $taken_back $name]} {
+            puts [format "eco: %s left at %.1f ps of hold, its delay cell taken back" $name $slack]
+            continue
+        }
         set pin [get_pins -quiet $name]
         set setup [expr {[llength $pin] ? [get_property $pin slack_max] : "none"}]
         if {![string is double -strict $setup] || $setup < $::env(ECO_HOLD_SETUP_SLACK)} {
@@ -457,6 +486,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name eco_hold -net_name eco_hold_net
+        lappend given $name
         incr delayed
     }
     puts "eco: pass $pass, [expr {[llength $short] / 2}] endpoints below $hold_floor ps of hold, $delayed given a delay cell"
@@ -464,6 +494,23 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         break
     }
     reannotate "after delay cells, pass $pass"
+
+    # Take back the cells whose endpoints now miss setup
+    set missed {}
+    foreach name $given {
+        set setup [get_property [get_pins $name] slack_max]
+        if {$setup < 0} {
+            lappend missed $name $setup
+        }
+    }
+    foreach {name setup} $missed {
+        puts [format "eco: %s misses setup by %.1f ps behind its delay cell, which is taken back" $name [expr {-$setup}]]
+        take_back_delay_cell $name
+        dict set taken_back $name 1
+    }
+    if {[llength $missed]} {
+        reannotate "after taking back [expr {[llength $missed] / 2}] delay cells, pass $pass"
+    }
     report_eco "after delay cells, pass $pass (changed nets estimated)"
 }
 
