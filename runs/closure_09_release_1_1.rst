@@ -206,7 +206,11 @@ start  commit   stopped at                                     why
 3      f23cd90  global route, after a trial on its tree        230 clock pins over 60 ps at TT
 4      9f2ebbf  detailed routing, third pass                   Rect Only violations from wide clock
                                                                wires
-5      2aee916  (see below)
+5      2aee916  top sign-off                                   port skew 49.8 ps; the rebuilt tile's
+                                                               views; the recorded figures
+6      517d03d  top sign-off                                   setup -9.6 ps at one SRAM input behind
+                                                               an ECO delay cell
+7      46384ae  (see below)
 =====  =======  =============================================  ========================================
 
 Fifth start
@@ -299,3 +303,135 @@ The own checks, the hand-off and the netlist simulations of ``make -k signoff`` 
 before the work had to stop.
 
 The tile is the same in every start, and it read SIGNOFF PASS (28 passed) in the fourth.
+Trials on the fifth start's tree
+--------------------------------
+
+Each trial below ran this stage's tree edits on the fifth start's built tree (``4_cts_tree.odb``, the
+database that the post-CTS step writes before its edits), without the timing repairs, and was judged by
+the port-skew script on placement parasitics (slow corner) and by a global route of the result
+(transition at every clock-tree input pin, typical corner, global-route parasitics). Each took about 5
+minutes, and the global route 4.
+
+Why the port registers stood early. A probe that measured the moved leaves against the mean after each
+step of the fifth start's post-CTS script showed that the mean itself had moved: the 24 leaf moves loaded
+the level-4 nets, and the mean arrival at the 4,294 clk registers rose from 505.2 to 536.8 ps. The
+leaves had been judged late against a mean taken before the SRAM, lockup and tile branches were tapped,
+which load the tree too, so they were less late than they looked::
+
+    DIAG after_moves clknet_leaf_244_clk_regs mean -48.7 min -49.5 (reg mean 536.8)
+    DIAG after_moves clknet_leaf_73_clk_regs  mean -58.4 min -58.9 (reg mean 536.8)
+
+The script's own log had given these leaves -23.3 and -30.9 ps, against the mean before the moves.
+
+==========================================  ===================  ============================  ==============
+trial                                       port registers       clock-tree pins over 60 ps    worst tree pin
+                                            (slow, estimate)     (typical, global route)       at global route
+==========================================  ===================  ============================  ==============
+fifth start's script, repairs left out      -54.8 to +29.9 ps    not routed                    not routed
+moves first, bounded at 38 ps; taps after   -13.6 to +19.5 ps    63 pins on 12 nets            106.6 ps
+as above, tree-buffer loads repeated        -26.7 to +30.2 ps    25 pins on 5 nets             89.0 ps
+beyond 60 um (100 um before)
+as above, nets over 55 ps (slow,            -24.1 to +18.4 ps    2 pins on 2 nets              74.9 ps
+placement estimate) split between twins                                                        (SRAM pin)
+as above, split at 50 ps                    -27.2 to +18.0 ps    2 pins on 2 nets              74.9 ps
+==========================================  ===================  ============================  ==============
+
+With the moves first, each of the 21 candidate moves overshot the bar (a register 48 to 58 ps ahead of the
+new mean) and was taken back, so no leaf moves on this tree. The fourth row's rule (split at 55 ps) is the one
+committed: at 50 ps it split 20 nets in place of 11 and changed no figure above. Its two pins left over
+are ``u_sram_weight0.u_macro/clk`` (74.9 ps at the end of a 118 um branch with three repeaters, 57.2 ps
+on the placement estimate) and ``clkbuf_0_clk/A`` behind the clk pin buffer (65.7 ps); the worst tree
+net left reads 59.1 ps (``clknet_5_26_0_clk_regs``, 11 loads, under the split threshold on the placement
+estimate). The sixth start takes this rule.
+
+With the macro taps scored at the 30 um reach, ``u_sram_weight4`` takes a near tap, 46.5 um away with one
+repeater, at 475.3 ps, where the fifth start took a far one at 339.8 ps that its five repeaters brought to
+about the same arrival. No tap of the register tree near that SRAM is earlier, so its 100 ps lead is not
+met, and its input hold is left to the repairs.
+
+The tile's build folder
+-----------------------
+
+The tiles of the fifth start and of the 1.0 rebuild had the same synthesized netlist (the source
+attributes aside), the same placement and the same tree; the first difference is in the tile's post-CTS
+hold repair. Two of its 7,514 hold buffers, ``hold7513`` and ``hold7514``, have the same names, places and
+nets in both, but stand in the other order in the database, and detailed routing, which takes the
+database's order, then routed differently. The order follows the build folder and repeats in it: two
+builds in one folder gave the same order, builds in two other folders each gave one of the two orders,
+and two builds with the source attributes removed (``SYNTH_REPEATABLE_BUILD = 1``), in two more folders,
+gave one order each, so the attributes are not the cause. The hold repair
+ranks endpoints of equal slack in an order that the installed OpenROAD does not fix, and which the heap's
+layout, and so the folder's path, decides.
+
+The committed tile views are those of the first order. The clone folder of the release run was checked
+first to give that order (its tile's ``4_cts.odb`` equals the 1.0 rebuild's, instance for instance). A
+rebuild of the tile in another folder can give the second order, whose views differ from the committed
+ones by up to 1.3% on 139 entries, and then the top's ``rebuilt`` check fails; this is listed under the
+open items.
+
+Sixth start
+-----------
+
+The sixth start (commit 517d03d) took the rules of the trials above, in a clean clone whose folder was
+checked first to give the committed tile (see "The tile's build folder"). Wall times: tile and top
+started at 06:11; the tile's views were equal to the committed ones byte for byte, and its sign-off read
+SIGNOFF PASS (28 passed) at 07:32; the top's detailed route ran 28.6 minutes and left no violation, and
+its sign-off ended at 08:07, 1 h 56 min after the start.
+
+The post-CTS step on this start's own tree::
+
+    post-CTS: 73 leaf nets clock the input port registers, 0 moved up a level, 27 kept, mean 504.0 ps
+    post-CTS: 51 long tree loads given repeaters
+    post-CTS: 10 tree nets split
+    post-CTS: u_sram_weight4.u_macro clock on clknet_5_16_0_clk_regs at 472.4 ps, 46.1 um away, 1 repeaters, its drivers at 493.7 ps
+
+Its global route had no overflow, and the transition of every clock-tree pin at the typical corner read
+one pin over 60 ps (``u_sram_weight0.u_macro/clk``, 80.2 ps on the global-route estimate). The port
+registers stood -24.4 to +13.3 ps from the mean after the tree (slow corner, estimate).
+
+The top's sign-off::
+
+    PASS  clocks ...
+    FAIL  slack        82 of 84 items passed, 226 s
+            fail setup/func/SS: -0.00959 ns (at least 0), u_mbist.bist_hold$_DFF_P_/QN to u_sram_weight4.u_macro/wd_in[38]; 1 of 10651 endpoints miss, by 0.00959 ns in all
+            fail setup/bist/SS: -0.00959 ns (at least 0), u_mbist.bist_hold$_DFF_P_/QN to u_sram_weight4.u_macro/wd_in[38]; 1 of 10651 endpoints miss, by 0.00959 ns in all
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL baelo_bsa (not signed off): 30 passed; failed: slack; not applicable: frozen, antenna, faults
+
+Every other check passed: hold +6.9 ps at FF, port skew 28.4 ps (against 47.2 ps), clock-pin slew
+38.5 ps, cell area 3,680.5 um2, 194.6 mW. The own checks run by hand on its sign-off layout and
+extraction::
+
+    make own-clock-slew-baelo_bsa-typical   PASS: worst 53.7 ps (clkbuf_leaf_50_clk_regs/A); SRAM clock
+                                            pins at most 53.4 ps, tile clock pins 32.0 ps
+    make own-boundary                       PASS: 0 of 411 ports over 20 um, worst 5.8 um
+
+The failing path ends in a delay cell that the top's ECO put in front of the SRAM pin::
+
+    u_mbist.bist_hold$_DFF_P_/CLK                 0.5235
+    ... six buffers of bist_hold's tree, AOI21 ...
+    eco_hold9682/Y (HB4xp67_ASAP7_75t_R)   0.1601 1.4192   into 5.3 fF
+    u_sram_weight4.u_macro/wd_in[38]              1.4199
+    u_sram_weight4.u_macro/clk                    1.4601   (a 46 um branch from clknet_5_16_0_clk_regs)
+    slack (VIOLATED)                             -0.0096
+
+    eco: u_sram_weight4.u_macro/wd_in[38] at 3.3 ps of hold, setup 122.3 ps, given a delay cell
+    eco after delay cells, pass 1 (changed nets estimated): slow setup -3.2 ps, hold 10.5 ps
+
+Two causes, one behind the other. With every segment of a macro's branch held to 30 um, no early tap
+was worth its repeaters for ``u_sram_weight4``, so the SRAM was clocked about 25 ps after its drivers
+instead of 100 ps before them (slow corner), and its inputs needed hold cells. The ECO then gave
+``wd_in[38]`` an HB4xp67, admitted because the endpoint had more than the 120 ps of setup that the cell
+takes into a flop's pin; into the SRAM's pin and its wire it took 160 ps.
+
+Fixes (commit 46384ae):
+
+* A macro's branch holds only its last segment to 30 um and the segments before it to 60 um, as for any
+  other branch, since only the macro's pin is the heavy load. On the fifth start's tree
+  ``u_sram_weight4`` then takes ``clknet_1_1_0_clk_regs`` at 266.3 ps, 241.5 um away with five repeaters,
+  about 78 ps ahead of its drivers (trial, slow corner, estimate).
+* The ECO takes back a delay cell whose endpoint misses setup on the estimate after the pass, and leaves
+  that endpoint as it was.
+
+The sixth start's own checks, hand-off and netlist simulations were not run by ``make -k signoff``, which
+stops after a level fails.
