@@ -51,3 +51,5 @@ closure_09_release_1_1_top_start3,cts,-29.7,-393.1,11.8,-,not routed,-
 closure_09_release_1_1_top_start4,cts,-29.1,-368.4,13.0,-,not routed,-
 closure_09_release_1_1_top_start5,final,15.6,0.0,6.5,0,0,3717.3
 closure_09_release_1_1_tile_start5,final,10.1,0.0,3.0,0,0,4328.3
+closure_09_release_1_1_top_start6,final,-9.6,-9.6,6.9,0,0,3680.5
+closure_09_release_1_1_tile_start6,final,7.4,0.0,3.0,0,0,4328.3
