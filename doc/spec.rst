@@ -731,8 +731,20 @@ than 60 um from the net's driver gets repeaters along the line to it, no more
 than 60 um apart, with no buffer at the driver, so that the repeater's delay
 about cancels the wire's it saves. Without it, the register domain's reset
 synchronizer hung on a 94 um leaf wire and read 103 ps of clock slew. A load
-that is one of the tree's own buffers is driven over a wide wire by a BUFx24,
-so it gets repeaters only beyond 100 um of route.
+that is one of the tree's own buffers gets repeaters beyond 60 um of route as
+well: at 100 um, a global route of the top's tree left 63 of its pins over
+60 ps at the typical corner, and at 60 um 25 (run record
+closure_09_release_1_1). A macro's clock pin (an SRAM or a tile) is driven by
+a BUFx24 with repeaters no more than 30 um apart, and its tap is scored with
+the repeaters of that reach.
+
+A tree net whose slowest load reads more than 55 ps at the slow corner on the
+placement estimate gets a twin of its driver beside the driver, fed from the
+same net, and the twin takes the loads on one side of the median of their
+longer spread. The level-5 nets of the register tree drive up to 18 BUFx24
+leaf buffers, whose inputs take most of the net's capacitance; one with twelve
+loads read 89 ps at global route before the split. Both halves keep the
+driver's stage count, so the arrivals move by a few ps only.
 
 Every such length is measured along a route around the macros, since the top's
 wires cross a tile only on M7. Where both L-shaped routes from the driver to the
@@ -747,11 +759,19 @@ clock gates, the SRAMs' and the tiles' clock pins) must stay at or below 60 ps
 of transition at the typical corner. The slow and fast figures are recorded too.
 
 The input ports' first registers (``act_*``, ``wgt_*``, ``res_ready``) have a
-hold budget of 0 from the mean arrival of the registers. A leaf net that clocks
-such registers later than that mean is hung again on an earlier tap where one
-is near enough. On release 1.0 these leaves arrived up to 58 ps after the mean
-at the fast corner, so each activation input took four or five hold buffers,
-whose delay at the slow corner left ``act_data[32]`` with 2.0 ps of setup.
+hold budget of 0 from the mean arrival of the registers. On release 1.0 these
+leaves arrived up to 58 ps after the mean at the fast corner, so each
+activation input took four or five hold buffers, whose delay at the slow
+corner left ``act_data[32]`` with 2.0 ps of setup. A leaf net that clocks such
+registers later than the mean is moved up one level of the tree, its input
+joining the net above its parent buffer, as long as no moved leaf's earliest
+register then stands more than 38 ps ahead of the mean, measured again after
+each move. Sign-off allows the port registers 5% of the period (47.2 ps) each
+side of the mean. The moves come before the SRAM, lockup and tile branches are
+tapped, since those branches load the tree and move the mean. On the 1.1
+build's tree no move stayed within the bar, and the port registers stood
+within about 25 ps of the mean without them (run record
+closure_09_release_1_1).
 
 The tree builder puts sibling buffers and its balancing loads on one branch
 point, and legalization then stacks them in adjacent rows, which share their

@@ -210,7 +210,7 @@ start  commit   stopped at                                     why
                                                                views; the recorded figures
 6      517d03d  top sign-off                                   setup -9.6 ps at one SRAM input behind
                                                                an ECO delay cell
-7      46384ae  (see below)
+7      46384ae  release 1.1                                    SIGNOFF PASS at both levels
 =====  =======  =============================================  ========================================
 
 Fifth start
@@ -435,3 +435,46 @@ Fixes (commit 46384ae):
 
 The sixth start's own checks, hand-off and netlist simulations were not run by ``make -k signoff``, which
 stops after a level fails.
+
+Seventh start: release 1.1
+--------------------------
+
+The seventh start is one ``make -k signoff`` of commit 46384ae from a clean clone with ``build/`` empty,
+in the folder that gives the committed tile. Wall times: started at 08:18; the tile's views equal the
+committed ones byte for byte; the top's sign-off ended at about 10:40, 2 h 22 min after the start, with
+the own checks, the release runs and the hand-off following.
+
+The post-CTS step on this start's tree::
+
+    post-CTS: 68 leaf nets clock the input port registers, 3 moved up a level, 23 kept, mean 503.4 ps
+    post-CTS: u_sram_weight4.u_macro clock on clknet_1_1_0_clk_regs at 264.0 ps, 241.5 um away, 5 repeaters, its drivers at 491.7 ps
+    post-CTS: 12 tree nets split
+
+The top's ECO gave 15 endpoints a delay cell, took none back, and left one short on its estimate::
+
+    eco: u_sram_weight7.u_macro/wd_in[52] left at -1.1 ps of hold, its setup slack 91.434639 ps
+    eco after (changed nets estimated): slow setup 18.5 ps, hold 19.2 ps, 0 slew and 0 capacitance violators
+    eco after (changed nets estimated): fast setup 145.2 ps, hold -1.1 ps, 0 slew and 0 capacitance violators
+
+Sign-off's extraction passes that input. The verdicts::
+
+    SIGNOFF PASS bsa_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS baelo_bsa: 31 passed; not applicable: frozen, antenna, faults
+
+==========================================  ==================  ==================  ==================
+figure (sign-off)                           release 1.0         sixth start         release 1.1
+==========================================  ==================  ==================  ==================
+top setup, slow corner                      +2.01 ps            -9.59 ps            +17.22 ps
+top hold, fast corner                       +4.25 ps            +6.93 ps            +9.67 ps
+top port skew                               34.0 ps             28.4 ps             28.2 ps
+top clock-pin slew (sinks, typical)         41.5 ps             38.5 ps             33.4 ps
+top cell area                               3,640.3 um2         3,680.5 um2         3,682.1 um2
+top power, typical                          193.9 mW            194.6 mW            194.7 mW
+tile setup / hold                           +7.4 / +3.0 ps      +7.4 / +3.0 ps      +7.4 / +3.0 ps
+==========================================  ==================  ==================  ==================
+
+The top's worst setup paths are input ports into their first registers, ``act_data[49]`` to
+``u_loader.input_data[49]`` at +17.2 ps and ``act_data[23]`` at +18.2 ps; the worst hold paths
+``wgt_data[42]`` to ``u_wgt_port.beat_data[42]`` at +10.0 ps and ``act_data[55]`` at +10.2 ps. The aim of
++10 ps of setup and +5 ps of hold is met at the top; the tile's +7.4 ps of setup is 1.0's tile, which
+1.1 does not change, and stays short of the +10 ps aim.
