@@ -478,3 +478,24 @@ The top's worst setup paths are input ports into their first registers, ``act_da
 ``wgt_data[42]`` to ``u_wgt_port.beat_data[42]`` at +10.0 ps and ``act_data[55]`` at +10.2 ps. The aim of
 +10 ps of setup and +5 ps of hold is met at the top; the tile's +7.4 ps of setup is 1.0's tile, which
 1.1 does not change, and stays short of the +10 ps aim.
+
+After the two sign-offs, the same run's own checks and netlist simulations (``make -k signoff``), then
+the release runs and the hand-off on its databases, read::
+
+    own-flat-timing       PASS in func, bist, shift and capture at both corners; func setup +9.6 ps
+                          (slow), hold +3.0 ps (fast)
+    own-cell-mix          PASS: SLVT tile 19.5%, top with its tiles 17.9%; hold-buffer area tile 5.12%,
+                          top 4.48%, top with its tiles 5.06%
+    own-port-skew         PASS at both levels in every mode and corner
+    own-port-slew         PASS: tile 73.3 ps, top 71.7 ps at SS
+    own-ir-target         PASS: VDD 2.017% (x1.25: 2.522%), VSS 1.723% (2.154%)
+    own-boundary          PASS: 0 of 411 ports over 20 um, worst 5.6 um
+    own-clock-slew        PASS at TT: tile 50.7 ps, top 54.8 ps (u_sram_weight0.u_macro/clk)
+    netsim-final          PASS: reset X-check, BIST of all 13 SRAMs, shift of 16 top and 4 tile chains
+    signoff run --release SIGNOFF PASS bsa_tile (28 passed), SIGNOFF PASS baelo_bsa (31 passed)
+    make handoff          PASS: 40 files, signed off, commit 46384ae
+    make mode-sdc-check   PASS;  make mode-sdc-compare  PASS, 14 of 14
+    make handoff-liberty-check  PASS at the slow, typical and fast views, within 5 ps
+
+The ``make -k signoff`` run took 3 h 23 min of wall time, with the release runs, the hand-off and a CI
+run beside its own checks on the same machine.
