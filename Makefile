@@ -10,7 +10,14 @@ IMAGE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(KIT_
 
 export TMPDIR = /tmp
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(PROJECT_ROOT)
+# Flow at fixed paths
+# Every flow stage runs through scripts/flow_env, which shows the clone and its build folder at fixed paths
+# and gives a fixed environment, so that every clone of a commit gives the same layout. The launcher names
+# the paths in ORFS's arguments afresh; a path given to ORFS must therefore be an argument, never an
+# environment variable. FLOW_ENV= runs the flow as it is, whose layout then depends on the folder.
+FLOW_ENV ?= $(PROJECT_ROOT)/scripts/flow_env
+ORFS = $(FLOW_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
+	PROJECT_ROOT=$(PROJECT_ROOT)
 
 # Threads of each level's flow
 # Pinned, so that a rebuild repeats its results. The two levels are built side by side, and the tile is
@@ -82,7 +89,7 @@ tile-views: $(TILE_HANDOFF_TARGET)
 	rm -f $(TILE_RESULTS)/bsa_tile.lef $(TILE_RESULTS)/bsa_tile_*.lib
 	@for view in lef slow typical fast; do \
 		echo "tile-views: $$view"; \
-		VIEW=$$view $(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=7_views_$$view > /dev/null || exit 1; \
+		$(TILE_VIEW_RUN) VIEW=$$view RUN_LOG_NAME_STEM=7_views_$$view > /dev/null || exit 1; \
 	done
 	@for view in bsa_tile.lef bsa_tile_slow.lib bsa_tile_typical.lib bsa_tile_fast.lib; do \
 		test -s $(TILE_RESULTS)/$$view || { echo "tile-views: $(TILE_RESULTS)/$$view was not written"; exit 1; }; \
@@ -217,7 +224,7 @@ top-orfs-%:
 # section names build/ci relative to the project.
 CI_HOME = build/ci
 CI_WORK_HOME = $(PROJECT_ROOT)/$(CI_HOME)/flow
-CI_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(CI_WORK_HOME) NUM_CORES=$(NUM_CORES) \
+CI_ORFS = $(FLOW_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(CI_WORK_HOME) NUM_CORES=$(NUM_CORES) \
 	PROJECT_ROOT=$(PROJECT_ROOT)
 CI_TILE_ORFS = $(CI_ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/bsa_tile/config.mk
 CI_TOP_ORFS = $(CI_ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/baelo_bsa/config.mk

@@ -102,7 +102,7 @@ handoff-top-views:
 	rm -f $(HANDOFF_VIEW_RESULTS)/baelo_bsa.lef $(HANDOFF_VIEW_RESULTS)/baelo_bsa_*.lib
 	@for view in lef $(HANDOFF_CORNERS); do \
 		echo "handoff: baelo_bsa $$view view in $(HANDOFF_VIEW_RESULTS)"; \
-		VIEW=$$view VIEW_HANDOFF=1 $(HANDOFF_TOP_ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl \
+		$(HANDOFF_TOP_ORFS) VIEW=$$view VIEW_HANDOFF=1 RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl \
 			RUN_LOG_NAME_STEM=7_views_$$view run > /dev/null || exit 1; \
 		grep -q '^views: wrote' $(HANDOFF_VIEW_LOGS)/7_views_$$view.log \
 			|| { echo "handoff: FAIL, no $$view view; see $(HANDOFF_VIEW_LOGS)/7_views_$$view.log"; exit 1; }; \
