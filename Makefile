@@ -550,7 +550,7 @@ CLOCK_SLEW_NEGATIVE = CLOCK_SLEW_NETLIST=$(CASES)/clock_slew_long_net.v CLOCK_SL
 own-negative: own-flat-timing-negative own-cell-mix-negative own-port-skew-negative own-port-slew-negative \
 	own-ir-target-negative own-boundary-negative own-clock-slew-negative \
 	scan-definitions-negative tap-definitions-negative mode-sdc-check-negative handoff-negative \
-	handoff-liberty-check-negative tile-eco-negative tile-eco-swap-negative
+	handoff-liberty-check-negative tile-eco-negative tile-eco-swap-negative release-compare-negative
 
 own-flat-timing-negative:
 	$(call expect_failure,flat timing of a top with seven tile copies,$(FLAT_NEGATIVE),u_tile7 is not a linked copy of bsa_tile)
@@ -731,6 +731,30 @@ tile-eco-swap-negative:
 		RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_swap_negative ECO_DB=$(TILE_BASE_RESULTS)/6_final.odb \
 		ECO_PARASITICS=$(TILE_BASE_RESULTS)/6_final.spef $(ECO_SETTINGS) ECO_VT_SWAP_ONLY=1 ECO_VT_SWAP_NEGATIVE=1 \
 		run,a swap-only ECO changed 1 cells)
+
+# ---------------------------------------------------------------------------
+# Release checksums
+
+# Checksums of both levels' final DEF, netlists, SPEF, GDS (dates set to zero) and views, of the hand-off
+# variants. release-checksums writes the list of the release; release-compare holds this build to it.
+RELEASE_CHECKSUMS = runs/release_checksums.txt
+RELEASE_CHECKSUM_TOOL = $(OPENROAD) -python -no_init -no_splash $(PROJECT_ROOT)/scripts/release_checksums.py
+
+.PHONY: release-checksums release-compare release-compare-negative
+release-checksums:
+	$(RELEASE_CHECKSUM_TOOL) write $(RELEASE_CHECKSUMS) --tile $(TILE_RESULTS) --top $(TOP_RESULTS) \
+		--commit $$(git rev-parse --short HEAD)
+
+release-compare:
+	$(RELEASE_CHECKSUM_TOOL) compare $(RELEASE_CHECKSUMS) --tile $(TILE_RESULTS) --top $(TOP_RESULTS)
+
+# The release's list with the tile netlist's checksum changed, which must fail
+release-compare-negative:
+	@mkdir -p $(OWN_SCRATCH)
+	awk '$$2 == "bsa_tile/6_final.v" { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print }' \
+		$(RELEASE_CHECKSUMS) > $(OWN_SCRATCH)/release_checksums_changed.txt
+	$(call expect_failure,release checksums with the tile netlist's changed,$(RELEASE_CHECKSUM_TOOL) compare \
+		$(OWN_SCRATCH)/release_checksums_changed.txt --tile $(TILE_RESULTS) --top $(TOP_RESULTS),FAIL bsa_tile/6_final.v differs)
 
 # ---------------------------------------------------------------------------
 # Hand-off and test definitions
