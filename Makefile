@@ -698,11 +698,12 @@ tile-eco:
 	$(call eco_stage,$(TILE_ORFS),$(WORK_HOME)/results/asap7/bsa_tile)
 
 # The tile's ECO variant for the hand-off (TILE_HANDOFF=eco)
-# Its ECO swaps threshold-voltage flavours only, to 5 ps of setup and 3 ps of hold on the extraction, and
-# leaves the routed wires as they are. ECOs that added buffers left routes of 310 to 585 violations (run
-# records tile_09_eco and closure_02_tile_rebuild).
+# Its ECO swaps threshold-voltage flavours only, to the tile's aims of 10 ps of setup and 5 ps of hold on the
+# extraction, and leaves the routed wires as they are. ECOs that added buffers left routes of 310 to 585
+# violations (run records tile_09_eco and closure_02_tile_rebuild). The 1.1 tile's ECO, at 5 and 3 ps, read
+# exactly the figures that sign-off then read.
 tile-handoff: tile-final
-	$(MAKE) tile-eco ECO_VARIANT=$(TILE_HANDOFF) ECO_VT_SWAP_ONLY=1 ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=5
+	$(MAKE) tile-eco ECO_VARIANT=$(TILE_HANDOFF) ECO_VT_SWAP_ONLY=1 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=10
 
 top-eco: top-views
 	$(call eco_stage,$(TOP_ORFS),$(WORK_HOME)/results/asap7/baelo_bsa)
