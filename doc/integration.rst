@@ -596,7 +596,7 @@ example in a flat LVS or in flat timing.
      - Parasitics of the sign-off run at SS, TT and FF
    * - ``baelo_bsa/sdc/baelo_bsa_MODE_CORNER.sdc``
      - Constraints of each mode (``func``, ``bist``, ``shift`` and
-       ``capture``) at the slow and the fast corner, for example
+       ``capture``) at the slow, typical and fast corner, for example
        ``baelo_bsa_func_slow.sdc``
    * - ``bsa_tile/...``
      - The same files for the tile, whose modes are ``func``, ``shift`` and
@@ -609,7 +609,7 @@ example in a flat LVS or in flat timing.
      - Size, SHA-256, sign-off run and verdict of every file, and the commit
        that wrote the set
 
-The set holds 40 files, which ``MANIFEST.json`` lists. The three SPEF files
+The set holds 47 files, which ``MANIFEST.json`` lists. The three SPEF files
 contain the same extraction, because the kit has one set of extraction rules.
 
 Liberty views
@@ -763,20 +763,20 @@ Constraints per mode
 ====================
 
 Each level is handed off with one SDC file for each of its modes and for each
-of the slow and the fast corner, six for the tile and eight for the top. Read
-each file only at its own corner, which its name and its header line
-``# Corner:`` give. The files are written from the committed
-constraints (``constraints/bsa_tile.sdc`` and ``constraints/baelo_bsa.sdc``),
-which stay the source for the flow and for sign-off. Those pick their mode from
-the environment and count the port budgets with a procedure of the sign-off
+of the slow, typical and fast corners, nine for the tile and twelve for the
+top. Read each file only at its own corner, which its name and its header line
+``# Corner:`` give. The files are written from the committed constraints
+(``constraints/bsa_tile.sdc`` and ``constraints/baelo_bsa.sdc``), which stay
+the source for the flow and for sign-off. Those pick their mode from the
+environment and count the port budgets with a procedure of the sign-off
 command, so they cannot be read by another timer. A mode file holds only SDC
 commands with plain arguments. It uses no variable, procedure or file of its
-own and reads on its own in any SDC timer. Every file begins with a header
-that names the script, the source and the netlist it was written on. Do not
-edit a mode file; change the source and write the files again.
+own and reads on its own in any SDC timer. Every file begins with a header that
+names the script, the source and the netlist it was written on. Do not edit a
+mode file; change the source and write the files again.
 
 The files are placed in ``build/handoff/<level>/sdc/<level>_<mode>_<corner>.sdc``,
-for example ``bsa_tile_shift_slow.sdc``. The two files of a mode differ only
+for example ``bsa_tile_shift_slow.sdc``. The three files of a mode differ only
 in their header and in the reference pins of their port budgets (section
 `Port budgets and the netlist`_). The table gives each mode.
 
@@ -852,9 +852,10 @@ writes it. The reference pins and the case-analysis pins name instances of one
 netlist, so the mode files fit only the netlist in their header (the sign-off
 run's ``layout/final.v``). Write them again whenever that netlist changes.
 
-A file read at the other corner would count from a register that is near the
-mean only at its own corner, so ``mode-sdc-check`` refuses it. There is no
-file for the typical corner.
+A file read at another corner would count from a register that is near the
+mean only at its own corner, so ``mode-sdc-check`` refuses it. The three
+corners name three different reference registers at the tile and on the top's
+clk, so no file can stand in for another.
 
 Writing and checking the files
 ------------------------------
@@ -864,14 +865,15 @@ and the tile's views:
 
 .. code-block:: shell
 
-   make mode-sdc                 # write all 14 files
+   make mode-sdc                 # write all 21 files
    make mode-sdc-check           # read each one alone at its corner
    make mode-sdc-compare         # worst slacks against the sources, within 0.5 ps
-   make mode-sdc-check-negative  # three bad mode files, which must fail
+   make mode-sdc-check-negative  # four bad mode files, which must fail
 
 ``TOP_SIGNOFF`` and ``TILE_SIGNOFF`` name the sign-off run folders (by default
 ``build/signoff/baelo_bsa`` and ``build/signoff/bsa_tile``), whose
-``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` are read.
+``layout/final.v`` and ``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef``
+are read.
 ``TILE_RESULTS`` names the folder with the tile's Liberty views, which the top
 reads for its eight tiles. Each session uses one thread, so ``make -j3`` runs
 three at a time.
@@ -902,13 +904,15 @@ One warning is allowed. OpenSTA finds no common period for clk (943.4 ps) and
 reg_clk or tck, and warns for each pair. That is accepted only where the file
 bounds the paths between the two clocks both ways by ``set_max_delay``.
 
-The check reads the kit's NLDM views (WC for slow, BC for fast) as the
-project's timing scripts do. In shift and capture test_mode holds the clock
-gates' test enable at 1, and OpenSTA then passes no clock edge through the
-kit's clock gate, because the condition on its falling-edge arc disables its
-default arc. The sequential views are therefore read from copies without that
-condition. A timer that reads that condition the same way needs the same
-change to see the gated registers clocked in the scan modes.
+The check reads the kit's NLDM views (SS for slow, TT for typical, FF for fast)
+as the project's timing scripts do, with the SRAMs' only view at every corner
+and, for the top, the tile's view of the same corner. In shift and capture
+test_mode holds the clock gates' test enable at 1, and OpenSTA then passes no
+clock edge through the kit's clock gate, because the condition on its
+falling-edge arc disables its default arc. The sequential views are therefore
+read from copies without that condition. A timer that reads that condition the
+same way needs the same change to see the gated registers clocked in the scan
+modes.
 
 
 Checks on the release run
@@ -954,6 +958,35 @@ pair equal to its source:
 
 If your timer reads the slow corner's func file, the top's worst setup path
 (``act_data[32]`` into the loader) reads +2.01 ps, as in sign-off.
+
+The typical corner's files were added later and checked on the build of
+release 1.1 (commit 46384ae, ``closure_09_release_1_1``) with ``make mode-sdc
+mode-sdc-check mode-sdc-compare``. All 21 files pass ``mode-sdc-check``, and
+``mode-sdc-compare`` finds every pair equal to its source at all three
+corners. The slow and fast files written in that run are identical to those of
+the release's own hand-off set. At the typical corner the source is read as
+sign-off reads it there (``TT.spef``, the kit's TT views, the SRAMs' view and
+the tile's typical view):
+
+.. list-table:: Mode files against their source at the typical corner, release 1.1 build (ps)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Files
+     - Worst setup slack
+     - Worst hold slack
+   * - bsa_tile func
+     - 150.878
+     - 10.086
+   * - bsa_tile shift, capture
+     - 6,670.396
+     - 10.086
+   * - baelo_bsa func, bist
+     - 101.478
+     - 18.076
+   * - baelo_bsa shift, capture
+     - 723.797
+     - 17.962
 
 
 Estimates

@@ -12,7 +12,7 @@ MODE_SDC_PAIRS = $(foreach mode,$(TILE_MODES),bsa_tile-$(mode)) $(foreach mode,$
 
 # One file per mode and corner (LEVEL-MODE-CORNER), because a port budget counts from the register nearest the
 # mean clock arrival of one corner, which sign-off picks for each corner alone
-MODE_SDC_CORNERS = slow fast
+MODE_SDC_CORNERS = slow typical fast
 MODE_SDC_SETS = $(foreach pair,$(MODE_SDC_PAIRS),$(foreach corner,$(MODE_SDC_CORNERS),$(pair)-$(corner)))
 MODE_SDC_FILE = $(MODE_SDC_HOME)/$(1)/sdc/$(1)_$(2)_$(3).sdc
 MODE_SDC_SET_FILE = $(call MODE_SDC_FILE,$(call word_of,1,$(1)),$(call word_of,2,$(1)),$(call word_of,3,$(1)))
@@ -82,7 +82,7 @@ mode-sdc-compare-%:
 		$(MODE_SDC_SCRATCH)/logs/figures_$*.log $(MODE_SDC_SCRATCH)/logs/source_$*.log
 
 # Mode files that must fail: one that needs the sign-off helper, one that leaves the unload port unconstrained,
-# and one of the fast corner read at the slow one
+# and one each of the fast and the typical corner read at the slow one
 MODE_SDC_NEGATIVE = MODE_SDC_LEVEL=bsa_tile MODE_SDC_CORNER=slow MODE_SDC_RUN=$(TILE_SIGNOFF) \
 	MODE_SDC_SCRATCH=$(PROJECT_ROOT)/$(MODE_SDC_SCRATCH)/negative $(STA) -no_init -no_splash -threads $(MODE_SDC_THREADS) \
 	-exit $(PROJECT_ROOT)/scripts/check_mode_sdc.tcl
@@ -94,3 +94,5 @@ mode-sdc-check-negative:
 		$(MODE_SDC_NEGATIVE),unconstrained endpoints)
 	$(call expect_failure,mode file of the fast corner read at the slow corner,MODE_SDC_FILE=$(CASES)/bsa_tile_mode_fast.sdc \
 		$(MODE_SDC_NEGATIVE),is written for the fast corner and is read at slow)
+	$(call expect_failure,mode file of the typical corner read at the slow corner,MODE_SDC_FILE=$(CASES)/bsa_tile_mode_typical.sdc \
+		$(MODE_SDC_NEGATIVE),is written for the typical corner and is read at slow)

@@ -24,6 +24,47 @@ proc setting {name {default ""}} {
     return $default
 }
 
+# Return the kit's views of a corner, the typical one included
+# kit_liberty knows the slow and fast corners only. The typical corner is read from the kit's TT views, with
+# the sequential copies edited as kit_liberty edits them.
+proc corner_liberty {corner scratch} {
+    if {$corner ne "typical"} {
+        return [kit_liberty $corner $scratch]
+    }
+    set folder [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
+    set files {}
+    foreach flavour {LVT RVT SLVT} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend files [file join $folder asap7sc7p5t_${group}_${flavour}_TT_nldm_${date}.lib.gz]
+        }
+        set sequential [file join $folder asap7sc7p5t_SEQ_${flavour}_TT_nldm_220123.lib]
+        if {![file exists $sequential]} {
+            error "corner_liberty: $sequential does not exist"
+        }
+        set stream [open $sequential]
+        set text [read $stream]
+        close $stream
+        if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+            error "corner_liberty: no clock gate condition found in $sequential"
+        }
+        file mkdir $scratch
+        set copy [file join $scratch [file tail $sequential]]
+        set stream [open $copy w]
+        puts -nonewline $stream $text
+        close $stream
+        lappend files $copy
+    }
+    foreach sram {fakeram_256x64 fakeram7_64x28} {
+        lappend files [file join $folder $sram.lib]
+    }
+    foreach file $files {
+        if {![file exists $file]} {
+            error "corner_liberty: $file does not exist"
+        }
+    }
+    return $files
+}
+
 # Print what the tool reported and stop on any warning or error
 # Clocks without a common period warn for every path between them, which is allowed only where the mode
 # file bounds those paths by set_max_delay. Only figures are wanted from the source and, with
@@ -67,10 +108,10 @@ set scratch [setting MODE_SDC_SCRATCH [file join $root build mode_sdc scratch]]
 if {$level ni {bsa_tile baelo_bsa}} {
     stop "unknown level $level"
 }
-if {$corner ni {slow fast}} {
-    stop "unknown corner $corner (slow or fast)"
+if {$corner ni {slow typical fast}} {
+    stop "unknown corner $corner (slow, typical or fast)"
 }
-set code [dict get {slow SS fast FF} $corner]
+set code [dict get {slow SS typical TT fast FF} $corner]
 set netlist [file join $run layout final.v]
 set spef [file join $run parasitics $code.spef]
 
@@ -96,7 +137,7 @@ say "$level at $corner ($code), $role constraints $constraints"
 suppress_msg 1212
 say "reading the $corner Liberty"
 sta::redirect_string_begin
-foreach file [kit_liberty $corner [file join $scratch liberty]] {
+foreach file [corner_liberty $corner [file join $scratch liberty]] {
     read_liberty $file
 }
 if {$level eq "baelo_bsa"} {
@@ -145,7 +186,7 @@ if {$role eq "mode"} {
     # Hold the file to the corner that its header names
     # The reference pins of a mode file are those nearest the mean arrival at one corner.
     if {![regexp -line {^# Corner: (\S+)} $mode_text -> written]} {
-        stop "$constraints names no corner in its header (# Corner: slow or fast)"
+        stop "$constraints names no corner in its header (# Corner: slow, typical or fast)"
     }
     if {$written ne $corner} {
         stop "$constraints is written for the $written corner and is read at $corner"
