@@ -18,6 +18,8 @@ export TMPDIR = /tmp
 FLOW_ENV ?= $(PROJECT_ROOT)/scripts/flow_env
 ORFS = $(FLOW_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
 	PROJECT_ROOT=$(PROJECT_ROOT)
+# Paths that ORFS prints, named again as this clone's
+FLOW_PATHS = sed -e 's|/mnt/baelo/build/|$(PROJECT_ROOT)/build/|g' -e 's|/mnt/baelo/project/|$(PROJECT_ROOT)/|g'
 
 # Threads of each level's flow
 # Pinned, so that a rebuild repeats its results. The two levels are built side by side, and the tile is

@@ -146,7 +146,7 @@ handoff-liberty-check: $(foreach corner,$(HANDOFF_CORNERS),handoff-liberty-check
 handoff-liberty-layout-%:
 	@mkdir -p $(LIBERTY_CHECK_SCRATCH)
 	@$(HANDOFF_TOP_ORFS) print-$(HANDOFF_ROLE_$*)_LIB_FILES | sed -n 's/^$(HANDOFF_ROLE_$*)_LIB_FILES: //p' \
-		> $(LIBERTY_CHECK_SCRATCH)/libraries_$*.txt
+		| $(FLOW_PATHS) > $(LIBERTY_CHECK_SCRATCH)/libraries_$*.txt
 	@grep -q 'bsa_tile_$*.lib' $(LIBERTY_CHECK_SCRATCH)/libraries_$*.txt \
 		|| { echo "$@: FAIL, the $* libraries hold no view of the tile"; exit 1; }
 	LIBERTY_CHECK_SIDE=layout LIBERTY_CHECK_CORNER=$* $(LIBERTY_CHECK_SETTINGS) \
