@@ -24,47 +24,6 @@ proc setting {name {default ""}} {
     return $default
 }
 
-# Return the kit's views of a corner, the typical one included
-# kit_liberty knows the slow and fast corners only. The typical corner is read from the kit's TT views, with
-# the sequential copies edited as kit_liberty edits them.
-proc corner_liberty {corner scratch} {
-    if {$corner ne "typical"} {
-        return [kit_liberty $corner $scratch]
-    }
-    set folder [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
-    set files {}
-    foreach flavour {LVT RVT SLVT} {
-        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-            lappend files [file join $folder asap7sc7p5t_${group}_${flavour}_TT_nldm_${date}.lib.gz]
-        }
-        set sequential [file join $folder asap7sc7p5t_SEQ_${flavour}_TT_nldm_220123.lib]
-        if {![file exists $sequential]} {
-            error "corner_liberty: $sequential does not exist"
-        }
-        set stream [open $sequential]
-        set text [read $stream]
-        close $stream
-        if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
-            error "corner_liberty: no clock gate condition found in $sequential"
-        }
-        file mkdir $scratch
-        set copy [file join $scratch [file tail $sequential]]
-        set stream [open $copy w]
-        puts -nonewline $stream $text
-        close $stream
-        lappend files $copy
-    }
-    foreach sram {fakeram_256x64 fakeram7_64x28} {
-        lappend files [file join $folder $sram.lib]
-    }
-    foreach file $files {
-        if {![file exists $file]} {
-            error "corner_liberty: $file does not exist"
-        }
-    }
-    return $files
-}
-
 # Print what the tool reported and stop on any warning or error
 # Clocks without a common period warn for every path between them, which is allowed only where the mode
 # file bounds those paths by set_max_delay. Only figures are wanted from the source and, with
@@ -137,7 +96,7 @@ say "$level at $corner ($code), $role constraints $constraints"
 suppress_msg 1212
 say "reading the $corner Liberty"
 sta::redirect_string_begin
-foreach file [corner_liberty $corner [file join $scratch liberty]] {
+foreach file [kit_liberty $corner [file join $scratch liberty]] {
     read_liberty $file
 }
 if {$level eq "baelo_bsa"} {

@@ -1,12 +1,12 @@
 # Procedures shared by the timing scripts
 
-# Return the kit's cell and SRAM views of a corner (slow or fast), in the flavours that the flow uses
+# Return the kit's cell and SRAM views of a corner (slow, typical or fast), in the flavours that the flow uses
 # An ICG whose ENA or SE is held at 1 passes no rising edge in OpenSTA, because the falling-only arc's
 # condition disables its default arc. The sequential views are therefore read from copies without that
 # condition, so that the gated registers stay clocked in the scan modes.
 proc kit_liberty {corner scratch} {
     set folder [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
-    set code [dict get {slow SS fast FF} $corner]
+    set code [dict get {slow SS typical TT fast FF} $corner]
     set files {}
     foreach flavour {LVT RVT SLVT} {
         foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
