@@ -853,6 +853,18 @@ The activation budget is the tightest because the scratchpad's distribution
 network lands at the pins unregistered. That is why act_data and act_valid go
 straight into a register and act_ready is a register output.
 
+Tile margins
+------------
+
+The tile aims at +10 ps of setup at the slow corner and +5 ps of hold at the
+fast corner, above sign-off's limits of 0 ps, because flat timing at the top
+reads hold inside a tile 4 to 6 ps worse than the tile alone. The routed tile
+is brought there by an ECO that only swaps threshold-voltage flavours, so that
+its wires stay as routed: faster flavours on the paths short of 10 ps of
+setup, slower ones at the endpoints short of 5 ps of hold. The ECO reads the
+tile's own extraction, which equals sign-off's, so its last figures are
+sign-off's. Release 1.1's ECO stopped at 5 and 3 ps.
+
 Tile boundary hold
 ------------------
 
