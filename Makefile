@@ -743,7 +743,13 @@ tile-eco-swap-negative:
 RELEASE_CHECKSUMS = runs/release_checksums.txt
 RELEASE_CHECKSUM_TOOL = $(OPENROAD) -python -no_init -no_splash $(PROJECT_ROOT)/scripts/release_checksums.py
 
-.PHONY: release-checksums release-compare release-compare-negative
+.PHONY: release-checksums release-compare release-compare-negative release-layout
+# Both levels' hand-off layouts and the top's views from a clean build, without sign-off, for release-compare
+release-layout: signoff-clean
+	$(MAKE) -j 2 $(STAMPS)/tile-views $(STAMPS)/top-route
+	$(MAKE) -j 1 $(TOP_HANDOFF_TARGET)
+	$(MAKE) -j 1 handoff-top-views
+
 release-checksums:
 	$(RELEASE_CHECKSUM_TOOL) write $(RELEASE_CHECKSUMS) --tile $(TILE_RESULTS) --top $(TOP_RESULTS) \
 		--commit $$(git rev-parse --short HEAD)
