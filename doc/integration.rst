@@ -600,7 +600,7 @@ example in a flat LVS or in flat timing.
        ``baelo_bsa_func_slow.sdc``
    * - ``bsa_tile/...``
      - The same files for the tile, whose modes are ``func``, ``shift`` and
-       ``capture``, with one Liberty view per corner
+       ``capture``, with a late and an early Liberty view per corner
    * - ``definitions/baelo_bsa.scan.json``, ``bsa_tile.scan.json``
      - Chain definitions of both levels, traced from the final databases
    * - ``definitions/baelo_bsa.tap.json``
@@ -609,15 +609,15 @@ example in a flat LVS or in flat timing.
      - Size, SHA-256, sign-off run and verdict of every file, and the commit
        that wrote the set
 
-The set holds 47 files, which ``MANIFEST.json`` lists. The three SPEF files
+The set holds 50 files, which ``MANIFEST.json`` lists. The three SPEF files
 contain the same extraction, because the kit has one set of extraction rules.
 
 Liberty views
 -------------
 
-Each corner of the top has a late and an early Liberty view. Read the late
-view as the maximum library and the early view as the minimum library of the
-same corner, and derate the block as your chip derates its cells and nets.
+Each corner of both levels has a late and an early Liberty view. Read the
+late view as the maximum library and the early view as the minimum library of
+the same corner, and derate the block as your chip derates its cells and nets.
 Sign-off derates by 5% early and late, and in OpenSTA that reads:
 
 .. code-block:: tcl
@@ -630,9 +630,12 @@ Sign-off derates by 5% early and late, and in OpenSTA that reads:
 Do not put a check derate (``-cell_check``) on the block, because its setup
 and hold arcs already hold the block's own 5%.
 
-Each view is written in a session that has only one corner loaded, together
-with the tile's view of the same corner, the top's functional constraints
-without ``set_driving_cell`` and the extraction. The arcs count from the clock
+Each view of the top is written in a session that has only one corner
+loaded, together with the tile's view of the same corner, the top's functional
+constraints without ``set_driving_cell`` and the extraction. The tile's views
+are written in the same way from the routed tile, its extraction and its
+constraints as the flow reads them, in which ``scan_en`` and ``test_mode``
+are not held, so that the views have arcs on both. The arcs count from the clock
 pin and contain the block's clock tree. The clock pins carry the tree's
 insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``. You
 must time the block with propagated clocks, because OpenSTA with an ideal
@@ -661,6 +664,39 @@ The hand-off completes each view in the same session
   pin capacitance of 0, so that the tables include the port wire's
   resistance. Another arc of such an output would be moved along the load
   axis by the capacitance that the pin gave up, but the 1.0 netlist has none.
+
+Tile views inside the block
+---------------------------
+
+The top's own flow and sign-off do not read the tile's hand-off views. They
+read the tile's nominal views (``views/bsa_tile``, written by ``make
+tile-views`` without the hand-off steps), which sign-off's ``[[rebuilt]]``
+check holds equal to the views of the rebuilt tile, and sign-off puts its own
+5% derates on them. Because that check compares every ``bsa_tile*`` file of
+the tile's results folder with the committed views, ``make
+handoff-tile-views`` writes the hand-off views into a folder of their own
+(``build/handoff_work/tile_views``).
+
+This choice is kept for two reasons. The paths across the tile boundary are
+checked by flat timing (``make own-flat-timing``), which reads the netlists
+and extractions of both levels with the 5% derates on every cell and net, in
+all four modes at the slow and the fast corner. No abstract of the tile is
+more exact than that. In release 1.1's run (commit 46384ae, record
+``closure_09_release_1_1``) it passes with +9.6 ps of setup at the slow
+corner and +3.0 ps of hold at the fast corner, while the top's own sign-off,
+through the nominal views, reads +9.7 ps as its worst hold. Reading the hand-off views in the top would also change the top's
+inputs from synthesis on, so the 1.1 top would no longer be the design that
+was signed off.
+
+The nominal views leave out the derates' share of the setup and hold arcs and
+the earliest clock to output, and the top's sign-off figures on the boundary
+paths are estimates for that reason (section `Estimates`_). Read in place of
+the hand-off views in the check below (its view side alone, mode func, on
+release 1.1's build), the nominal views miss the routed tile at 516 of its 572
+figures by more than 5 ps at the slow corner. The largest miss is 26.0 ps at
+the slow corner and 12.8 ps at the fast corner, both on the earliest clock to
+output of ``scan_out[0]``, which the nominal view gives as later than the
+layout. The hand-off views stay within 0.13 ps.
 
 Power pins
 ----------
@@ -704,60 +740,156 @@ The per-mode constraints come from ``make mode-sdc`` and the definitions from
 Liberty check
 -------------
 
-``make handoff-liberty-check`` holds the Liberty views of the top to the
-routed top at the same corner. The routed top is timed from sign-off's
-netlist and parasitics with the tile's view and the same constraints, again
-without driving cells, and with sign-off's 5% derates. The views are read as
-section `Liberty views`_ tells you to read them: the late view as the maximum
-and the early view as the minimum library, with the constraints' derates on
-every cell and net. With every port's delay at 0 from its clock and no clock
-uncertainty, the check compares the following figures bit by bit:
+``make handoff-liberty-check`` holds the Liberty views of both levels to the
+routed level at the slow, typical and fast corner, in every sign-off mode of
+the level (func, shift and capture at the tile, func, bist, shift and capture
+at the top). Each level is timed from its sign-off run's netlist and
+parasitics and its own constraints in that mode, without driving cells and
+with sign-off's 5% derates. The top is timed with the tile's nominal view of
+the corner, as sign-off times it. The views are read as section `Liberty
+views`_ tells you to read them: the late view as the maximum and the early
+view as the minimum library, with the constraints' derates on every cell and
+net.
 
-* clock to output (earliest and latest) at ``act_ready``, ``res_valid``,
-  ``res_data``, ``reg_ack`` and ``reg_rdata``;
-* setup and hold at ``act_valid``, ``act_data``, ``wgt_valid``, ``wgt_data``,
-  ``res_ready`` and the register port's inputs.
+The ports are taken from the netlist and the views, not from a list. The
+pins of each view must be exactly the ports of the sign-off netlist, apart
+from the supply pins that only the netlist with supplies has. The clock,
+case value or bound of each port comes from the constraints that the timer
+holds in the mode. A port with a port delay is compared against the clock of
+that delay, provided that the port's arcs in the view are on the same clock.
+With the delay at 0 and no clock uncertainty, the check compares bit by bit:
 
-A figure that differs by more than ``LIBERTY_CHECK_TOLERANCE`` (5 ps) fails
-the check.
+* the earliest and the latest clock to output at every output;
+* setup and hold at every input.
 
-The check also times the routed top without the derates, which shows how
-much of each figure the derates make. On the rebuild of release 1.0
-(``closure_08_handoff_views``) the views pass the check at every corner.
-The figures below are the view minus the routed top, in ps, over the worst
-bit of each group of the ports above.
+A figure that differs by more than ``LIBERTY_CHECK_TOLERANCE`` (5 ps), or that
+has a path on one side only, fails the check. A port that has no figure in
+any mode must have a reason in every mode, which the check prints: a clock, a
+case value (a static test control), no port delay but a ``set_max_delay``
+bound (an asynchronous reset), or a tie cell as its driver (a constant
+output). Any other port without a figure fails the check.
 
-.. list-table:: Liberty views against the routed top (view minus layout, ps)
+In shift and capture the top's register port is timed from clk, because the
+clock mux clocks the register domain from clk there. The views model the
+functional clocks, with the register port's arcs on reg_clk, so the register
+port is compared in func and bist only. In OpenSTA the kit's clock gate passes
+no clock edge while its test enable is held at 1 (section `Writing and
+checking the files`_), so the routed level is timed with sequential views
+from which that condition is removed, as in the mode-file check.
+
+.. list-table:: Targets of the Liberty check
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 46 54
 
-   * - Figure
+   * - Target
+     - Runs
+   * - ``handoff-liberty-check``
+     - both levels at the three corners
+   * - ``handoff-liberty-check-LEVEL-CORNER``
+     - every port of one level and corner, over the level's modes
+   * - ``handoff-liberty-view-LEVEL-MODE-CORNER``
+     - the two views of one corner against the routed level in one mode
+   * - ``handoff-liberty-layout-LEVEL-MODE-CORNER``
+     - the routed level in one mode, written under
+       ``build/handoff_work/liberty_check``
+   * - ``handoff-liberty-check-negative``
+     - two bad views, which must fail: the slow views at the fast corner, and
+       the fast views with the arcs of ``wgt_ready`` removed at run time
+
+Each session uses one thread, so ``make -j2 handoff-liberty-check`` runs two
+side by side. The figures below come from that command on release 1.1's
+build (commit 46384ae), with the tile's hand-off views written by ``make
+handoff-tile-views`` on the same build. The difference is the view minus the
+routed level, at the worst figure of all ports and modes.
+
+.. list-table:: Liberty views against the routed levels (release 1.1's build, commit 46384ae)
+   :header-rows: 1
+   :widths: 14 10 12 12 14 38
+
+   * - Level
+     - Corner
+     - Ports
+     - Compared
+     - Listed without arcs
+     - Worst difference
+   * - bsa_tile
      - SS
+     - 146
+     - 143
+     - 3
+     - -0.13 ps, ``unload_data[12]`` latest clock to output, func
+   * - bsa_tile
      - TT
+     - 146
+     - 143
+     - 3
+     - -0.11 ps, ``unload_data[2]`` latest clock to output, func
+   * - bsa_tile
      - FF
-   * - Setup and hold at the inputs
-     - -0.01 to +0.01
-     - -0.01 to +0.01
-     - -0.01 to +0.01
-   * - Latest clock to output
-     - -0.39 to +0.43
-     - -0.29 to +0.14
-     - -0.22 to +0.19
-   * - Earliest clock to output
-     - -0.37 to +0.38
-     - -0.26 to +0.03
-     - -0.21 to +0.17
+     - 146
+     - 143
+     - 3
+     - -0.08 ps, ``unload_data[12]`` latest clock to output, func
+   * - baelo_bsa
+     - SS
+     - 411
+     - 394
+     - 17
+     - -0.03 ps, ``reg_rdata[9]`` latest clock to output, func
+   * - baelo_bsa
+     - TT
+     - 411
+     - 394
+     - 17
+     - +0.04 ps, ``scan_out[9]`` latest clock to output, func
+   * - baelo_bsa
+     - FF
+     - 411
+     - 394
+     - 17
+     - +0.04 ps, ``scan_out[9]`` latest clock to output, func
 
-The derates are worth up to 42.7 ps at the outputs (``res_valid`` at SS) and
-39.4 ps at the inputs (``wgt_data`` hold at SS). At SS the earliest clock to
-output of ``res_valid`` is 555.9 ps and the latest 896.3 ps, because two
-registers drive the port through a gate. The views on the release run itself held no derate
-and no early arc. They missed the routed top by up to 43.3 ps at SS with the
-derates and by 297 ps on the earliest clock to output (``closure_07_release``).
+Every compared port is compared in every mode of its level, except the top's
+75 register-port ports, which are compared in func and bist only.
 
-Ten bits of ``reg_rdata`` are constant and have no arc in either the view or
-the layout.
+.. list-table:: Ports listed without arcs
+   :header-rows: 1
+   :widths: 14 30 56
 
+   * - Level
+     - Ports
+     - Reason
+   * - bsa_tile
+     - clk
+     - clock
+   * - bsa_tile
+     - scan_en, test_mode
+     - static test controls, held by case analysis in every mode (scan_en
+       at 1 in shift only, test_mode at 1 in shift and capture)
+   * - baelo_bsa
+     - clk, reg_clk, tck
+     - clocks
+   * - baelo_bsa
+     - scan_en
+     - static test control, held at 1 in shift and at 0 in the other modes
+   * - baelo_bsa
+     - rst_n, reg_rst_n
+     - asynchronous resets, with no port delay and a ``set_max_delay`` bound
+       in func and bist, held at 1 in shift and capture
+   * - baelo_bsa
+     - trst_n
+     - asynchronous reset, with no port delay and a ``set_max_delay`` bound
+       in every mode
+   * - baelo_bsa
+     - reg_rdata (10 bits)
+     - constant outputs, each driven by a TIELOx1_ASAP7_75t_L
+
+The tile's views hold setup and hold arcs on ``scan_en`` and ``test_mode``,
+because the flow leaves both free. No sign-off mode times them, so the check
+has no figure to hold those arcs to. The derates are worth up to
+47.4 ps of a figure at the top (``scan_out[8]``) and 20.8 ps at the
+tile (``unload_data[6]``), measured as the routed level with and without
+them, so a view without them would fail the check.
 
 Constraints per mode
 ====================
@@ -1051,11 +1183,13 @@ What is open, and what you must allow for:
        tile. A set written now has one file per mode and corner, and each
        equals its source (section `Checks on the release run`_). There is
        no file for the typical corner.
-   * - Liberty views of the top
-     - The set handed off with the release has views without derate or
-       early arc, which fail ``make handoff-liberty-check`` by up to 297 ps.
-       A set written now has a late and an early view per corner, within
-       0.43 ps of the routed top (section `Liberty check`_).
+   * - Liberty views
+     - The set handed off with release 1.0 has views of the top without
+       derate or early arc, which fail ``make handoff-liberty-check`` by up to
+       297 ps. A set written now has a late and an early view per corner at
+       both levels, and every port of both is within 0.13 ps of its routed
+       level in every mode or is listed with its reason (section `Liberty
+       check`_).
    * - Register clock tree
      - ``clknet_5_25_0_clk_regs`` runs about 200 um, with 70 ps of wire and
        211 ps of slew at a leaf buffer's input at the fast corner. No

@@ -63,12 +63,13 @@ handoff-inputs:
 # Tile set
 HANDOFF_TILE_DIR = $(HANDOFF_DIR)/bsa_tile
 
-handoff-tile:
+handoff-tile: handoff-tile-views
 	@mkdir -p $(HANDOFF_TILE_DIR)/gds $(HANDOFF_TILE_DIR)/lef $(HANDOFF_TILE_DIR)/lib $(HANDOFF_TILE_DIR)/netlist \
 		$(HANDOFF_TILE_DIR)/spef
 	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF_TILE_DIR)/gds/bsa_tile.gds
 	cp $(TILE_RESULTS)/bsa_tile.lef $(HANDOFF_TILE_DIR)/lef/bsa_tile.lef
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(TILE_RESULTS)/bsa_tile_$(corner).lib) $(HANDOFF_TILE_DIR)/lib/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/bsa_tile_$(corner).lib \
+		$(HANDOFF_TILE_VIEWS)/bsa_tile_$(corner)_early.lib) $(HANDOFF_TILE_DIR)/lib/
 	cp $(TILE_RESULTS)/6_final.v $(HANDOFF_TILE_DIR)/netlist/bsa_tile.v
 	POWER_NETLIST_DB=$(TILE_RESULTS)/6_final.odb POWER_NETLIST_OUT=$(HANDOFF_TILE_DIR)/netlist/bsa_tile.pg.v \
 		$(HANDOFF_OPENROAD) $(PROJECT_ROOT)/scripts/power_netlist.tcl
@@ -111,13 +112,35 @@ handoff-top-views:
 		test -s $(HANDOFF_VIEW_RESULTS)/$$view || { echo "handoff: FAIL, $(HANDOFF_VIEW_RESULTS)/$$view was not written"; exit 1; }; \
 	done
 
+# Write the tile's hand-off Liberty views, one corner a session (handoff-tile-view-CORNER)
+# They are written as the top's are, with VIEW_HANDOFF, but into a folder of their own: the tile's results
+# folder keeps its nominal views, which the top's flow reads and sign-off compares with the committed ones.
+HANDOFF_TILE_VIEWS = $(PROJECT_ROOT)/$(HANDOFF_SCRATCH)/tile_views
+HANDOFF_TILE_LOGS = $(WORK_HOME)/logs/asap7/bsa_tile/$(TILE_HANDOFF)
+HANDOFF_TILE_ORFS = $(TILE_ORFS) NUM_CORES=$(HANDOFF_THREADS) FLOW_VARIANT=$(TILE_HANDOFF)
+
+.PHONY: handoff-tile-views
+handoff-tile-views: $(foreach corner,$(HANDOFF_CORNERS),handoff-tile-view-$(corner))
+
+handoff-tile-view-%:
+	@test -s $(TILE_RESULTS)/6_final.spef || { echo "handoff: FAIL, $(TILE_RESULTS)/6_final.spef is missing"; exit 1; }
+	rm -f $(HANDOFF_TILE_VIEWS)/bsa_tile_$*.lib $(HANDOFF_TILE_VIEWS)/bsa_tile_$*_early.lib
+	@echo "handoff: bsa_tile $* view in $(HANDOFF_TILE_VIEWS)"
+	@$(HANDOFF_TILE_ORFS) VIEW=$* VIEW_HANDOFF=1 VIEW_DIR=$(HANDOFF_TILE_VIEWS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl \
+		RUN_LOG_NAME_STEM=7_handoff_views_$* run > /dev/null \
+		|| { echo "handoff: FAIL, no $* view; see $(HANDOFF_TILE_LOGS)/7_handoff_views_$*.log"; exit 1; }
+	@grep '^views: [0-9]' $(HANDOFF_TILE_LOGS)/7_handoff_views_$*.log
+	@for view in bsa_tile_$*.lib bsa_tile_$*_early.lib; do \
+		test -s $(HANDOFF_TILE_VIEWS)/$$view || { echo "handoff: FAIL, $(HANDOFF_TILE_VIEWS)/$$view was not written"; exit 1; }; \
+	done
+
 # Manifest of every file with its run and commit
 # The set must hold exactly these files.
 HANDOFF_LEVEL_FILES = $(1)/gds/$(1).gds $(1)/lef/$(1).lef $(1)/netlist/$(1).v $(1)/netlist/$(1).pg.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)/lib/$(1)_$(corner).lib $(1)/spef/$(1)_$(corner).spef) \
 	$(foreach mode,$(2),$(foreach corner,$(MODE_SDC_CORNERS),$(1)/sdc/$(1)_$(mode)_$(corner).sdc))
 HANDOFF_FILES = $(call HANDOFF_LEVEL_FILES,bsa_tile,$(TILE_MODES)) $(call HANDOFF_LEVEL_FILES,baelo_bsa,$(TOP_MODES)) \
-	$(foreach corner,$(HANDOFF_CORNERS),baelo_bsa/lib/baelo_bsa_$(corner)_early.lib) \
+	$(foreach level,bsa_tile baelo_bsa,$(foreach corner,$(HANDOFF_CORNERS),$(level)/lib/$(level)_$(corner)_early.lib)) \
 	definitions/bsa_tile.scan.json definitions/baelo_bsa.scan.json definitions/baelo_bsa.tap.json
 
 handoff-manifest:
@@ -125,43 +148,71 @@ handoff-manifest:
 	$(HANDOFF_PY) manifest $(HANDOFF_DIR) --allow-open $(HANDOFF_ALLOW_OPEN) \
 		--run bsa_tile $(HANDOFF_SIGNOFF_TILE) --run baelo_bsa $(HANDOFF_SIGNOFF_TOP) --expect $(HANDOFF_FILES)
 
-# Liberty views against the routed top
-# Each view is held to the routed top at its corner: sign-off's netlist and parasitics with the tile's view of
-# that corner and the top's constraints without the driving cells, as the views were written. The late and
-# the early view are read as the maximum and minimum library and derated as the constraints derate every cell
-# and net, which is how the integration guide has them read.
+# Liberty views against the routed levels
+# Each view is held to its routed level at its corner, in every sign-off mode of that level: sign-off's
+# netlist and parasitics (the top with the tile's nominal view of that corner) and the level's constraints
+# without the driving cells, as the views were written. The late and the early view are read as the maximum
+# and minimum library and derated as the constraints derate every cell and net, which is how the integration
+# guide has them read. The ports, their clocks, case values and bounds come from the netlist and from the
+# constraints that the timer holds in each mode, and the view's pins must be exactly the netlist's ports.
 # A figure may differ by up to 5 ps, under the 8 ps hold uncertainty of every clock.
 LIBERTY_CHECK_TOLERANCE ?= 5
-LIBERTY_CHECK_VIEWS ?= $(HANDOFF_DIR)/baelo_bsa/lib
+LIBERTY_CHECK_LEVELS = bsa_tile baelo_bsa
+LIBERTY_CHECK_VIEWS_bsa_tile ?= $(HANDOFF_DIR)/bsa_tile/lib
+LIBERTY_CHECK_VIEWS_baelo_bsa ?= $(HANDOFF_DIR)/baelo_bsa/lib
+LIBERTY_CHECK_MODES_bsa_tile = $(TILE_MODES)
+LIBERTY_CHECK_MODES_baelo_bsa = $(TOP_MODES)
+LIBERTY_CHECK_ORFS_bsa_tile = $(HANDOFF_TILE_ORFS)
+LIBERTY_CHECK_ORFS_baelo_bsa = $(HANDOFF_TOP_ORFS)
+LIBERTY_CHECK_SIGNOFF_bsa_tile = $(HANDOFF_SIGNOFF_TILE)
+LIBERTY_CHECK_SIGNOFF_baelo_bsa = $(HANDOFF_SIGNOFF_TOP)
 LIBERTY_CHECK_SCRATCH = $(PROJECT_ROOT)/$(HANDOFF_SCRATCH)/liberty_check
-LIBERTY_CHECK_SETTINGS = LIBERTY_CHECK_NETLIST=$(HANDOFF_SIGNOFF_TOP)/layout/final.v \
-	LIBERTY_CHECK_SDC=$(PROJECT_ROOT)/constraints/baelo_bsa.sdc LIBERTY_CHECK_SCRATCH=$(LIBERTY_CHECK_SCRATCH)
 LIBERTY_CHECK = $(STA) -no_init -no_splash -threads 1 -exit $(PROJECT_ROOT)/scripts/liberty_check.tcl
 
-.PHONY: handoff-liberty-check
-handoff-liberty-check: $(foreach corner,$(HANDOFF_CORNERS),handoff-liberty-check-$(corner))
-	@echo "handoff-liberty-check: PASS"
+# Level, mode and corner of a target stem such as baelo_bsa-func-slow
+liberty_level = $(firstword $(subst -, ,$(1)))
+liberty_mode = $(word 2,$(subst -, ,$(1)))
+liberty_corner = $(lastword $(subst -, ,$(1)))
+LIBERTY_CHECK_SETTINGS = LIBERTY_CHECK_LEVEL=$(call liberty_level,$*) LIBERTY_CHECK_CORNER=$(call liberty_corner,$*) \
+	LIBERTY_CHECK_SCRATCH=$(LIBERTY_CHECK_SCRATCH) LIBERTY_CHECK_TOLERANCE=$(LIBERTY_CHECK_TOLERANCE) \
+	LIBERTY_CHECK_NETLIST=$(LIBERTY_CHECK_SIGNOFF_$(call liberty_level,$*))/layout/final.v \
+	LIBERTY_CHECK_SDC=$(PROJECT_ROOT)/constraints/$(call liberty_level,$*).sdc
 
-# Time the routed top at one corner (handoff-liberty-layout-CORNER)
+.PHONY: handoff-liberty-check
+handoff-liberty-check: $(foreach level,$(LIBERTY_CHECK_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),handoff-liberty-check-$(level)-$(corner)))
+	@echo "handoff-liberty-check: PASS, $(LIBERTY_CHECK_LEVELS) at the $(HANDOFF_CORNERS) corners"
+
+# Time the routed level in one mode and corner (handoff-liberty-layout-LEVEL-MODE-CORNER)
 handoff-liberty-layout-%:
 	@mkdir -p $(LIBERTY_CHECK_SCRATCH)
-	@$(HANDOFF_TOP_ORFS) print-$(HANDOFF_ROLE_$*)_LIB_FILES | sed -n 's/^$(HANDOFF_ROLE_$*)_LIB_FILES: //p' \
+	@$(LIBERTY_CHECK_ORFS_$(call liberty_level,$*)) print-$(HANDOFF_ROLE_$(call liberty_corner,$*))_LIB_FILES \
+		| sed -n 's/^$(HANDOFF_ROLE_$(call liberty_corner,$*))_LIB_FILES: //p' \
 		| $(FLOW_PATHS) > $(LIBERTY_CHECK_SCRATCH)/libraries_$*.txt
-	@grep -q 'bsa_tile_$*.lib' $(LIBERTY_CHECK_SCRATCH)/libraries_$*.txt \
-		|| { echo "$@: FAIL, the $* libraries hold no view of the tile"; exit 1; }
-	LIBERTY_CHECK_SIDE=layout LIBERTY_CHECK_CORNER=$* $(LIBERTY_CHECK_SETTINGS) \
-		LIBERTY_CHECK_SPEF=$(HANDOFF_SIGNOFF_TOP)/parasitics/$(HANDOFF_CODE_$*).spef \
-		LIBERTY_CHECK_LIBS="$$(cat $(LIBERTY_CHECK_SCRATCH)/libraries_$*.txt)" $(LIBERTY_CHECK)
+	@test -s $(LIBERTY_CHECK_SCRATCH)/libraries_$*.txt || { echo "$@: FAIL, no libraries for $*"; exit 1; }
+	@test $(call liberty_level,$*) = bsa_tile || grep -q 'bsa_tile_$(call liberty_corner,$*).lib' $(LIBERTY_CHECK_SCRATCH)/libraries_$*.txt \
+		|| { echo "$@: FAIL, the $(call liberty_corner,$*) libraries hold no view of the tile"; exit 1; }
+	LIBERTY_CHECK_SIDE=layout LIBERTY_CHECK_MODE=$(call liberty_mode,$*) SIGNOFF_MODE=$(call liberty_mode,$*) \
+		$(LIBERTY_CHECK_SETTINGS) LIBERTY_CHECK_LIBS="$$(cat $(LIBERTY_CHECK_SCRATCH)/libraries_$*.txt)" \
+		LIBERTY_CHECK_SPEF=$(LIBERTY_CHECK_SIGNOFF_$(call liberty_level,$*))/parasitics/$(HANDOFF_CODE_$(call liberty_corner,$*)).spef \
+		$(LIBERTY_CHECK)
 
-# Compare the view of one corner with the layout (handoff-liberty-check-CORNER)
-handoff-liberty-check-%: handoff-liberty-layout-%
-	LIBERTY_CHECK_SIDE=view LIBERTY_CHECK_CORNER=$* $(LIBERTY_CHECK_SETTINGS) \
-		LIBERTY_CHECK_VIEW=$(LIBERTY_CHECK_VIEWS)/baelo_bsa_$*.lib \
-		LIBERTY_CHECK_EARLY_VIEW=$(LIBERTY_CHECK_VIEWS)/baelo_bsa_$*_early.lib \
-		LIBERTY_CHECK_TOLERANCE=$(LIBERTY_CHECK_TOLERANCE) $(LIBERTY_CHECK)
+# Compare the views of one corner with the layout in one mode (handoff-liberty-view-LEVEL-MODE-CORNER)
+handoff-liberty-view-%: handoff-liberty-layout-%
+	LIBERTY_CHECK_SIDE=view LIBERTY_CHECK_MODE=$(call liberty_mode,$*) $(LIBERTY_CHECK_SETTINGS) \
+		LIBERTY_CHECK_PG_NETLIST=$(LIBERTY_CHECK_SIGNOFF_$(call liberty_level,$*))/layout/final.pg.v \
+		LIBERTY_CHECK_VIEW=$(LIBERTY_CHECK_VIEWS_$(call liberty_level,$*))/$(call liberty_level,$*)_$(call liberty_corner,$*).lib \
+		LIBERTY_CHECK_EARLY_VIEW=$(LIBERTY_CHECK_VIEWS_$(call liberty_level,$*))/$(call liberty_level,$*)_$(call liberty_corner,$*)_early.lib \
+		$(LIBERTY_CHECK)
+
+# Every port of one level and corner over its modes (handoff-liberty-check-LEVEL-CORNER)
+.SECONDEXPANSION:
+handoff-liberty-check-%: $$(foreach mode,$$(LIBERTY_CHECK_MODES_$$(call liberty_level,$$*)),handoff-liberty-view-$$(call liberty_level,$$*)-$$(mode)-$$(call liberty_corner,$$*))
+	LIBERTY_CHECK_SIDE=summary LIBERTY_CHECK_MODES="$(LIBERTY_CHECK_MODES_$(call liberty_level,$*))" $(LIBERTY_CHECK_SETTINGS) \
+		$(LIBERTY_CHECK)
 
 # Inputs that must stop the hand-off, and a view that must fail its check
-# The slow views stand against the layout at the fast corner.
+# The slow views stand against the layout at the fast corner, and a copy of the fast views, made at run
+# time, lacks the arcs of wgt_ready.
 .PHONY: handoff-negative handoff-liberty-check-negative
 HANDOFF_NEGATIVE = $(OWN_SCRATCH)/handoff_negative
 
@@ -178,7 +229,21 @@ handoff-negative:
 		--run baelo_bsa $(CASES)/handoff_other_database --expect $(HANDOFF_FILES),$(words $(filter-out \
 		baelo_bsa/gds/baelo_bsa.gds,$(HANDOFF_FILES))) missing and 0 not in the set)
 
-handoff-liberty-check-negative: handoff-liberty-layout-fast
-	$(call expect_failure,slow Liberty view against the layout at the fast corner,LIBERTY_CHECK_SIDE=view \
-		LIBERTY_CHECK_CORNER=fast $(LIBERTY_CHECK_SETTINGS) LIBERTY_CHECK_VIEW=$(LIBERTY_CHECK_VIEWS)/baelo_bsa_slow.lib \
-		LIBERTY_CHECK_EARLY_VIEW=$(LIBERTY_CHECK_VIEWS)/baelo_bsa_slow_early.lib LIBERTY_CHECK_TOLERANCE=$(LIBERTY_CHECK_TOLERANCE) $(LIBERTY_CHECK),differ from the layout by more than)
+LIBERTY_NEGATIVE = $(OWN_SCRATCH)/liberty_negative
+LIBERTY_NEGATIVE_SETTINGS = LIBERTY_CHECK_SIDE=view LIBERTY_CHECK_LEVEL=baelo_bsa LIBERTY_CHECK_MODE=func \
+	LIBERTY_CHECK_CORNER=fast LIBERTY_CHECK_SCRATCH=$(LIBERTY_CHECK_SCRATCH) LIBERTY_CHECK_TOLERANCE=$(LIBERTY_CHECK_TOLERANCE) \
+	LIBERTY_CHECK_NETLIST=$(HANDOFF_SIGNOFF_TOP)/layout/final.v LIBERTY_CHECK_PG_NETLIST=$(HANDOFF_SIGNOFF_TOP)/layout/final.pg.v \
+	LIBERTY_CHECK_SDC=$(PROJECT_ROOT)/constraints/baelo_bsa.sdc LIBERTY_CHECK_RESULTS=$(LIBERTY_NEGATIVE)/results.tsv
+
+handoff-liberty-check-negative: handoff-liberty-layout-baelo_bsa-func-fast
+	$(call expect_failure,slow Liberty view against the layout at the fast corner,$(LIBERTY_NEGATIVE_SETTINGS) \
+		LIBERTY_CHECK_VIEW=$(LIBERTY_CHECK_VIEWS_baelo_bsa)/baelo_bsa_slow.lib \
+		LIBERTY_CHECK_EARLY_VIEW=$(LIBERTY_CHECK_VIEWS_baelo_bsa)/baelo_bsa_slow_early.lib $(LIBERTY_CHECK),differ from the layout by more than)
+	@mkdir -p $(LIBERTY_NEGATIVE)
+	python3 $(PROJECT_ROOT)/scripts/liberty_drop_arcs.py $(LIBERTY_CHECK_VIEWS_baelo_bsa)/baelo_bsa_fast.lib wgt_ready \
+		$(LIBERTY_NEGATIVE)/baelo_bsa_fast.lib
+	python3 $(PROJECT_ROOT)/scripts/liberty_drop_arcs.py $(LIBERTY_CHECK_VIEWS_baelo_bsa)/baelo_bsa_fast_early.lib wgt_ready \
+		$(LIBERTY_NEGATIVE)/baelo_bsa_fast_early.lib
+	$(call expect_failure,fast Liberty views without the arcs of wgt_ready,$(LIBERTY_NEGATIVE_SETTINGS) \
+		LIBERTY_CHECK_VIEW=$(LIBERTY_NEGATIVE)/baelo_bsa_fast.lib LIBERTY_CHECK_EARLY_VIEW=$(LIBERTY_NEGATIVE)/baelo_bsa_fast_early.lib \
+		$(LIBERTY_CHECK),wgt_ready out_max rise from clk has no path on the view side)

@@ -3,6 +3,14 @@
 set view $::env(VIEW)
 set stem $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
 
+# Write into another folder when asked
+# The tile's hand-off views go beside its results, not into them, because the top's flow reads the nominal
+# views there and sign-off holds every bsa_tile* file of that folder to the committed views.
+if {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne ""} {
+    file mkdir $::env(VIEW_DIR)
+    set stem $::env(VIEW_DIR)/$::env(DESIGN_NAME)
+}
+
 # Load the routed database with one corner's cells
 # Each Liberty view is written in a session of its own, because with several corners loaded every view gets
 # the slow corner's clock-to-output.
@@ -37,7 +45,7 @@ if {$view eq "lef"} {
 # write_timing_model counts a port's driving cell into every arc (25 ps at the clock pin), and the top adds its
 # own driver again, so set_driving_cell is left out of the copy that is read here.
 set source [open $::env(BSA_SDC)]
-set constraints [open $::env(OBJECTS_DIR)/views.sdc w]
+set constraints [open $::env(OBJECTS_DIR)/views_$view.sdc w]
 foreach line [split [read $source] \n] {
     if {![regexp {^\s*set_driving_cell\M} $line]} {
         puts $constraints $line
@@ -46,7 +54,7 @@ foreach line [split [read $source] \n] {
 close $source
 close $constraints
 set ::clock_tree_built 1
-read_sdc $::env(OBJECTS_DIR)/views.sdc
+read_sdc $::env(OBJECTS_DIR)/views_$view.sdc
 
 # Annotate the extracted parasitics
 read_spef $::env(RESULTS_DIR)/6_final.spef
