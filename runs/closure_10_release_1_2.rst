@@ -72,3 +72,115 @@ setting for a stage must therefore be a make argument, never an environment vari
 
 Through the launcher, the global placement stage from the 1.1 release's ``2_floorplan.odb`` gave
 ``bffe5327`` in ``/work/fa``, in ``/work/rel11`` and in ``/work/tile11bb`` with ``PAD=xyz`` set.
+
+The tile in three folders
+-------------------------
+
+The tile was then built from clean clones of commit cc4830c (the launcher) in three folders of 8, 36
+and 68 characters (``/work/ta``, ``/work/tile_folder_b_of_middle_length`` and
+``/work/a_third_clone_folder_whose_path_is_the_longest_of_the_three_c``), each with an empty build
+folder of its own, by ``make tile-views``, all three side by side. After the route, each clone was
+brought to commit 7621a9a, which changes only the tile's ECO margins (next section) and hand-off
+scripts, and ``make tile-views`` was run again for the ECO and the views.
+
+Every file of the base flow variant is equal byte for byte in the three folders: the synthesized
+netlist, every stage's database from ``1_synth.odb`` to ``6_final.odb``, the SDC files, the route
+guides, the scan chain report, the final DEF, netlist and GDS. The SPEF files differ only in their
+``*DATE`` line. Of the ECO variant, the database, DEF, netlist, LEF, the slow, typical and fast
+Liberty views and the chain report are equal byte for byte, the SPEF differs only in ``*DATE``, and
+the GDS only in the dates of its BGNLIB and BGNSTR records (16:10:18 to 16:10:21; the base GDS files
+were written in the same second and are equal as files). Every OpenROAD stage logged
+``[INFO ORD-0030] Using 8 thread(s)`` (``TILE_CORES``); synthesis and the GDS merge are single
+threaded. Wall time: 64 minutes to the routed base with the three side by side (the detailed route
+took 50 minutes, against 31 alone in the 1.1 release run), and 4 minutes for the ECO and views.
+
+The base layout is release 1.1's: its ``6_final.def``, ``6_final.v`` and SPEF (without ``*DATE``)
+equal those of the 1.1 release run, so the fixed paths happened to give the order of the committed
+tile. Its databases differ from 1.1's only in the stored source paths.
+
+Tile margins
+------------
+
+The 1.1 tile's worst setup path at SS (sign-off, func, +7.4 ps) starts at ``row_select[0]``, whose
+select net reaches the unload rows through four buffer levels (230 ps from the flop's output to the
+last buffer), and ends at ``u_unload.unload_row[1].value[119]``, whose gated row clock arrives 41.7 ps
+before the launch clock (insertion 204.7 ps against 246.4 ps). Its worst hold paths at FF
+(+3.0 ps) run from one accumulator row to the next. Neither figure was set by the layout: the tile's
+hand-off ECO, which only swaps threshold-voltage flavours, stops at its own margins, and those were
+5 ps of setup and 3 ps of hold::
+
+    eco before: slow setup -7.9 ps, hold 18.5 ps, 0 slew and 0 capacitance violators
+    eco before: fast setup 200.6 ps, hold -0.2 ps, 0 slew and 0 capacitance violators
+    eco after (swaps only, wires unchanged): slow setup 7.4 ps, hold 19.5 ps, ...
+    eco after (swaps only, wires unchanged): fast setup 200.6 ps, hold 3.0 ps, ...
+
+Fix (commit 99ebb4a): the ECO swaps to the aims, 10 ps of setup and 5 ps of hold. On the same routed
+base it took 8 setup swaps (two rounds, 93 and then 29 endpoints under 10 ps) and 41 hold swaps::
+
+    eco after (swaps only, wires unchanged): slow setup 10.5 ps, hold 19.5 ps, 0 slew and 0 capacitance violators
+    eco after (swaps only, wires unchanged): fast setup 200.6 ps, hold 5.0 ps, 0 slew and 0 capacitance violators
+
+The ECO reads the tile's own extraction, which is sign-off's, so sign-off is expected to read the
+same; the release run below gives its figures.
+
+Liberty check at every port
+---------------------------
+
+Until 1.1, ``make handoff-liberty-check`` held only the top's views, at a typed list of ports that left
+out ``wgt_ready``, ``tdo``, ``scan_out`` and the TAP and scan inputs. The check
+(``scripts/liberty_check.tcl``) now takes its ports from the sign-off netlist and the view, whose pins
+must be exactly the netlist's ports (supply pins aside), and times every port in every sign-off mode of
+its level against the clock, case value or bound that the constraints give it there. A port without a
+figure in any mode passes only with a reason in every mode (a clock, a case value, an asynchronous
+bound without a port delay, a tie-cell driver); any other port fails. The tile's hand-off views are
+now written as the top's are (sign-off's derates, an early view per corner, clocked outputs measured
+at the port), one corner a session, into ``build/handoff_work/tile_views``, because the tile's results
+folder keeps the nominal views that the top's flow reads and that sign-off's ``rebuilt`` check
+compares with the committed ones. The top's flow and sign-off keep reading the nominal views, and flat
+timing stays the check of the paths through the tile boundary (the integration guide, "Tile views
+inside the block").
+
+On release 1.1's build (commit 46384ae), the nominal tile views read by hand against the routed tile
+in func missed it at 516 of 572 figures at SS, worst 26.0 ps (12.8 ps at FF), both on the earliest
+clock to output of ``scan_out[0]``. The hand-off views of the same build passed:
+
+=========  ======  =====  =======  ===============  ==================================================
+level      corner  ports  checked  without arcs     worst difference
+=========  ======  =====  =======  ===============  ==================================================
+bsa_tile   SS      146    143      3                -0.13 ps, ``unload_data[12]`` latest output, func
+bsa_tile   TT      146    143      3                -0.11 ps, ``unload_data[2]``, func
+bsa_tile   FF      146    143      3                -0.08 ps, ``unload_data[12]``, func
+baelo_bsa  SS      411    394      17               -0.03 ps, ``reg_rdata[9]``, func
+baelo_bsa  TT      411    394      17               +0.04 ps, ``scan_out[9]``, func
+baelo_bsa  FF      411    394      17               +0.04 ps, ``scan_out[9]``, func
+=========  ======  =====  =======  ===============  ==================================================
+
+The ports without arcs are the clocks (``clk`` at the tile; ``clk``, ``reg_clk`` and ``tck`` at the
+top), ``scan_en`` and ``test_mode`` at the tile and ``scan_en`` at the top (held by case analysis in
+every mode), ``rst_n`` and ``reg_rst_n`` (no port delay, bounded by ``set_max_delay`` in func and bist,
+held at 1 in shift and capture), ``trst_n`` (bounded in every mode) and ten ``reg_rdata`` bits that
+are constant, driven by tie cells. The register port's 75 ports are compared in func and bist only,
+because in shift and capture they are timed from ``clk`` through the clock mux while their view arcs
+are on ``reg_clk``.
+
+``make handoff-liberty-check-negative`` removes the arcs of ``wgt_ready`` from a copy of the top's
+fast view (``scripts/liberty_drop_arcs.py``) and the check fails::
+
+    handoff-liberty-check-negative: PASS ('wgt_ready out_max rise from clk has no path on the view side', as expected)
+
+The first full run of the new check failed once on the tile's SS shift session, because two sessions
+side by side wrote the same edited copy of a sequential library; the copies are now named per level,
+mode and corner. The figures above come from that run and from a rerun of the tile's SS corner; the
+release run below repeats them all in one run.
+
+Mode files at the typical corner
+--------------------------------
+
+``make mode-sdc`` now writes one file per level, mode and corner at the slow, typical and fast corners
+(21 files); at the typical corner the source is read as sign-off's TT session reads it (sign-off's
+``TT.spef``, the kit's typical cells, the SRAMs' single view and the tile's typical view). On release
+1.1's build every file read alone passed ``make mode-sdc-check``, and ``make mode-sdc-compare`` read
+every mode file equal to its source (0.000 ps apart) at all three corners, for example the tile's func
+mode at TT, setup 150.878 ps and hold 10.086 ps. The 14 slow and fast files came out byte-identical to
+1.1's hand-off set. A typical file read at the slow corner is refused
+(``mode-sdc-check-negative``, "is written for the typical corner and is read at slow").
