@@ -184,3 +184,65 @@ every mode file equal to its source (0.000 ps apart) at all three corners, for e
 mode at TT, setup 150.878 ps and hold 10.086 ps. The 14 slow and fast files came out byte-identical to
 1.1's hand-off set. A typical file read at the slow corner is refused
 (``mode-sdc-check-negative``, "is written for the typical corner and is read at slow").
+
+Release run
+-----------
+
+The release run is one ``make -k signoff`` from a clean clone of commit 405f33f in ``/work/rel12``
+(11 characters) with an empty build folder, started at 16:12. The second clone (next section) ran
+beside it from 16:50. Wall times, with both clones sharing the machine:
+
+===========================================  =======================================================
+step                                         end (time of day) and duration
+===========================================  =======================================================
+tile detailed route (8 threads)              17:16, 53.6 min
+top detailed route (10 threads)              17:27, 52.8 min
+tile ECO and views                           17:25
+tile sign-off                                17:51, SIGNOFF PASS, 28 checks
+top ECO                                      18:16
+top sign-off                                 18:56, SIGNOFF PASS, 31 checks
+own checks and final-netlist simulations     19:30
+===========================================  =======================================================
+
+The tile's databases of every stage are those of the three folders above, byte for byte. The top's
+flow, built in the fixed environment, gave another layout than 1.1's (1.1's top was built in the
+caller's environment), and the ECO's first reading shows it::
+
+    eco before: slow setup -40.1 ps, hold 5.6 ps, 6 slew and 0 capacitance violators      (1.2)
+    eco before: slow setup 28.7 ps, hold -5.3 ps, 7 slew and 0 capacitance violators      (1.1)
+    eco: repeater on net5225 (1 loads, a 81.0 ps wire on a path short of setup)
+    eco: repeater on net5224 (4 loads, a 85.1 ps wire on a path short of setup)
+    eco after delay cells, pass 1 (changed nets estimated): slow setup 7.3 ps, hold 17.2 ps, ...
+
+The ECO repairs setup to 5 ps, and sign-off read +5.06 ps (``act_valid`` into
+``u_loader.input_valid``), under the top's +10 ps aim; 1.1's top read +17.22 ps.
+
+==============================  ===================  ===================  ===================
+figure                          1.1 release          1.2 release          source
+==============================  ===================  ===================  ===================
+tile setup, SS                  +7.4 ps              +10.5 ps             sign-off
+tile hold, FF                   +3.0 ps              +5.0 ps              sign-off
+top setup, SS                   +17.22 ps            +5.06 ps             sign-off
+top hold, FF                    +9.67 ps             +5.20 ps             sign-off
+flat func setup / hold          +9.6 / +3.0 ps       +5.1 / +5.0 ps       own-flat-timing
+top cell area                   3682.1 um2           3668.0 um2           sign-off
+top power, typical              194.7 mW             194.6 mW             sign-off
+port skew, tile / top           13.1 / 28.2 ps       13.1 / 28.7 ps       sign-off
+clock-tree pins at TT, top      54.8 ps              60.2 ps (FAIL)       own-clock-slew
+port boundary, worst            5.6 um               5.8 um               own-boundary
+IR over both levels x1.25       2.52 / 2.15%         2.53 / 2.33%         own-ir-target
+SLVT share, top with tiles      17.9%                17.9%                own-cell-mix
+hold-buffer area, top / all     4.48 / 5.06%         4.19 / 5.03%         own-cell-mix
+==============================  ===================  ===================  ===================
+
+Every own check passed but one::
+
+    clock_slew: FAIL, 1 pins on 1 nets over 60 ps in the clock trees of baelo_bsa at the typical
+    corner, worst 60.2 ps: clknet_tap_u_sram_weight5_u_macro_clk_1
+    clock_slew: REPORT, baelo_bsa at the slow corner: worst 63.6 ps (u_sram_weight5.u_macro/clk), ...
+
+The net is the post-CTS tap branch of ``u_sram_weight5``'s clock pin. No repair was tried: a
+resize of its driver changes the top's routed database, and with it the sign-off, the hand-off and
+the second clone's comparison, which did not fit in this release. The miss stands in
+``signoff/pending``. The final-netlist simulations passed: no control output unknown after reset,
+BIST passes for all 13 SRAMs through the TAP, and all 4 tile and 16 top chains load and unload.
