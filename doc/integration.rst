@@ -15,11 +15,12 @@ instructions, chain definitions and the BIST sequence) is described in the
 Baelo-BSA test access guide. This guide gives what you need to place, power,
 clock, constrain, reset and test the block.
 
-Every figure below names the run that made it. The layout figures are those
-of release 1.0 (commit 7db4eb4) and of its rebuild, and the hand-off views and
-mode files are described as the current scripts write them, which were run
-on that rebuild. Release 1.1 has not been built yet. The misses that were
-open at the time of those runs are listed under `Open misses`_.
+Every figure below names the run that made it. The figures are those of
+release 1.2, the layout of commit 405f33f, and come from its release run, one
+clean ``make -k signoff`` followed by the hand-off, which is recorded in
+``closure_10_release_1_2``. A figure from an earlier run says so where it is
+given. The misses that are open in release 1.2 are listed under `Open
+misses`_.
 
 
 Outline and orientation
@@ -85,7 +86,7 @@ move in a rebuild.
 
 .. Written by openroad -python -no_init scripts/integration_tables.py from build/flow/results/asap7/baelo_bsa/eco/6_final.odb, build/signoff/baelo_bsa/report.json and build/signoff/bsa_tile/report.json.
 
-.. list-table:: Pin groups (routed database of closure_07_release)
+.. list-table:: Pin groups (routed database of closure_10_release_1_2)
    :header-rows: 1
    :widths: 16 34 9 7 34
 
@@ -98,17 +99,17 @@ move in a rebuild.
      - act_valid, act_ready, act_data[63:0]
      - south
      - M5
-     - x = 126.72 to 161.11
+     - x = 128.26 to 150.84
    * - Weight
      - wgt_valid, wgt_ready, wgt_data[127:0]
      - south
      - M5
-     - x = 192.48 to 225.62
+     - x = 192.48 to 219.67
    * - Result
      - res_valid, res_ready, res_data[95:0]
      - north
      - M5
-     - x = 163.20 to 296.86
+     - x = 139.01 to 290.33
    * - Core clock and reset
      - clk, rst_n
      - south
@@ -118,22 +119,22 @@ move in a rebuild.
      - reg_req, reg_write, reg_addr[7:0], reg_wdata[31:0], reg_ack, reg_rdata[31:0]
      - west
      - M4
-     - y = 55.39 to 83.06
+     - y = 14.30 to 22.10
    * - Register clock and reset
      - reg_clk, reg_rst_n
      - west
      - M4
-     - y = 69.41 to 69.72
+     - y = 19.49 to 19.61
    * - TAP
      - tck, trst_n, tms, tdi, tdo
      - west
      - M4
-     - y = 64.42 to 68.09
+     - y = 14.40 to 16.15
    * - Scan
      - scan_en, scan_in[15:0], scan_out[15:0]
      - east
      - M4
-     - y = 7.78 to 250.97
+     - y = 15.07 to 287.35
    * - Supply
      - VDD, VSS
      - over the die
@@ -142,30 +143,27 @@ move in a rebuild.
 
 .. pin table end
 
-The pin table and the figures in this paragraph are those of release 1.0.
-Every port that switches has a buffer. The cells on the port nets of the
-activation and weight interfaces lie within about 25 um of their pins, and
-those of the result interface within 61 um. The register port, the TAP and
-the scan ports, which run on 4 ns, 20 ns and 10 ns, have theirs up to 153 um
-from their pins (``scan_in``), so their port wires are long. The top's ECO
+Every port that switches has a buffer at its pin, and every constant output
+a tie cell. Every top port net is held to one cell within 20 um of its pin
+(specification, section Top), and ``make own-boundary`` checks that rule on
+the final database. On the release run of ``closure_10_release_1_2`` it reads
+0 of 411 ports over, worst 5.8 um (``wgt_data[53]``). In release 1.0 the
+register port, the TAP and the scan ports had their cells up to 153 um from
+their pins (``scan_in[9]`` at 153.2 um on the 1.0 rebuild). The top's ECO
 puts a repeater halfway along each output whose transition exceeds 288 ps,
-and every output port then drives at most 286.2 ps into 10 fF at the slow
-corner (``reg_rdata[13]``; ``scripts/port_slew.tcl`` on the release run). Keep
-the load on the register port's and the scan outputs near that 10 fF, or
-check their transition with your own load and wire. The block has no
-boundary-scan register and none of its ports is meant to be a chip pin.
+and every output port drives at most 71.7 ps into 10 fF at the slow corner
+(``reg_rdata[4]``, ``make own-port-slew`` on the release run). If you load an
+output with more than 10 fF, check its transition with your own load and
+wire. The block has no boundary-scan register and none of its ports is meant
+to be a chip pin.
 
-Release 1.1 is to hold every top port net to one cell within 20 um of its
-pin (specification, section Top), and ``make own-boundary`` checks that rule
-on the final database. On the 1.0 rebuild it read 81 of 411 ports over,
-worst ``scan_in[9]`` at 153.2 um.
+The tile has no such rule. On the tile's final database of the release run
+(``closure_10_release_1_2``), 10 of its 146 port nets reach a cell more than
+20 um from the pin, measured as Manhattan distance from the pin shape to the
+cell pin (the floorplan check with ``--only boundary``, which only reports
+at the tile):
 
-The tile has no such rule. On its final database of the 1.0 rebuild, 10 of
-its 146 port nets reach a cell more than 20 um from the pin, measured as
-Manhattan distance from the pin shape to the cell pin (the floorplan check's
-figure, reported only at the tile):
-
-.. list-table:: Tile pins farthest from their first cell (1.0 rebuild)
+.. list-table:: Tile pins farthest from their first cell (final database of closure_10_release_1_2)
    :header-rows: 1
    :widths: 40 20
 
@@ -220,9 +218,9 @@ budgeted by the chip on its own.
 
 .. Written by openroad -python -no_init scripts/integration_tables.py from build/flow/results/asap7/baelo_bsa/eco/6_final.odb, build/signoff/baelo_bsa/report.json and build/signoff/bsa_tile/report.json.
 
-The workload draws 194.0 mW in the block (mode func, typical corner), each tile counted at the 9.07 mW of its own run (sign-off runs of closure_07_release).
+The workload draws 194.6 mW in the block (mode func, typical corner), each tile counted at the 9.07 mW of its own run (sign-off runs of closure_10_release_1_2).
 
-.. list-table:: Static drop at the workload's power (sign-off runs of closure_07_release)
+.. list-table:: Static drop at the workload's power (sign-off runs of closure_10_release_1_2)
    :header-rows: 1
    :widths: 18 7 16 8 29 22
 
@@ -237,37 +235,37 @@ The workload draws 194.0 mW in the block (mode func, typical corner), each tile 
      - 0.204% (1.43 mV)
      - 0.3%
      - clkbuf_2_0_0_clk_regs
-     - closure_07_release
+     - closure_10_release_1_2
    * - bsa_tile
      - VSS
      - 0.198% (1.38 mV)
      - 0.3%
      - clkbuf_3_5__f_u_weights.bank_word[6].u_icg.gated_clk
-     - closure_07_release
+     - closure_10_release_1_2
    * - baelo_bsa
      - VDD
-     - 1.83% (12.80 mV)
+     - 1.82% (12.70 mV)
      - 2.1%
      - u_sram_bitmap.u_macro
-     - closure_07_release
+     - closure_10_release_1_2
    * - baelo_bsa
      - VSS
-     - 1.28% (8.97 mV)
+     - 1.67% (11.70 mV)
      - 2.1%
-     - clkbuf_5_2_0_clk_regs
-     - closure_07_release
+     - clkbuf_5_7_0_clk_regs
+     - closure_10_release_1_2
    * - both levels at 1.25 times the power
      - VDD
-     - 2.55%
+     - 2.53%
      - 3%
-     - 0.45% of the limit unused
-     - closure_07_release
+     - 0.47% of the limit unused
+     - closure_10_release_1_2
    * - both levels at 1.25 times the power
      - VSS
-     - 1.85%
+     - 2.33%
      - 3%
-     - 1.15% of the limit unused
-     - closure_07_release
+     - 0.67% of the limit unused
+     - closure_10_release_1_2
 
 .. drop table end
 
@@ -326,7 +324,7 @@ includes.
 
 .. Written by openroad -python -no_init scripts/integration_tables.py from build/flow/results/asap7/baelo_bsa/eco/6_final.odb, build/signoff/baelo_bsa/report.json and build/signoff/bsa_tile/report.json.
 
-.. list-table:: Insertion delay in ps (sign-off runs of closure_07_release)
+.. list-table:: Insertion delay in ps (sign-off runs of closure_10_release_1_2)
    :header-rows: 1
    :widths: 11 9 20 9 9 9 23
 
@@ -340,31 +338,31 @@ includes.
    * - baelo_bsa
      - clk
      - func, bist
-     - 462.9
-     - 366.1
-     - 311.8
-     - 34.0 (at most 47.2)
+     - 479.2
+     - 380.0
+     - 323.8
+     - 22.4 (at most 47.2)
    * - baelo_bsa
      - clk
      - shift, capture
-     - 463.1
-     - 366.0
-     - 311.7
-     - 39.6 (at most 500.0)
+     - 479.3
+     - 380.0
+     - 323.7
+     - 22.2 (at most 500.0)
    * - baelo_bsa
      - reg_clk
      - func, bist
-     - 182.3
-     - 136.3
-     - 110.1
-     - 32.0 (at most 200.0)
+     - 131.4
+     - 96.6
+     - 77.0
+     - 4.2 (at most 200.0)
    * - baelo_bsa
      - tck
      - func, bist, shift, capture
-     - 130.8
-     - 103.6
-     - 88.3
-     - 18.8 (at most 1000.0)
+     - 89.6
+     - 70.0
+     - 59.1
+     - 28.7 (at most 1000.0)
    * - bsa_tile
      - clk
      - func, shift, capture
@@ -396,13 +394,15 @@ inputs, which is about 50 ps at the fast corner. The SRAM inputs need about
 each, and the read paths gain the same time. Each SRAM clock, each lockup
 latch beside a tile's ``scan_in`` pin and the register domain's test clock
 hangs on its tap over a buffered branch with repeaters no more than 60 um
-apart. In ``closure_07_release`` every SRAM clock took a tap 116 to 161 ps
-ahead of the mean arrival at the registers that drive its inputs, before the
-delay of its own branch (flow log after the clock tree). ``u_sram_weight4``
-has the longest branch, 167 um with two repeaters.
+apart. In the release run of ``closure_10_release_1_2`` every SRAM clock took
+a tap 83.5 to 227.2 ps ahead of the mean arrival at the registers that drive
+its inputs, before the delay of its own branch (flow log after the clock tree,
+slow corner). ``u_sram_weight4`` has the longest branch, 241.5 um with five
+repeaters, and the two ``u_sram_low`` macros the shortest leads.
 
-The worst clock-pin slew is 41.5 ps in the top and 29.6 ps in the tile at the
-typical corner, against 60 ps (sign-off runs of ``closure_07_release``).
+The worst clock-pin slew is 32.8 ps in the top (``chain5_lockup0``) and
+29.6 ps in the tile at the typical corner, against 60 ps (sign-off runs of
+``closure_10_release_1_2``).
 
 
 Port budgets
@@ -473,11 +473,12 @@ Inside the block each reset pin's paths are bounded to one core period
 asynchronously and released through synchronizers. The register port and TAP
 crossings into the clk domain are bounded the same way.
 
-In the sign-off run of the release (``closure_07_release``) the output
-budgets are met with +10.8 ps at the slow corner (``res_valid``) and the
-input budgets with +2.01 ps (``act_data[32]`` into the loader), which is the
-worst setup path of the block. Output hold is met with +55.2 ps at the fast
-corner (``res_data[62]``).
+In the top's sign-off run of ``closure_10_release_1_2`` the output budgets
+are met with +149.9 ps at the slow corner (``scan_out[8]`` in func and bist)
+and the input budgets with +5.06 ps (``act_valid`` into the loader), which is
+the worst setup path of the block. Output hold is met with +40.5 ps at the
+fast corner (``act_ready``) and input hold with +5.20 ps (``scan_in[11]``),
+which is the worst hold path of the block.
 
 
 Resets and bring-up
@@ -609,7 +610,8 @@ example in a flat LVS or in flat timing.
      - Size, SHA-256, sign-off run and verdict of every file, and the commit
        that wrote the set
 
-The set holds 50 files, which ``MANIFEST.json`` lists. The three SPEF files
+The set of ``closure_10_release_1_2`` holds 50 files, which ``MANIFEST.json``
+lists. The three SPEF files
 contain the same extraction, because the kit has one set of extraction rules.
 
 Liberty views
@@ -663,7 +665,8 @@ The hand-off completes each view in the same session
   view takes the latest and the early view the earliest. These outputs get a
   pin capacitance of 0, so that the tables include the port wire's
   resistance. Another arc of such an output would be moved along the load
-  axis by the capacitance that the pin gave up, but the 1.0 netlist has none.
+  axis by the capacitance that the pin gave up, but neither level has one
+  (hand-off views of ``closure_10_release_1_2``).
 
 Tile views inside the block
 ---------------------------
@@ -681,12 +684,12 @@ This choice is kept for two reasons. The paths across the tile boundary are
 checked by flat timing (``make own-flat-timing``), which reads the netlists
 and extractions of both levels with the 5% derates on every cell and net, in
 all four modes at the slow and the fast corner. No abstract of the tile is
-more exact than that. In release 1.1's run (commit 46384ae, record
-``closure_09_release_1_1``) it passes with +9.6 ps of setup at the slow
-corner and +3.0 ps of hold at the fast corner, while the top's own sign-off,
-through the nominal views, reads +9.7 ps as its worst hold. Reading the hand-off views in the top would also change the top's
-inputs from synthesis on, so the 1.1 top would no longer be the design that
-was signed off.
+more exact than that. In the release run of ``closure_10_release_1_2`` it
+passes with +5.1 ps of setup at the slow corner and +5.0 ps of hold at the
+fast corner, while the top's own sign-off, through the nominal views, reads
++5.06 ps and +5.20 ps. Reading the hand-off views in the top would also
+change the top's inputs from synthesis on, so the 1.2 top would no longer be
+the design that was signed off.
 
 The nominal views leave out the derates' share of the setup and hold arcs and
 the earliest clock to output, and the top's sign-off figures on the boundary
@@ -696,7 +699,7 @@ release 1.1's build), the nominal views miss the routed tile at 516 of its 572
 figures by more than 5 ps at the slow corner. The largest miss is 26.0 ps at
 the slow corner and 12.8 ps at the fast corner, both on the earliest clock to
 output of ``scan_out[0]``, which the nominal view gives as later than the
-layout. The hand-off views stay within 0.13 ps.
+layout. The hand-off views of the same build stay within 0.13 ps.
 
 Power pins
 ----------
@@ -705,11 +708,11 @@ Power pins
 and M9 over the whole die, covering those pins. The hand-off therefore
 rewrites the abstract with ``scripts/handoff_lef.py``, which says so in a
 header line. The script makes every M8 and M9 strap of each supply net a pin
-shape of that net (62 M9 and 34 M8 straps per net in ``closure_07_release``) and
-leaves M8 and M9 out of the blockages. No signal is routed on M8 or M9, and
-the script stops if one is. It also checks that every source point of the bump array that
-sign-off uses (``signoff/baelo_bsa.bumps.toml``) lies on an M9 pin of its own
-net.
+shape of that net (62 M9 and 34 M8 straps per net on the final database of
+``closure_10_release_1_2``) and leaves M8 and M9 out of the blockages. No
+signal is routed on M8 or M9, and the script stops if one is. It also checks
+that every source point of the bump array that sign-off uses
+(``signoff/baelo_bsa.bumps.toml``) lies on an M9 pin of its own net.
 
 Writing the set
 ---------------
@@ -800,7 +803,9 @@ Each session uses one thread, so ``make -j2 handoff-liberty-check`` runs two
 side by side. The figures below come from that command on release 1.1's
 build (commit 46384ae), with the tile's hand-off views written by ``make
 handoff-tile-views`` on the same build. The difference is the view minus the
-routed level, at the worst figure of all ports and modes.
+routed level, at the worst figure of all ports and modes. The release run
+of ``closure_10_release_1_2`` repeats the check, and its figures are not yet
+in this guide.
 
 .. list-table:: Liberty views against the routed levels (release 1.1's build, commit 46384ae)
    :header-rows: 1
@@ -886,8 +891,8 @@ Every compared port is compared in every mode of its level, except the top's
 
 The tile's views hold setup and hold arcs on ``scan_en`` and ``test_mode``,
 because the flow leaves both free. No sign-off mode times them, so the check
-has no figure to hold those arcs to. The derates are worth up to
-47.4 ps of a figure at the top (``scan_out[8]``) and 20.8 ps at the
+has no figure to hold those arcs to. On release 1.1's build the derates are
+worth up to 47.4 ps of a figure at the top (``scan_out[8]``) and 20.8 ps at the
 tile (``unload_data[6]``), measured as the routed level with and without
 them, so a view without them would fail the check.
 
@@ -1054,21 +1059,21 @@ In scan the core reset synchronizers are bypassed, so only the ``rst_n`` and
 ``reg_rst_n`` ports reach the reset pins behind them, the tiles' ``rst_n``
 pins among them. The test procedure holds both ports high while it shifts and
 captures (section Mode sequence of the test access guide), and the top's
-shift and capture files hold them at 1 by case analysis. Read on the netlist
-and SPEF of the release run (``closure_07_release``), all seven files pass
-``mode-sdc-check`` at both corners, 14 reads in all (before that change,
-``check_setup`` reported the eight tiles' ``rst_n`` pins as unconstrained
-endpoints in the top's shift and capture files).
+shift and capture files hold them at 1 by case analysis. Without those case
+values, ``check_setup`` reports the eight tiles' ``rst_n`` pins as
+unconstrained endpoints in the top's shift and capture files.
 
 The files of release 1.0 named one reference register for both corners, and
 ``mode-sdc-compare`` found five of its 14 pairs of worst slacks farther than
 0.5 ps from their source at the slow corner, up to 3.39 ps (the tile's
-``scan_in[3]``) and 1.25 ps in the top's setup on ``act_data[32]``. With one
-file per corner, on the rebuild of the release (``closure_08_handoff_views``)
-all 14 files pass ``mode-sdc-check`` and ``mode-sdc-compare`` finds every
-pair equal to its source:
+``scan_in[3]``) and 1.25 ps in the top's setup on ``act_data[32]``. The set
+of release 1.2 has one file per mode and corner. In the release run of
+``closure_10_release_1_2`` all 21 files pass ``mode-sdc-check``, and
+``mode-sdc-compare`` finds every pair equal to its source at all three
+corners (``make mode-sdc-check mode-sdc-compare`` on the files that ``make
+handoff`` wrote):
 
-.. list-table:: Mode files against their source at the slow corner (ps)
+.. list-table:: Mode files against their source at the slow corner, closure_10_release_1_2 (ps)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -1076,31 +1081,26 @@ pair equal to its source:
      - Worst setup slack
      - Worst hold slack
    * - bsa_tile func
-     - 7.431
+     - 10.520
      - 19.537
    * - bsa_tile shift, capture
      - 6,610.400
      - 19.537
    * - baelo_bsa func, bist
-     - 2.012
-     - 15.114
+     - 5.059
+     - 8.119
    * - baelo_bsa shift, capture
-     - 684.471
-     - 14.848
+     - 661.496
+     - 8.817
 
 If your timer reads the slow corner's func file, the top's worst setup path
-(``act_data[32]`` into the loader) reads +2.01 ps, as in sign-off.
+(``act_valid`` into the loader) reads +5.06 ps, as in sign-off.
 
-The typical corner's files were added later and checked on the build of
-release 1.1 (commit 46384ae, ``closure_09_release_1_1``) with ``make mode-sdc
-mode-sdc-check mode-sdc-compare``. All 21 files pass ``mode-sdc-check``, and
-``mode-sdc-compare`` finds every pair equal to its source at all three
-corners. The slow and fast files written in that run are identical to those of
-the release's own hand-off set. At the typical corner the source is read as
-sign-off reads it there (``TT.spef``, the kit's TT views, the SRAMs' view and
-the tile's typical view):
+At the typical corner the source is read as sign-off reads it there
+(``TT.spef``, the kit's TT views, the SRAMs' view and the tile's typical
+view):
 
-.. list-table:: Mode files against their source at the typical corner, release 1.1 build (ps)
+.. list-table:: Mode files against their source at the typical corner, closure_10_release_1_2 (ps)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -1108,17 +1108,17 @@ the tile's typical view):
      - Worst setup slack
      - Worst hold slack
    * - bsa_tile func
-     - 150.878
-     - 10.086
+     - 150.829
+     - 13.725
    * - bsa_tile shift, capture
-     - 6,670.396
-     - 10.086
+     - 6,670.348
+     - 13.725
    * - baelo_bsa func, bist
-     - 101.478
-     - 18.076
+     - 91.729
+     - 7.005
    * - baelo_bsa shift, capture
-     - 723.797
-     - 17.962
+     - 737.422
+     - 7.646
 
 
 Estimates
@@ -1128,21 +1128,22 @@ Some figures rest on models that are not final, and they are estimates:
 
 * The SRAMs have only a typical Liberty view, which every corner uses with a
   10% derate. Every timing figure on a path into or out of an SRAM is an
-  estimate. This includes the BIST write data into ``u_sram_weight4``, the
-  worst SRAM path at +10.7 ps of setup at the slow corner (read with the
-  func mode file), and the SRAM clock leads.
+  estimate. This includes the BIST address into ``u_sram_weight6``
+  (``addr_in[3]`` from ``u_mbist.bist_hold``), the worst SRAM path at
+  +7.72 ps of setup at the slow corner in func and bist (top's sign-off run
+  of ``closure_10_release_1_2``), and the SRAM clock leads.
 * The SRAMs' power is only what their Liberty and the 5 mW per macro of the
-  specification state. The block's power (194.0 mW) and the static drop at the
+  specification state. The block's power (194.6 mW) and the static drop at the
   top and over both levels are therefore estimates.
 * The top's sign-off times each tile through its Liberty view, whose output
   arcs have no separate early value, and counts each tile's power from the
   tile's own run. Timing on paths across the tile boundary (broadcast, weight
   writes, unload, scan into the tiles) is an estimate at the top. Flat timing
   over both levels, which reads both netlists and their extractions, passes
-  on the release run: at the fast corner the worst hold is +14.4 ps on the
-  paths out of the tiles, +35.8 ps on those into them and +2.6 ps over all
-  paths, and at the slow corner the worst setup is +2.0 ps
-  (``closure_07_release``).
+  on the release run of ``closure_10_release_1_2``: at the fast corner the
+  worst hold is +15.7 ps on the paths out of the tiles, +20.9 ps on those
+  into them and +5.0 ps over all paths, and at the slow corner the worst
+  setup is +5.1 ps.
 * The hand-off Liberty views of the top model the block at the 10 fF or
   other load that you give each output, and the 5% derate as sign-off
   applies it. Their check arcs hold the block's derate from the extraction
@@ -1152,55 +1153,56 @@ Some figures rest on models that are not final, and they are estimates:
 Open misses
 ===========
 
-Both levels read SIGNOFF PASS in the release run, the fourth clean start of
-``closure_07_release`` (commit 7db4eb4): the tile with 28 checks passed, the
-top with 31, and no sign-off item is open. ``signoff run --release`` reads
-SIGNOFF PASS at both levels, and the project's own scripts pass, flat timing
-in four modes at both corners among them (setup +2.0 ps, hold +2.6 ps), and
-every output port drives at most 286.2 ps into 10 fF at the slow corner.
+Both levels read SIGNOFF PASS in the release run of
+``closure_10_release_1_2`` (commit 405f33f): the tile with 28 checks passed
+and the top with 31. The tile reads +10.5 ps of setup at the slow
+corner and +5.0 ps of hold at the fast corner, and the top +5.06 ps and
++5.20 ps. The project's own checks on the same run pass, apart from the
+clock-slew check of the top (see below). Among them are flat timing in four
+modes at both corners (setup +5.1 ps, hold +5.0 ps) and the transition at
+the output ports (at most 71.7 ps into 10 fF at the slow corner).
 
-What is open, and what you must allow for:
+What is open in release 1.2, and what you must allow for:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - State on the release run
-   * - Top setup margin
-     - +2.01 ps at the slow corner in func and bist, on the activation input
-       ``act_data[32]`` into ``u_loader.input_data[32]``: the 613 ps input
-       budget is met with that margin. Keep the activation network inside
-       its budget at every corner.
-   * - SRAM write data
-     - The BIST write data of ``u_sram_weight4`` read -23.0 ps in the
-       second start and +10.7 ps on the release run, after the ECO's
-       repeaters on two long wires. It rests on the SRAMs' typical-only
-       view (see `Estimates`_).
-   * - Mode files against their source
-     - The set handed off with the release has one file per mode, which
-       misses its source by up to 1.25 ps at the top and 3.39 ps at the
-       tile. A set written now has one file per mode and corner, and each
-       equals its source (section `Checks on the release run`_). There is
-       no file for the typical corner.
-   * - Liberty views
-     - The set handed off with release 1.0 has views of the top without
-       derate or early arc, which fail ``make handoff-liberty-check`` by up to
-       297 ps. A set written now has a late and an early view per corner at
-       both levels, and every port of both is within 0.13 ps of its routed
-       level in every mode or is listed with its reason (section `Liberty
-       check`_).
-   * - Register clock tree
-     - ``clknet_5_25_0_clk_regs`` runs about 200 um, with 70 ps of wire and
-       211 ps of slew at a leaf buffer's input at the fast corner. No
-       sign-off item holds buffer inputs; the ECO's hold steps cover the
-       skew that it causes. ``make own-clock-slew`` on the 1.0 rebuild reads
-       79 tree pins on 21 nets over 60 ps at the typical corner, worst
-       190.9 ps on that net (195.3 ps at the fast corner).
-   * - SRAM clock pins
-     - Held to their view's own transition limit, not to the 60 ps of the
-       register clock pins. ``make own-clock-slew`` reads up to 97.1 ps at
-       the typical corner (``u_sram_weight4``), 8 of 13 over 60 ps.
-   * - ECO estimates
-     - Nets that the top's ECO changed are timed in the ECO on placement
-       estimates; sign-off reads their extraction and passes.
+     - State in release 1.2
+   * - SRAM clock pin slew
+     - ``make own-clock-slew`` fails at the top at the typical corner on one
+       pin. ``u_sram_weight5.u_macro/clk`` reads 60.2 ps against 60 ps, at
+       the end of its 31 um branch (``clknet_tap_u_sram_weight5_u_macro_clk_1``).
+       Every other clock-tree pin of the top is within 60 ps (tree buffer
+       inputs 52.3 ps, register clock pins 32.8 ps), and the tile's within
+       50.7 ps. Sign-off holds the SRAM clock pins to the transition limit
+       of their view and passes.
+   * - Mutant survivors
+     - Three mutants survive the top's mutant run: an inverted clock at a
+       tile's clock gate (``rtl/bsa_icg.v``), ``u_weight_fetch0.weight_write``
+       stuck at 1, and ``u_mbist.hold_next`` stuck at 0 in the logic of
+       ``act_ready``. None of them changes an output of the block that the
+       specification fixes, but none was proved equivalent either (run
+       record ``bench_01_function``, section Survivors).
+   * - SRAM views
+     - The SRAMs have only a typical Liberty view, which every corner reads
+       with a 10% derate. Timing on every path into or out of an SRAM, the
+       block's power and the static drop rest on that view (section
+       `Estimates`_).
+   * - Tile views in the top
+     - The top's flow and sign-off read the tile's nominal views, which
+       leave out the derates' share of the check arcs and the earliest clock
+       to output. Paths across the tile boundary rest on flat timing over
+       both levels (section `Tile views inside the block`_).
+   * - Build environment
+     - Every flow stage runs in a private mount and process namespace
+       (``unshare``), in which the clone and its build folder appear at
+       fixed paths. A rebuild therefore needs root or unprivileged user
+       namespaces. Without the fixed paths the tile's layout can depend on
+       the clone folder.
+   * - GDS dates
+     - The GDS files carry their time of writing in the BGNLIB and BGNSTR
+       records, and the SPEF files in their ``*DATE`` line. Two builds of
+       one commit give files that differ in those records only, so compare
+       them by content and not by checksum.
