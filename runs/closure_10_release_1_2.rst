@@ -246,3 +246,26 @@ resize of its driver changes the top's routed database, and with it the sign-off
 the second clone's comparison, which did not fit in this release. The miss stands in
 ``signoff/pending``. The final-netlist simulations passed: no control output unknown after reset,
 BIST passes for all 13 SRAMs through the TAP, and all 4 tile and 16 top chains load and unload.
+
+Hand-off of the release run
+---------------------------
+
+On the release run's build, ``make handoff`` wrote the 50 files with their manifest (status "signed
+off", commit 405f33f), ``make mode-sdc-check`` read each of the 21 mode files alone and passed, and
+``make mode-sdc-compare`` passed 21 of 21 within 0.5 ps. ``make handoff-liberty-check`` passed at
+both levels and all three corners, every sign-off mode:
+
+=========  =======  =====  =======  ============  ==================================================
+level      corner   ports  checked  without arcs  worst difference
+=========  =======  =====  =======  ============  ==================================================
+bsa_tile   slow     146    143      3             -0.13 ps, ``unload_data[12]`` latest output, func
+bsa_tile   typical  146    143      3             -0.11 ps, ``unload_data[2]``, func
+bsa_tile   fast     146    143      3             -0.08 ps, ``unload_data[12]``, func
+baelo_bsa  slow     411    394      17            -0.03 ps, ``reg_rdata[14]``, func
+baelo_bsa  typical  411    394      17            +0.03 ps, ``res_valid``, func
+baelo_bsa  fast     411    394      17            -0.03 ps, ``reg_rdata[4]``, func
+=========  =======  =====  =======  ============  ==================================================
+
+``make release-checksums`` then wrote ``runs/release_checksums.txt`` from this build, ``make
+release-compare`` passed on it (20 outputs), and ``make release-compare-negative`` failed as it must
+("FAIL bsa_tile/6_final.v differs").
