@@ -269,3 +269,42 @@ baelo_bsa  fast     411    394      17            -0.03 ps, ``reg_rdata[4]``, fu
 ``make release-checksums`` then wrote ``runs/release_checksums.txt`` from this build, ``make
 release-compare`` passed on it (20 outputs), and ``make release-compare-negative`` failed as it must
 ("FAIL bsa_tile/6_final.v differs").
+
+Second clone
+------------
+
+A second clean clone of commit 405f33f in ``/work/second_clone_of_release_1_2_built_apart`` (42
+characters, against the release run's 11), with an empty build folder of its own, ran ``make
+release-layout`` from 16:50 to 19:52, beside the release run. Its top's clock tree step was held
+stopped (SIGSTOP) from 17:05 to 18:18, so that its detailed route would not run beside the release
+run's top route and ECO (19 to 21 GB each on the 47 GB machine); a stopped process resumes where it
+was. Then, against the list that the release run wrote::
+
+    make release-compare RELEASE_CHECKSUMS=.../runs/release_checksums.txt
+    release_checksums: PASS, 20 outputs equal to .../runs/release_checksums.txt
+
+Beyond the list, all 21 of the top's databases (every stage of the base variant and the ECO's
+``6_final.odb``) are equal byte for byte between the two clones, as are the tile's. The GDS files
+differ only in the dates of their BGNLIB and BGNSTR records (18:20:44 and 19:45:47 for the top).
+Every OpenROAD stage of the top logged ``Using 10 thread(s)`` (``TOP_CORES``) in both, and the tile's
+``Using 8 thread(s)``. The views' sessions log no thread count; they run at ``NUM_CORES`` of their
+make call (8 for the tile's nominal views, ``HANDOFF_THREADS`` = 2 for the hand-off views).
+
+CI
+--
+
+``.ci/run`` from a clean clone of commit 60d4fac with an empty HOME and four cores, beside the
+release builds, passed in 1110 s; its flow stages ran through the launcher.
+
+What stays open
+---------------
+
+* The top's clock-tree transition at TT, 60.2 ps on one SRAM tap net against the rule's 60 ps
+  (``signoff/pending``). No repair was tried.
+* The top's setup margin, +5.06 ps against the +10 ps aim, at its ECO's 5 ps setup margin.
+* The launcher needs a private mount namespace; ``FLOW_ENV=`` gives a folder-dependent layout.
+* GDS headers carry their write date; the checksums set them to zero.
+* ``mode-sdc-check`` and ``mode-sdc-compare`` do not depend on ``mode-sdc`` in make, so under ``-j``
+  they can read a file that is being written; ``make handoff`` writes the files first.
+* The figures of the derates' share in the integration guide and of the nominal tile views against
+  the routed tile were measured on 1.1's build and say so.
