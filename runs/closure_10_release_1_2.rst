@@ -202,7 +202,7 @@ tile sign-off                                17:51, SIGNOFF PASS, 28 checks
 top ECO                                      18:16
 top sign-off                                 18:56, SIGNOFF PASS, 31 checks
 own checks and final-netlist simulations     19:30
-``signoff run --release``, tile and top      19:35 and 20:21, SIGNOFF PASS at both levels (own ``--out``)
+``signoff run --release``, tile and top      19:17 and 20:20, SIGNOFF PASS at both levels (own ``--out``)
 ===========================================  =======================================================
 
 The tile's databases of every stage are those of the three folders above, byte for byte. The top's
