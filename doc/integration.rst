@@ -524,6 +524,8 @@ Bring each copy up as follows:
 #. Release the three resets. The specification sets no order between them,
    because each acts on its own domain, and a register request raised while the core
    or the register port is still in reset waits until both are out of it.
+   Hold tms high while trst_n rises, so that the TAP stays in
+   Test-Logic-Reset even if a tck edge comes close to the release.
 #. If you test the memories, run the BIST through the TAP now, before any
    weights are loaded, because the march test overwrites every SRAM.
 #. Write WGT_BASE and load the weights on the weight port while the engine is

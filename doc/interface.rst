@@ -340,14 +340,16 @@ the weight of output column t x COLS + c, as an INT8. With COLS below 8 the
 upper bytes are stored and not used. A full set for G groups is 32G beats from
 WGT_BASE = 0.
 
-The count restarts at a write of WGT_BASE, at CTRL.RUN and at a core reset,
-and it stays at 0 in BIST mode. It does not restart at the end of a run or at
-CLEAR. A second load without a new WGT_BASE write therefore rewrites the same
-words from WGT_BASE.
+The count restarts at a write of WGT_BASE, at an accepted CTRL.RUN and at a
+core reset, and it stays at 0 in BIST mode. It does not restart at the end of
+a run or at CLEAR, and a CTRL write with RUN and CLEAR, which starts no run,
+leaves it too. A second load without a new WGT_BASE write therefore rewrites
+the same words from WGT_BASE.
 
 wgt_ready is high only while the engine is idle (no run active), MODE is not
-BIST and the core is out of reset. Every beat accepted before CTRL.RUN is in
-the weight store before the run reads it.
+BIST and the core is out of reset. Every beat that the port accepts, including
+one accepted while wgt_ready is still high after CTRL.RUN, counts before the
+restart and is in the weight store before the run reads it.
 
 Result port
 -----------
@@ -488,7 +490,7 @@ ignored and flagged.
    * - 0x08
      - STATUS
      - RO, W1C on bits 2 and 3
-     - 0x2
+     - 0x2 (0x12 while MODE is BIST)
      - Bit 0 RUNNING, bit 1 IDLE, bit 2 DONE, bit 3 IGNORED, bit 4 BIST.
    * - 0x0C
      - GROUPS
@@ -519,7 +521,9 @@ of the run's last block is taken, by CLEAR, by a core reset and in BIST mode.
 IDLE is its inverse. DONE is set only when a run ends with its last result
 beat. BIST is set while MODE is BIST and the functional units are held.
 Writing 1 to DONE or IGNORED clears it, unless the event that sets it happens
-in the same cycle, in which case the flag stays set.
+in the same cycle, in which case the flag stays set. DONE and IGNORED stay set
+until you write 1 to them or reset the core. CTRL.RUN and BIST mode leave
+them.
 
 BLOCKS_DONE is cleared when a run starts, at a core reset and in BIST mode,
 and it keeps its value at CLEAR.
@@ -547,9 +551,10 @@ sets STATUS.IGNORED.
    * - ID, BLOCKS_DONE, any unmapped address
      - Always.
 
-The following writes are carried out at any time and never flagged: CLEAR
-(it has no effect while idle), a write to STATUS, and a CTRL write with RUN
-and CLEAR both set, in which CLEAR wins and no run starts. Reads are served at
+A write to STATUS and a CLEAR are carried out at any time and never flagged,
+and CLEAR has no effect while idle. The same holds for a CTRL write with RUN
+and CLEAR both set, in which CLEAR wins and no run starts, and for a CTRL
+write with neither RUN nor CLEAR set, which has no effect. Reads are served at
 any time.
 
 
@@ -688,8 +693,9 @@ follows.
      - They do not meet. wgt_ready is high only while the engine is idle, and
        the run's first fetch starts after all accepted beats are written.
    * - WGT_BASE write while weight beats arrive
-     - The address of a beat accepted within a few cycles of the write is not
-       defined. Write WGT_BASE while wgt_valid is low.
+     - A beat accepted after reg_ack of the write has risen is placed from the
+       new base. The address of a beat accepted while the write is in progress
+       is not defined, so write WGT_BASE while wgt_valid is low.
    * - GROUPS, BLOCKS, WGT_BASE or CTRL.RUN written during a run
      - Ignored and flagged in STATUS.IGNORED. The run goes on unchanged.
    * - CTRL.CLEAR during a run
@@ -707,8 +713,10 @@ follows.
        merge unit then stops shifting the tiles, so the unload of that block
        does not finish, and the issue unit stops before the last group of the
        next block. The loader goes on filling free slots, and act_ready falls
-       once none is free. No beat is lost, and the flow resumes when res_ready
-       rises.
+       once none is free. With res_ready low from the start of a run, the
+       loader takes five blocks in all, the block whose unload waits and one
+       in each slot, and act_ready then stays low. No beat is lost, and the
+       flow resumes when res_ready rises.
    * - Unload of one block and capture of the next in a tile
      - They do not meet. The issue unit holds the next block's last group until
        the unload is done.
@@ -751,8 +759,9 @@ least four cycles of rst_n and reg_rst_n.
        status is cleared. After release, act_ready stays low until CTRL.RUN,
        res_valid stays low, and wgt_ready rises by the fourth rising edge of
        clk after rst_n rises.
-     - reg_ack does not rise until the core is out of reset. The TAP and MODE
-       are not affected.
+     - reg_ack does not rise until the core is out of reset. It falls once
+       reg_req is low, also while the core is in reset. The TAP and MODE are
+       not affected.
    * - reg_rst_n
      - reg_ack is low from the first reg_clk edge after reg_rst_n falls. An
        access in flight is abandoned, and whether its write took effect is

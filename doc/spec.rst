@@ -115,19 +115,22 @@ GROUPS, BLOCKS and WGT_BASE while a run is active are ignored and flagged in
 STATUS, so a run cannot see a change of its own parameters.
 
 The weight port addresses its beats by a count that restarts at a write of
-WGT_BASE, at CTRL.RUN and at a core reset. Each beat writes one word into the
-weight SRAMs of a tile pair, and four consecutive beats write the same word
-address, WGT_BASE plus the count divided by four, in all eight. A second
-load without a new WGT_BASE therefore rewrites the same words. The port is
-ready only while the engine is idle, out of reset and not in BIST, so it does
-not meet the fetch units on a weight SRAM.
+WGT_BASE, at an accepted CTRL.RUN and at a core reset. Each beat writes one
+word into the weight SRAMs of a tile pair, and four consecutive beats write
+the same word address, WGT_BASE plus the count divided by four, in all eight.
+A second load without a new WGT_BASE therefore rewrites the same words. The
+port is ready only while the engine is idle, out of reset and not in BIST, so
+it does not meet the fetch units on a weight SRAM.
 
 A group issues one low slice per row and one high slice for each row whose
-high slice is nonzero, so it takes 8 to 16 cycles. In steady state a block
-takes 8G + H cycles, where H is the number of nonzero high slices in the block
-(256 to 512 cycles at K = 256). The unload of one block takes 16 x COLS
-cycles and overlaps the next block, so when a block is shorter than that (at
-small G), the result port sets the pace at one block per 16 x COLS cycles.
+high slice is nonzero, so it takes 8 to 16 cycles. In steady state, with
+act_valid and res_ready held high, a block takes 8G + H cycles, where H is the
+number of nonzero high slices in the block (256 to 512 cycles at K = 256), or
+16 x COLS + 15 + L cycles if that is longer, where L (8 to 16) is the number
+of slices in its last group. The second figure sets the pace at small G. The
+unload of a block takes 16 x COLS cycles and overlaps the next block, but the
+issue unit holds the next block's last group until that unload is done. At
+COLS 8 such a block takes 151 to 159 cycles.
 
 CTRL.CLEAR ends a run at once. The loader drops its slots, filled or still
 filling, the issue unit and the fetch units stop, and the merge unit drops

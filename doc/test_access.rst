@@ -174,8 +174,10 @@ Reset
 trst_n is asynchronous and active low. It puts the controller into
 Test-Logic-Reset without tck, selects IDCODE and sets MODE to functional, and
 the controller follows tms from the first rising edge of tck after trst_n
-rises. Five rising edges of tck with tms high reach Test-Logic-Reset from any
-state and have the same effect. Leaving BIST mode this way stops a running
+rises. Hold tms high while trst_n rises. In Test-Logic-Reset with tms high
+every TAP flop keeps its reset value, so a tck edge close to the release does
+no harm. Five rising edges of tck with tms high reach Test-Logic-Reset from
+any state and have the same effect. Leaving BIST mode this way stops a running
 test and returns the SRAMs to the functional units. Leaving scan mode this
 way ends scan, and you must then reset the core with rst_n. The TAP does not
 use rst_n or reg_rst_n, and a core reset clears the BIST status but not MODE.
@@ -200,7 +202,7 @@ more than its length).
    * - 1
      - Hold rst_n, reg_rst_n and trst_n low for at least 60 ns with clk,
        reg_clk and tck running. Release trst_n and reg_rst_n, and rst_n
-       10 ns later.
+       10 ns later. Hold tms high while trst_n rises.
      -
      -
    * - 2
@@ -257,8 +259,8 @@ four tck.
      - clk
      - Runs
    * - Whole sequence, step 2 to step 9
-     - 269
-     - 5,717
+     - 270
+     - 5,720
      - RTL, final
    * - START to DONE in the sequencer
      -

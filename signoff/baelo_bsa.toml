@@ -181,7 +181,7 @@ reason = "asserted asynchronously and released through bsa_reset_sync"
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 requires trst_n to clear the TAP without tck, and tck is stopped around its release"
+reason = "IEEE 1149.1 requires trst_n to clear the TAP without tck, and tms is held high while it rises, so every TAP flop's next value in Test-Logic-Reset equals its reset value"
 
 [power]
 workload = "test=workload"
