@@ -260,7 +260,7 @@ four tck.
      - Runs
    * - Whole sequence, step 2 to step 9
      - 270
-     - 5,720
+     - 5,719
      - RTL, final
    * - START to DONE in the sequencer
      -
