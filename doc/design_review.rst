@@ -82,9 +82,10 @@ The tile's write-window assertions are active in every run.
        the reset drops it. The weight port fails the same way.
      - serious
      - Gate the ready and valid outputs with the asynchronously asserted
-       synchronized reset.
+       synchronized reset. The core reset does not clear the weight port's
+       SRAM writes, so a beat taken at the edge before it is still written.
      - test=resets (each reset alone in mid-traffic, access in the first
-       cycle after it)
+       cycle after it, weight beats at the two edges before rst_n)
    * - DR7
      - Stitching by placement puts an unrelated flop after the first stage of
        the request synchronizer, and the crossing check fails in every mode.

@@ -106,14 +106,11 @@ module bsa_wgt_fetch #(
   end
 
   // Weight port writes win over a fetch read; they only come while the engine is idle
+  // The reset stops reads but not writes, because the port still passes on the beats that it took before the
+  // reset.
   always @(posedge clk) begin
-    if (!rst_n) begin
-      sram_enable <= 1'b0;
-      sram_write <= 1'b0;
-    end else begin
-      sram_enable <= fetch_read | load_write;
-      sram_write <= load_write;
-    end
+    sram_enable <= (fetch_read & rst_n) | load_write;
+    sram_write <= load_write;
   end
 
   always @(posedge clk) begin

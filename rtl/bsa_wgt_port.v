@@ -57,10 +57,10 @@ module bsa_wgt_port (
   end
 
   // SRAM write stage
+  // Leave store_write without a reset, so that a beat taken at the edge before a core reset is still written.
+  // beat_valid is reset and clears it one edge later.
   always @(posedge clk) begin
-    if (!rst_n)
-      store_write <= 8'd0;
-    else if (beat_valid)
+    if (beat_valid)
       store_write <= {{2{pair == 2'd3}}, {2{pair == 2'd2}}, {2{pair == 2'd1}}, {2{pair == 2'd0}}};
     else
       store_write <= 8'd0;

@@ -1671,6 +1671,32 @@ module bsa_tb;
     tap_expect_idcode("IDCODE from the first tck edge after trst_n");
     call_service(SERVICE_FINISH, first);
     progress("trst_n: run unaffected, TAP back in IDCODE from the first edge");
+
+    // rst_n right after two weight beats, then a run without a reload
+    step_name = "rst_n after two weight beats";
+    queue_load(64, load);
+    while (wgt_queue.size() > 128) begin
+      @(posedge clk);
+    end
+    pick_weight_cycle(100);
+    taken = wgt_taken;
+    @(posedge clk);
+    #(0.3);
+    if (!(wgt_valid && wgt_ready)) begin
+      give_up("no second weight beat offered with wgt_ready high");
+    end
+    @(posedge clk);
+    #(0.3);
+    rst_n = 1'b0;
+    wgt_flush = 1'b1;
+    wait_cycles(5);
+    #(0.44);
+    rst_n = 1'b1;
+    expect_equal(wgt_taken - taken, 2, "weight beats taken at the two edges before rst_n");
+    first = commands.size();
+    add_run(32, 1, 50);
+    call_service(SERVICE_PLAY, first);
+    progress("rst_n one edge after two weight beats: both beats in the store, run correct");
   endtask
 
   task automatic test_tap();
