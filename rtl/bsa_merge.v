@@ -9,6 +9,7 @@ module bsa_merge #(
   input  wire         rst_n,
   input  wire         clear,
   input  wire         run_start,
+  input  wire         running,
   input  wire [15:0]  blocks,
   input  wire         unload_start,
   output reg          unload_done,
@@ -19,7 +20,7 @@ module bsa_merge #(
   input  wire         res_ready,
   output reg  [95:0]  res_data,
   output reg  [15:0]  blocks_done,
-  output reg          run_end
+  output wire         run_end
 );
 
   localparam ENTRIES = 8 * COLS;
@@ -47,6 +48,7 @@ module bsa_merge #(
   reg          skid_last;
   reg  [95:0]  skid_data;
   reg          last_taken;
+  reg          last_block;
 
   wire [2:0]   in_flight;
   wire         space;
@@ -60,6 +62,7 @@ module bsa_merge #(
   wire         pop;
   wire         take;
   wire         load_output;
+  wire         block_end;
 
   // Shift commands
   // Credits count FIFO entries plus commands still in the pipeline, so that
@@ -206,6 +209,8 @@ module bsa_merge #(
 
   // Block and run count
   // Count a block in the cycle after its last beat is taken, so that res_ready meets only a flop.
+  // The count, the run end and DONE take effect together at that edge, and only while the run is on,
+  // so that a CLEAR or BIST entry comes either before all three or after them.
   always @(posedge clk) begin
     if (!rst_n)
       last_taken <= 1'b0;
@@ -213,19 +218,21 @@ module bsa_merge #(
       last_taken <= take & res_last;
   end
 
+  assign block_end = last_taken & running;
+
   always @(posedge clk) begin
     if (!rst_n | run_start)
       blocks_done <= 16'd0;
-    else if (last_taken)
+    else if (block_end)
       blocks_done <= blocks_done + 16'd1;
   end
 
+  // Compare one cycle ahead, because the count holds for a whole block between changes
   always @(posedge clk) begin
-    if (!rst_n)
-      run_end <= 1'b0;
-    else
-      run_end <= last_taken & (blocks_done + 16'd1 == blocks);
+    last_block <= blocks_done + 16'd1 == blocks;
   end
+
+  assign run_end = block_end & last_block;
 
 `ifndef SYNTHESIS
   // Check that a block is never started over one still shifting

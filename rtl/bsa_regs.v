@@ -4,6 +4,7 @@ module bsa_regs (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        bist_hold,
+  input  wire        hold_next,
   input  wire        access_valid,
   input  wire        access_write,
   input  wire [7:0]  access_addr,
@@ -96,8 +97,9 @@ module bsa_regs (
   end
 
   // Run state
-  // BIST clears the run and a pending start, but leaves the configuration alone.
-  assign run_reset = ~rst_n | bist_hold;
+  // BIST clears the run and a pending start, but leaves the configuration alone. The run ends at the
+  // edge at which the hold rises, so that RUNNING and BIST never read high together.
+  assign run_reset = ~rst_n | hold_next;
 
   always @(posedge clk) begin
     if (run_reset)
@@ -132,7 +134,7 @@ module bsa_regs (
       done_flag <= 1'b0;
       ignored_flag <= 1'b0;
     end else begin
-      if (run_end & running)
+      if (run_end)
         done_flag <= 1'b1;
       else if (write_status & access_wdata[2])
         done_flag <= 1'b0;

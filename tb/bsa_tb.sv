@@ -1255,9 +1255,55 @@ module bsa_tb;
     act_gap_percent = 0;
   endtask
 
+  // Clock phase
+  real clk_rise_time = 0.0;
+
+  initial begin : clk_phase
+    forever begin
+      @(posedge clk);
+      clk_rise_time = $realtime;
+    end
+  end
+
+  // Wait for a reg_clk edge at a fixed time after a clk edge, so that a sequence started there repeats exactly.
+  task automatic wait_clock_phase();
+    do begin
+      @(posedge reg_clk);
+      #0.01;
+    end while ($realtime - clk_rise_time < 0.30 || $realtime - clk_rise_time > 0.36);
+  endtask
+
+  // Start a run that waits for its activations, then write MODE = BIST and read a register.
+  // The scan updates MODE 130 ns after it starts, so the update comes mode_delay after the read starts.
+  task automatic read_at_bist_entry(logic [7:0] addr, real mode_delay, output logic [31:0] value);
+    logic [63:0] unused;
+    run_start_beats = 8 * 32 * 2;
+    register_write_raw(ADDR_CTRL, 32'h1);
+    wait_clock_phase();
+    fork
+      begin
+        #(mode_delay + 20.0);
+        tap_shift_dr(2, 64'h1, unused);
+      end
+      begin
+        #(150.0);
+        register_read(addr, value);
+      end
+    join
+    wait_cycles(10);
+    act_allowed = 0;
+    tap_shift_dr(2, 64'h0, unused);
+    wait_cycles(30);
+  endtask
+
   task automatic test_registers();
     int first;
     int taken;
+    int reads_running;
+    int reads_held;
+    real mode_delay;
+    logic [31:0] status;
+    logic [31:0] control;
     // read the reset values
     step_name = "reset values";
     register_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
@@ -1371,11 +1417,132 @@ module bsa_tb;
     offer_activations(first, 32, 32);
     call_service(SERVICE_FINISH, first);
     register_expect(ADDR_STATUS, 32'h2, 32'h1B, "STATUS after the run");
+
+    // read STATUS and CTRL as the BIST hold reaches a run
+    step_name = "reads at BIST entry";
+    register_write(ADDR_GROUPS, 32);
+    register_write(ADDR_BLOCKS, 2);
+    tap_instruction(IR_MODE);
+    reads_running = 0;
+    reads_held = 0;
+    for (int point = 0; point < 21; point++) begin
+      mode_delay = 6.0 + 0.4 * point;
+      read_at_bist_entry(ADDR_STATUS, mode_delay, status);
+      read_at_bist_entry(ADDR_CTRL, mode_delay, control);
+      checks++;
+      if (status[4:0] == 5'h01) begin
+        reads_running++;
+      end else if (status[4:0] == 5'h12) begin
+        reads_held++;
+      end else begin
+        fail($sformatf("STATUS reads 0x%08h with MODE = BIST written %0.2f ns after the read, expected 0x01 or 0x12", status,
+                       mode_delay));
+      end
+      checks++;
+      if (control[0] != status[0]) begin
+        fail($sformatf("CTRL reads 0x%08h where STATUS reads 0x%08h, MODE = BIST written %0.2f ns after the read", control,
+                       status, mode_delay));
+      end
+    end
+    checks++;
+    if (reads_running == 0 || reads_held == 0) begin
+      fail($sformatf("the reads missed the BIST hold: %0d before it, %0d after it", reads_running, reads_held));
+    end
+    progress($sformatf("STATUS and CTRL read across BIST entry: %0d before the hold, %0d after it", reads_running,
+                       reads_held));
   endtask
 
   task automatic test_runs();
     play_file("tests/cases/back_to_back.txt");
     play_file("tests/cases/clear.txt");
+    clear_at_run_end();
+  endtask
+
+  // Sweep CTRL.CLEAR across the take of a run's last result beat.
+  task automatic clear_at_run_end();
+    logic [31:0] status;
+    logic [31:0] count;
+    int first;
+    int taken;
+    int ended;
+    int cleared;
+    longint take_cycle;
+    longint idle_cycle;
+    first = commands.size();
+    add_load(8, 0);
+    call_service(SERVICE_PLAY, first);
+    step_name = "CLEAR at the last result beat";
+    ended = 0;
+    cleared = 0;
+    for (int delay = 8; delay < 24; delay++) begin
+      first = commands.size();
+      add_run(1, 2, 50);
+      taken = res_taken;
+      call_service(SERVICE_LAUNCH, first);
+
+      // hold the last beat of block 1 on the port
+      while (res_taken < taken + 2 * BEATS_PER_BLOCK - 1) begin
+        @(posedge clk);
+      end
+      res_hold = 1'b1;
+      while (!res_valid) begin
+        @(posedge clk);
+      end
+
+      // raise res_ready a swept number of cycles into the CLEAR write, and note when the beat goes and the engine idles
+      weights_locked = 1'b0;
+      take_cycle = -1;
+      idle_cycle = -1;
+      wait_clock_phase();
+      fork
+        register_write_raw(ADDR_CTRL, 32'h2);
+        begin
+          wait_cycles(delay);
+          res_hold = 1'b0;
+        end
+        begin
+          while (take_cycle < 0 || idle_cycle < 0) begin
+            @(posedge clk);
+            #(clk_period * 0.5);
+            if (res_valid && res_ready && take_cycle < 0) begin
+              take_cycle = cycle;
+            end
+            if (wgt_ready && idle_cycle < 0) begin
+              idle_cycle = cycle;
+            end
+          end
+        end
+      join
+      engine_running = 1'b0;
+      wait_results_taken(400);
+      wait_cycles(4);
+
+      // check that the count and DONE agree on one order
+      register_read(ADDR_STATUS, status);
+      register_read(ADDR_BLOCKS_DONE, count);
+      checks++;
+      if (status[4:0] == 5'h06 && count[15:0] == 2) begin
+        ended++;
+      end else if (status[4:0] == 5'h02 && count[15:0] == 1) begin
+        cleared++;
+      end else begin
+        fail($sformatf("res_ready raised %0d cycles into the CLEAR write: STATUS 0x%08h with BLOCKS_DONE %0d, expected %s",
+                       delay, status, count[15:0], "0x6 with 2 or 0x2 with 1"));
+      end
+
+      // The beat is taken at the edge after take_cycle. If wgt_ready was already high there, the CLEAR came first.
+      checks++;
+      if (idle_cycle <= take_cycle + 1 && status[STATUS_DONE]) begin
+        fail($sformatf("res_ready raised %0d cycles into the CLEAR write: the last beat, taken after the CLEAR, set DONE",
+                       delay));
+      end
+      register_write(ADDR_STATUS, 32'h4);
+    end
+    checks++;
+    if (ended == 0 || cleared == 0) begin
+      fail($sformatf("the sweep missed the CLEAR: %0d runs ended first, %0d cleared first", ended, cleared));
+    end
+    progress($sformatf("CLEAR swept across the last result beat: %0d runs ended first, %0d cleared first", ended, cleared));
   endtask
 
   task automatic pick_busy_cycle(bit want_result, int limit);
