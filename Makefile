@@ -251,9 +251,9 @@ define ci_signoff
 	@echo "$@: PASS"
 endef
 
-.PHONY: ci ci-clean ci-model ci-bench ci-bench-tile ci-bench-top ci-flow ci-guard ci-guard-negative
+.PHONY: ci ci-clean ci-model unit-mbist ci-bench ci-bench-tile ci-bench-top ci-flow ci-guard ci-guard-negative
 .PHONY: ci-top-synth ci-early ci-early-tile ci-early-top ci-floorplan ci-floorplan-negative
-ci: ci-model ci-bench ci-flow ci-guard ci-guard-negative ci-top-synth ci-early ci-floorplan ci-floorplan-negative
+ci: ci-model unit-mbist ci-bench ci-flow ci-guard ci-guard-negative ci-top-synth ci-early ci-floorplan ci-floorplan-negative
 	@echo "ci: PASS"
 
 ci-clean:
@@ -264,6 +264,19 @@ ci-model:
 	@echo "ci-model: model self-test"
 	python3 model/bsa_model.py --selftest
 	@echo "ci-model: PASS"
+
+# BIST sequencer across TAP resets whose mode and toggle changes reach clk apart (Icarus)
+UNIT_HOME = build/unit
+
+unit-mbist:
+	@echo "unit-mbist: bsa_mbist with tests/unit/mbist_toggle_tb.sv"
+	@mkdir -p $(UNIT_HOME)
+	iverilog -g2012 -o $(UNIT_HOME)/mbist_toggle.vvp -I rtl -s mbist_toggle_tb rtl/bsa_sync.v rtl/bsa_mbist.v \
+		tests/unit/mbist_toggle_tb.sv
+	vvp -n $(UNIT_HOME)/mbist_toggle.vvp | tee $(UNIT_HOME)/mbist_toggle.log
+	@grep -q '^UNIT PASS' $(UNIT_HOME)/mbist_toggle.log && ! grep -q '^UNIT FAIL' $(UNIT_HOME)/mbist_toggle.log \
+		|| { echo "unit-mbist: FAIL, see $(UNIT_HOME)/mbist_toggle.log"; exit 1; }
+	@echo "unit-mbist: PASS"
 
 # Testbench on both levels
 ci-bench: ci-bench-tile ci-bench-top

@@ -33,6 +33,7 @@ module bsa_mbist (
   wire       abort_synced;
   reg        start_previous;
   reg        abort_previous;
+  reg        start_pending;
   reg        running;
   reg  [2:0] element;
   reg  [7:0] address;
@@ -63,10 +64,17 @@ module bsa_mbist (
   wire start_request = start_synced ^ start_previous;
   wire abort_request = abort_synced ^ abort_previous;
 
+  // Take a START one edge after its toggle changes and only if the mode is still high.
+  // trst_n clears the mode and the toggles at once, and their synchronizers may resolve
+  // one edge apart, so a toggle that a TAP reset clears then meets the mode low.
+  always @(posedge clk) begin
+    start_pending <= start_request;
+  end
+
   // Stop on ABORT or on leaving BIST mode. The hold then falls at the same edge as
   // the test bus enable, so no collar is handed back in the middle of an access.
   wire stop = abort_request | ~mode_synced;
-  wire start = start_request & mode_synced & ~stop;
+  wire start = start_pending & mode_synced & ~stop;
 
   assign hold_next = rst_n & mode_synced;
 

@@ -97,10 +97,12 @@ module bsa_tap (
       instruction_shift <= {tdi, instruction_shift[3:1]};
   end
 
+  // Load IDCODE and clear MODE at the edge that enters Test-Logic-Reset rather than
+  // one edge later, so that five edges with tms high leave both reset.
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n)
       instruction <= IDCODE;
-    else if (state == TEST_LOGIC_RESET)
+    else if (next_state == TEST_LOGIC_RESET)
       instruction <= IDCODE;
     else if (state == UPDATE_IR)
       instruction <= instruction_shift;
@@ -164,7 +166,7 @@ module bsa_tap (
       mode <= 2'b00;
       bist_mode <= 1'b0;
       test_mode <= 1'b0;
-    end else if (state == TEST_LOGIC_RESET) begin
+    end else if (next_state == TEST_LOGIC_RESET) begin
       mode <= 2'b00;
       bist_mode <= 1'b0;
       test_mode <= 1'b0;

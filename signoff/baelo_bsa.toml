@@ -152,7 +152,7 @@ reason = "the command is held while the request is high, and the read data while
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.bist_start_toggle", "u_tap.bist_abort_toggle"]
-reason = "BIST start and abort toggles from the TAP, each through a two-flop synchronizer"
+reason = "BIST start and abort toggles from the TAP, each through a two-flop synchronizer. Only trst_n changes them together with the BIST mode. u_mbist takes a start one clk edge after its toggle changes and only while the mode is still high, so the mode and the start toggle may resolve one edge apart without starting a test. An abort only stops a test, which keeps a finished status."
 
 [[crossing]]
 scheme = "static"

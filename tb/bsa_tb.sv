@@ -1673,11 +1673,59 @@ module bsa_tb;
     progress("trst_n: run unaffected, TAP back in IDCODE from the first edge");
   endtask
 
+  // Take the TAP from Run-Test/Idle into a scan
+  task automatic tap_enter_scan(int which, output string name);
+    case (which)
+      0: begin
+        name = "Shift-DR with IDCODE";
+        tap_instruction(IR_IDCODE);
+        tap_move(1'b1);
+        tap_move(1'b0);
+        tap_move(1'b0);
+      end
+      1: begin
+        name = "Capture-DR with BYPASS";
+        tap_instruction(IR_BYPASS);
+        tap_move(1'b1);
+        tap_move(1'b0);
+      end
+      2: begin
+        name = "Pause-DR with MODE";
+        tap_move(1'b1);
+        tap_move(1'b0);
+        tap_move(1'b1);
+        tap_move(1'b0);
+      end
+      3: begin
+        name = "Capture-IR";
+        tap_move(1'b1);
+        tap_move(1'b1);
+        tap_move(1'b0);
+      end
+      4: begin
+        name = "Shift-IR";
+        tap_move(1'b1);
+        tap_move(1'b1);
+        tap_move(1'b0);
+        tap_move(1'b0);
+      end
+      default: begin
+        name = "Pause-IR";
+        tap_move(1'b1);
+        tap_move(1'b1);
+        tap_move(1'b0);
+        tap_move(1'b1);
+        tap_move(1'b0);
+      end
+    endcase
+  endtask
+
   task automatic test_tap();
     logic [63:0] value;
     logic [3:0] captured;
     bit unused;
     int first;
+    string scan_name;
 
     // TMS from the first tck edge after trst_n
     step_name = "first edge after trst_n";
@@ -1756,6 +1804,33 @@ module bsa_tb;
     wait_cycles(30);
     status_expect(STATUS_BIST, 1'b0, "BIST after trst_n");
     progress("MODE checked, trst_n returns it to functional");
+
+    // leave BIST mode from inside each scan by five tms edges, tck stopped low after the fifth
+    step_name = "weights for the runs after five tms edges";
+    first = commands.size();
+    add_load(8, 0);
+    call_service(SERVICE_PLAY, first);
+    for (int which = 0; which < 6; which++) begin
+      step_name = "MODE = BIST before five tms edges";
+      set_mode(2'b01);
+      wait_cycles(30);
+      ports_blocked = 1'b1;
+      tap_enter_scan(which, scan_name);
+      step_name = $sformatf("five tms edges from %s", scan_name);
+      repeat (4) tap_move(1'b1);
+      ports_blocked = 1'b0;
+      tap_move(1'b1);
+      tap_park();
+      wait_cycles(30);
+      expect_equal(wgt_ready, 1, "wgt_ready with tck stopped after the fifth edge");
+      register_expect(ADDR_STATUS, 32'h02, 32'h1F, "STATUS with tck stopped after the fifth edge");
+      first = commands.size();
+      add_run(1, 1, 50);
+      call_service(SERVICE_PLAY, first);
+      tap_in_reset = 1'b1;
+      tap_expect_idcode($sformatf("IDCODE after five tms edges from %s", scan_name));
+      progress($sformatf("five tms edges from %s: engine released, run taken, IDCODE selected", scan_name));
+    end
 
     // run after the MODE changes
     step_name = "run after MODE changes";
@@ -1862,6 +1937,17 @@ module bsa_tb;
     wgt_flush = 1'b1;
     progress($sformatf("BIST passed, status 0x%04h", status));
 
+    // reset the TAP after the finished test, with the start toggle at 1
+    step_name = "trst_n after a finished BIST";
+    ports_blocked = 1'b0;
+    tap_pulse_trst(21.7);
+    wait_cycles(30);
+    status_expect(STATUS_BIST, 1'b0, "BIST after trst_n");
+    bist_status(status);
+    expect_equal(status, 16'h6000, "MBIST_STATUS after trst_n with the test finished");
+    bist_enter();
+    progress($sformatf("finished BIST kept through trst_n, status 0x%04h", status));
+
     // stop BIST by ABORT, by MODE and by trst_n
     step_name = "BIST abort";
     bist_control(2'b01);
@@ -1887,7 +1973,7 @@ module bsa_tb;
     tap_pulse_trst(25.0);
     wait_cycles(30);
     bist_status(status);
-    expect_equal(status[15], 0, "MBIST_STATUS.RUNNING after trst_n");
+    expect_equal(status[15:14], 2'b00, "MBIST_STATUS.RUNNING and DONE after trst_n in a test");
     status_expect(STATUS_BIST, 1'b0, "BIST after trst_n");
     progress($sformatf("BIST stopped by trst_n, status 0x%04h", status));
 
