@@ -387,7 +387,11 @@ Clocks
      - 400 ps / 8 ps
      - TAP
 
-The three clocks are asynchronous to each other. Each crossing carries a
+The three clocks are asynchronous to each other, and each may run at any
+frequency up to its nominal one, in any ratio to the others. The TAP's
+updates of MODE and MBIST_CTRL must then reach clk at least three clk cycles
+apart, because each crosses as a level and a level that changes twice within
+that time is not seen. Each crossing carries a
 level that is held by a handshake or a mode bit that changes rarely, through a
 two-flop synchronizer (bsa_sync). The register address, write data and read
 data are held stable by the handshake while they cross.
