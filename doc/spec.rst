@@ -239,9 +239,13 @@ Weight banks and fetch
 Each tile holds two banks of 8 words x COLS bytes in flops. The bank that a
 slice multiplies with is given explicitly by slc_bank. The issue unit keeps a
 group parity that toggles with each group it issues and sets slc_bank for all
-slices of the group. The parity is reset only by the core reset, not at run
-start, by CLEAR or by BIST, so the tile keeps no bank state of its own and no
-run can start on the wrong bank.
+slices of the group. The parity carries over from run to run, and only the
+core reset returns it to 0, so the tile keeps no bank state of its own. CLEAR
+and BIST entry point the parity away from the bank of the last slice that
+reached the tiles, so the next preload never writes the bank in use and no
+run can start on the wrong bank. At a CLEAR the slices and weight words
+already read from the SRAMs still reach the tiles. BIST entry drops both at
+the same edge.
 
 While group g is in use, the fetch units load group g+1 into the other bank.
 They read words 8((g+1) mod G)+i for i = 0 to 7, so the last group of a block

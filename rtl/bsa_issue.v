@@ -265,15 +265,23 @@ module bsa_issue #(
     end
   end
 
-  // Point the parity away from the last issued group on clear and BIST hold.
-  // Groups committed but never issued have toggled it, and the next preload
-  // must not write the bank that the tiles used last.
-  reg bank;
+  // Point the parity away from the bank that the tiles used last, on clear and
+  // BIST hold. Groups committed but never issued have toggled it, and the next
+  // preload must not write that bank.
+  reg  bank;
+  reg  root_valid;
+  reg  root_bank;
+  reg  spine_valid;
+  reg  spine_bank;
+  reg  taken_bank;
+  wire taken_bank_next;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
       group_parity <= 1'b0;
-    end else if (restart) begin
+    end else if (!rst_n) begin
+      group_parity <= !taken_bank_next;
+    end else if (clear) begin
       group_parity <= !bank;
     end else if (commit) begin
       group_parity <= !group_parity;
@@ -338,10 +346,15 @@ module bsa_issue #(
     end
   end
 
+  // A clear lets every issued slice reach the tiles, so bank is then the bank
+  // that they use last. The BIST hold drops the slices in flight, and bank
+  // takes the bank of the last slice that the tiles took.
   always @(posedge clk) begin
     if (!core_rst_n) begin
       bank <= 1'b1;
-    end else if (load_group & !restart) begin
+    end else if (!rst_n) begin
+      bank <= taken_bank_next;
+    end else if (load_group & !clear) begin
       bank <= next_bank;
     end
   end
@@ -514,6 +527,33 @@ module bsa_issue #(
       slc_bank <= store_bank;
       slc_first_group <= store_first_group;
       slc_last_group <= store_last_group;
+    end
+  end
+
+  // Follow the slices over the broadcast root and spine registers, which the
+  // same reset clears, to the tiles' input registers
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      root_valid <= 1'b0;
+      spine_valid <= 1'b0;
+    end else begin
+      root_valid <= slc_valid;
+      spine_valid <= root_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    root_bank <= slc_bank;
+    spine_bank <= root_bank;
+  end
+
+  assign taken_bank_next = spine_valid ? spine_bank : taken_bank;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      taken_bank <= 1'b1;
+    end else begin
+      taken_bank <= taken_bank_next;
     end
   end
 

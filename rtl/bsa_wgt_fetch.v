@@ -129,6 +129,9 @@ module bsa_wgt_fetch #(
   end
 
   // Follow each read to the tile
+  // A stop ends the reads but lets the words already read reach the tile. The
+  // slices read before a clear reach the tiles as well, and the first of a group
+  // must find all eight of its words.
   reg       port_valid;
   reg [2:0] port_word;
   reg       port_bank;
@@ -137,7 +140,7 @@ module bsa_wgt_fetch #(
   reg       data_bank;
 
   always @(posedge clk) begin
-    if (!rst_n | arrive_stop) begin
+    if (!rst_n) begin
       port_valid <= 1'b0;
       data_valid <= 1'b0;
       weight_write <= 1'b0;

@@ -1375,7 +1375,42 @@ module bsa_tb;
 
   task automatic test_runs();
     play_file("tests/cases/back_to_back.txt");
+    clear_while_issuing();
     play_file("tests/cases/clear.txt");
+  endtask
+
+  // Clear sparse runs at every phase of the eight-cycle group issue. The CLEAR takes effect a few cycles after a
+  // reg_clk edge, and each further edge moves it by 4.24 clk cycles, so sixteen attempts land it on every phase.
+  task automatic clear_while_issuing();
+    int first;
+    int taken;
+    step_name = "CTRL.CLEAR while groups issue";
+    first = commands.size();
+    add_load(256, 0);
+    call_service(SERVICE_PLAY, first);
+    for (int delay = 0; delay < 16; delay++) begin
+      first = commands.size();
+      add_run(32, 2, 0);
+      taken = act_taken;
+      call_service(SERVICE_LAUNCH, first);
+      while (act_taken < taken + 8 * 32 + 16) begin
+        @(posedge clk);
+      end
+      repeat (delay) @(posedge reg_clk);
+      weights_locked = 1'b0;
+      register_write_raw(ADDR_CTRL, 32'h2);
+      act_allowed = 0;
+      engine_running = 1'b0;
+      act_flush = 1'b1;
+      expect_queue.delete();
+      expect_run.delete();
+      expect_block.delete();
+      expect_beat.delete();
+      wait_cycles(40);
+      register_expect(ADDR_STATUS, 32'h2, 32'h7, "STATUS after CLEAR in the first block");
+      register_expect(ADDR_BLOCKS_DONE, 0, 32'hFFFF, "BLOCKS_DONE after CLEAR in the first block");
+    end
+    progress("16 sparse runs cleared while their first block issues, no result beat after them");
   endtask
 
   task automatic pick_busy_cycle(bit want_result, int limit);
@@ -1765,6 +1800,27 @@ module bsa_tb;
     call_service(SERVICE_PLAY, first);
   endtask
 
+  // Shift a MODE value and stop in Update-DR, so that tap_update sets it at a chosen time.
+  task automatic set_mode_pending(logic [1:0] mode);
+    bit unused;
+    tap_instruction(IR_MODE);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int index = 0; index < 2; index++) begin
+      tap_step(index == 1, mode[index], unused);
+    end
+    tap_move(1'b1);
+    tap_park();
+    tms = 1'b0;
+  endtask
+
+  task automatic tap_update();
+    tck = 1'b1;
+    #10;
+    tap_park();
+  endtask
+
   task automatic bist_enter();
     set_mode(2'b01);
     wait_cycles(30);
@@ -1891,6 +1947,8 @@ module bsa_tb;
     status_expect(STATUS_BIST, 1'b0, "BIST after trst_n");
     progress($sformatf("BIST stopped by trst_n, status 0x%04h", status));
 
+    bist_while_issuing();
+
     // reload the weights and run
     step_name = "run after BIST";
     first = commands.size();
@@ -1898,6 +1956,50 @@ module bsa_tb;
     add_run(8, 2, 50);
     add_run(3, 1, 100);
     call_service(SERVICE_PLAY, first);
+  endtask
+
+  // Enter BIST mode at each cycle across the start of sparse G = 4 blocks, so that the hold also comes after the
+  // issue unit has loaded a group and before that group's first slice reaches the tiles. Each following run's
+  // preload then shows whether the hold left the tiles' bank in use.
+  task automatic bist_while_issuing();
+    int first;
+    int taken;
+    step_name = "BIST entry while groups issue";
+    first = commands.size();
+    add_load(32, 0);
+    call_service(SERVICE_PLAY, first);
+    for (int delay = 0; delay < 24; delay++) begin
+      set_mode_pending(2'b01);
+      first = commands.size();
+      add_run(4, 1, 0);
+      taken = act_taken;
+      call_service(SERVICE_LAUNCH, first);
+      while (act_taken < taken + 8 * 4) begin
+        @(posedge clk);
+      end
+      wait_cycles(delay);
+      #(0.3);
+      mode_changing = 1'b1;
+      tap_update();
+      wait_cycles(30);
+      ports_blocked = 1'b1;
+      act_flush = 1'b1;
+      expect_queue.delete();
+      expect_run.delete();
+      expect_block.delete();
+      expect_beat.delete();
+      act_allowed = 0;
+      weights_locked = 1'b0;
+      engine_running = 1'b0;
+      wait_cycles(2);
+      mode_changing = 1'b0;
+      register_expect(ADDR_STATUS, 32'h12, 32'h17, "STATUS after MODE = BIST in a G = 4 block");
+      bist_leave();
+
+      // clear the idle engine, which points the parity away from the tiles' bank once more
+      register_write_raw(ADDR_CTRL, 32'h2);
+    end
+    progress("24 sparse G = 4 runs ended by MODE = BIST, one cycle apart");
   endtask
 
   task automatic bist_expect_fault(int memory, int address, int bit_index, bit value);
