@@ -725,14 +725,15 @@ top-eco: top-views
 
 # The top's ECO variant for the hand-off (TOP_HANDOFF=eco)
 # Its hold margin covers the tile-unload paths, which the tile's Liberty view reads about 5 ps better than
-# flat timing. Setup is repaired to 5 ps: the routed base of commit 5b04089 read -19.3 ps on 24 BIST
-# write-data inputs of u_sram_weight4 (two long nets of 72 and 87 ps) after +20.3 ps at global route.
-# Resizing alone read +5.9 ps on its estimate and -23.0 ps once routed, so each wire of more than 40 ps on a
-# path short of the setup margin gets a repeater (eco.tcl): on the same base sign-off then read +1.1 ps.
+# flat timing. Setup is repaired to the top's aim of 10 ps, since sign-off reads what the ECO leaves (release
+# 1.2: +5.06 ps at a 5 ps margin). The routed base of commit 5b04089 read -19.3 ps on 24 BIST write-data
+# inputs of u_sram_weight4 (two long nets of 72 and 87 ps) after +20.3 ps at global route. Resizing alone
+# read +5.9 ps on its estimate and -23.0 ps once routed, so each wire of more than 40 ps on a path short of
+# the setup margin gets a repeater (eco.tcl): on the same base sign-off then read +1.1 ps.
 # Output ports are held to the kit's 320 ps slew limit of cell pins, which no Liberty limit applies to a port:
 # seven reg_rdata pins read up to 431 ps at the slow corner into their 10 fF load.
 top-handoff: top-final
-	$(MAKE) top-eco ECO_VARIANT=$(TOP_HANDOFF) ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_LONG_WIRE_REPEATERS=1 \
+	$(MAKE) top-eco ECO_VARIANT=$(TOP_HANDOFF) ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_LONG_WIRE_REPEATERS=1 \
 		ECO_SETUP_WIRE_DELAY=40 ECO_PORT_SLEW=320
 
 # ECO without sign-off's parasitics, which must stop before the database is read
