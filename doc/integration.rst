@@ -1179,12 +1179,14 @@ What is open in release 1.2, and what you must allow for:
        50.7 ps. Sign-off holds the SRAM clock pins to the transition limit
        of their view and passes.
    * - Mutant survivors
-     - Three mutants survive the top's mutant run: an inverted clock at a
+     - Four mutants survive the top's mutant run: an inverted clock at a
        tile's clock gate (``rtl/bsa_icg.v``), ``u_weight_fetch0.weight_write``
-       stuck at 1, and ``u_mbist.hold_next`` stuck at 0 in the logic of
-       ``act_ready``. None of them changes an output of the block that the
-       specification fixes, but none was proved equivalent either (run
-       record ``bench_01_function``, section Survivors).
+       stuck at 1, ``u_issue.spine_valid`` stuck at 1, and
+       ``u_mbist.hold_next`` stuck at 0 in the logic of ``act_ready``. None
+       of them changes an output of the block that the specification fixes,
+       but none was proved equivalent either (run records
+       ``bench_01_function``, section Survivors, and
+       ``closure_11_release_1_3``).
    * - SRAM views
      - The SRAMs have only a typical Liberty view, which every corner reads
        with a 10% derate. Timing on every path into or out of an SRAM, the

@@ -1,0 +1,90 @@
+Release 1.3
+===========
+
+Release 1.2 (layout of commit 405f33f) broke six rules of the interface and the specification in
+simulation of its RTL, at the ports. This record gives the cause and the repair of each, the tests that
+show them, and the run that lays the repaired RTL out and signs it off at both levels.
+
+RTL repairs
+-----------
+
+Each new test runs inside one of the bench's twelve runs (the bench holds no more), or, for the BIST
+toggles, in a unit testbench of ``bsa_mbist`` (``make unit-mbist``, in ``make ci``). Each was run on the
+RTL of 1.2 and failed, and passes on the repaired RTL.
+
+==  ==================================  =========================================  =====================
+#   fault at the ports                  cause and repair                           test (run)
+==  ==================================  =========================================  =====================
+1   weight beats taken at the two       the core reset cleared ``store_write``     beats at E-1 and E,
+    edges before ``rst_n`` falls are    (``bsa_wgt_port``) and ``sram_enable`` /   ``rst_n`` between E
+    never written                       ``sram_write`` (``bsa_wgt_fetch``) with    and E+1, then a
+                                        the beats in that pipeline; those writes   G = 32 run without
+                                        now complete, and the reset stops reads    reloading
+                                        only                                       (``resets``)
+2   five tck edges with tms high leave  ``bsa_tap`` loaded IDCODE and cleared      MODE = 01, then five
+    MODE at BIST until a sixth edge     MODE, ``bist_mode`` and ``test_mode`` one  edges from six TAP
+                                        edge after entering Test-Logic-Reset;      states, tck stopped
+                                        both now act on the edge that enters it    (``tap``)
+3   CLEAR beside the last result beat   the merge counted a beat taken after the   CLEAR swept over 16
+    counts the block and leaves DONE    CLEAR, and the register file set DONE      cycles around the
+    clear                               only while RUNNING still held; the count,  last beat of a G = 1,
+                                        the run end and DONE now come at one edge  two-block run
+                                        and only while RUNNING is set              (``runs``)
+4   STATUS and CTRL read RUNNING with   RUNNING fell one edge after the BIST       STATUS and CTRL read
+    BIST (0x11) for one cycle           hold rose; it now falls at the same edge   at 21 phases of BIST
+                                        (``hold_next``)                            entry (``registers``)
+5   the tiles' bank checks fire after   a stop dropped fetched words whose group   CLEAR at every group
+    CLEAR and after BIST entry          had already issued a slice; the BIST hold  phase of 16 runs
+                                        pointed the parity at the bank of a group  (``runs``); BIST
+                                        that never reached the tiles. Fetched      entry at 24 cycles of
+                                        words now reach the tiles, and the issue   G = 4 runs
+                                        unit follows its slices to the tiles'      (``bist``)
+                                        input registers (``taken_bank``)
+6   a TAP reset after a finished BIST   ``trst_n`` clears the mode and the start   toggle 10 or 40 ps
+    can clear DONE                      toggle together, and the toggle could      ahead of a clk edge,
+                                        resolve one clk edge before the mode and   mode after it, nine
+                                        start a test; a start is now taken one     cases
+                                        edge after its toggle and only while the   (``make unit-mbist``)
+                                        mode is still high
+==  ==================================  =========================================  =====================
+
+The failures on the RTL of 1.2, one line of each::
+
+    ERROR [resets] ... run of G = 32: run 7 block 0 beat 0: res_data 0x001b76ff8792fdf464019d1b, expected 0x001dc2ff89f6fdf464019d1b
+    ERROR [tap] ... five tms edges from Shift-DR with IDCODE: wgt_ready with tck stopped after the fifth edge is 0x0, expected 0x1
+    ERROR [runs] ... CLEAR at the last result beat: res_ready raised 15 cycles into the CLEAR write: STATUS 0x00000002 with BLOCKS_DONE 2, expected 0x6 with 2 or 0x2 with 1
+    ERROR [registers] ... reads at BIST entry: STATUS reads 0x00000011 with MODE = BIST written 9.20 ns after the read, expected 0x01 or 0x12
+    %Error: bsa_tile.v:243: Assertion failed in bsa_tb.dut.u_tile0: slice uses bank 0 with words 01111111 written      (runs)
+    %Error: bsa_tile.v:240: Assertion failed in bsa_tb.dut.u_tile0: weight word 0 written into bank 0 while the bank is in use   (bist)
+    ERROR 2469.347 ns, toggle 10 ps before an edge, mode 10 ps after it: MBIST_STATUS 0x0000, expected 0x6000   (unit-mbist)
+
+For item 5 each half of the repair was run alone: with the fetch repair only, ``bist`` fails, and with
+the issue unit's only, ``runs`` fails. For item 1 the halves were not run alone. The tiles' RTL is
+unchanged, and the bench passes with COLS at 6, 7 and 8 (6 and 7 in scratch copies of the RTL and the
+model, not committed).
+
+The register file's repair moves the run end one edge earlier, so ``wgt_ready`` rises one cycle sooner
+after a run. A START of the memory BIST takes effect one clk cycle later than before. The BIST sequence
+still reads 270 tck from step 2 to step 9.
+
+Bench, coverage and mutants
+---------------------------
+
+On the repaired RTL (commit e10ba27, ``signoff run signoff/baelo_bsa.toml --only
+lock,design,bench,coverage,mutants -j 6``)::
+
+    PASS  bench        17 of 17 items passed, 58 s
+    PASS  coverage     3 of 3 items passed, 64 s
+    PASS  mutants      2 of 2 items passed, 451 s
+            note: survivor 15 (all): rtl/bsa_icg.v:10: u_tile0.u_accumulator.accumulator_row[0].u_icg.clk inverted at pin CLK of u_tile1.u_weights.bank_word[11].u_icg.u_cell
+            note: survivor 98 (control): rtl/bsa_wgt_fetch.v:139: u_weight_fetch0.weight_write stuck at 1
+            note: survivor 103 (control): rtl/bsa_issue.v:535: u_issue.spine_valid stuck at 1
+            note: survivor 108 (control): rtl/baelo_bsa.v:285: u_mbist.hold_next stuck at 0 in '~hold_next', in the logic of act_ready_port
+
+Survivors 15, 98 and 108 are 1.2's three (``bench_01_function``, section Survivors). The stop no longer
+drops a fetched word, so ``weight_write`` stuck at 1 now differs from the design only after power-up and
+at a core reset. Survivor 103 is new: with ``spine_valid`` stuck at 1, ``taken_bank`` follows the spine
+register's bank bit whether or not it holds a slice, so after a BIST hold that dropped slices the next
+preload may go into the bank that the tiles used last. The tiles are idle then and take no slice of the
+old run again, so the choice of bank shows at no port: no bench run failed on the mutant. The tiles' bank
+check would fire, but mutant runs leave assertions out. It stays listed as a survivor.
