@@ -672,12 +672,15 @@ ECO_REPEATER_BUFFER ?= BUFx12f_ASAP7_75t_L
 ECO_SETUP_WIRE_DELAY ?=
 ECO_PORT_SLEW ?=
 ECO_VT_SWAP_ONLY ?= 0
+ECO_CLOCK_PIN_SLEW ?=
+ECO_CLOCK_ONLY ?= 0
 ECO_SETTINGS = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) ECO_PAD_SITES=$(ECO_PAD_SITES) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LONG_WIRE_REPEATERS=$(ECO_LONG_WIRE_REPEATERS) \
 	ECO_REPEATER_BUFFER=$(ECO_REPEATER_BUFFER) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
 	ECO_HOLD_SETUP_SLACK=$(ECO_HOLD_SETUP_SLACK) ECO_SETUP_WIRE_DELAY=$(ECO_SETUP_WIRE_DELAY) \
-	ECO_PORT_SLEW=$(ECO_PORT_SLEW) ECO_VT_SWAP_ONLY=$(ECO_VT_SWAP_ONLY)
+	ECO_PORT_SLEW=$(ECO_PORT_SLEW) ECO_VT_SWAP_ONLY=$(ECO_VT_SWAP_ONLY) \
+	ECO_CLOCK_PIN_SLEW=$(ECO_CLOCK_PIN_SLEW) ECO_CLOCK_ONLY=$(ECO_CLOCK_ONLY)
 ECO_LINKED = [1-5]_* clock_period.txt mem.json scan_chains.json
 # The flow's own extraction of the base (6_final.spef) is the same as sign-off's at every corner, as the kit has
 # one set of extraction rules, so the ECO repairs against it.
@@ -732,9 +735,15 @@ top-eco: top-views
 # the setup margin gets a repeater (eco.tcl): on the same base sign-off then read +1.1 ps.
 # Output ports are held to the kit's 320 ps slew limit of cell pins, which no Liberty limit applies to a port:
 # seven reg_rdata pins read up to 431 ps at the slow corner into their 10 fF load.
+# A first pass (variant clock) only moves the drivers of clock nets whose loads read over 55 ps at the slow
+# corner, 5 ps under the clock-tree rule, and is routed and extracted, so that the repairs see the moved
+# clocks as extracted. Made in one pass with the repairs, the moves read +6.7 ps of setup on their estimate
+# and -12.3 ps once routed (run record closure_11_release_1_3).
+TOP_CLOCK_RESULTS = $(WORK_HOME)/results/asap7/baelo_bsa/clock
 top-handoff: top-final
-	$(MAKE) top-eco ECO_VARIANT=$(TOP_HANDOFF) ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_LONG_WIRE_REPEATERS=1 \
-		ECO_SETUP_WIRE_DELAY=40 ECO_PORT_SLEW=320
+	$(MAKE) top-eco ECO_VARIANT=clock ECO_CLOCK_ONLY=1 ECO_CLOCK_PIN_SLEW=55
+	$(MAKE) top-eco ECO_BASE=clock ECO_PARASITICS=$(TOP_CLOCK_RESULTS)/6_final.spef ECO_VARIANT=$(TOP_HANDOFF) \
+		ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_LONG_WIRE_REPEATERS=1 ECO_SETUP_WIRE_DELAY=40 ECO_PORT_SLEW=320
 
 # ECO without sign-off's parasitics, which must stop before the database is read
 tile-eco-negative:

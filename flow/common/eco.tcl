@@ -183,6 +183,99 @@ set_dont_use $::env(DONT_USE_CELLS)
 # placement estimate.
 est::set_parasitics_src placement
 
+# Move the drivers of slow clock nets to their loads
+# The clock-tree rule holds every tree pin to 60 ps at the typical corner. On release 1.2 the end of the
+# branch into u_sram_weight5's 25 fF clock pin read 60.2 ps (run record closure_10_release_1_2), and the
+# base of 1.3 read 67.6 ps at the leaf buffers of clknet_5_8_0_clk_regs_twin, whose driver stood beside its
+# twin, 25 um right of its six loads and up to 25 um below them. With ECO_CLOCK_PIN_SLEW set, the buffer that
+# drives a clock net alone is moved to its loads' centre, or 1 um outside the macro that holds that centre,
+# wherever a load's transition at the slow corner, which is never below the typical one, exceeds that figure.
+# The long wire then ends on the buffer's single input, and no stage is added to the tree.
+proc outside_macros {x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+            continue
+        }
+        set moves [list [list [expr {[$box xMin] - $dbu}] $y [expr {$x - [$box xMin]}]] \
+            [list [expr {[$box xMax] + $dbu}] $y [expr {[$box xMax] - $x}]] \
+            [list $x [expr {[$box yMin] - $dbu}] [expr {$y - [$box yMin]}]] \
+            [list $x [expr {[$box yMax] + $dbu}] [expr {[$box yMax] - $y}]]]
+        return [lrange [lindex [lsort -integer -index 2 $moves] 0] 0 1]
+    }
+    return [list $x $y]
+}
+proc worst_load_slew {net} {
+    set worst 0
+    set worst_pin ""
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+        foreach property {slew_max_rise slew_max_fall} {
+            set value [get_property [get_pins [string map {\\ {}} $name]] $property]
+            if {$value ne "" && $value > $worst} {
+                set worst $value
+                set worst_pin $name
+            }
+        }
+    }
+    return [list $worst $worst_pin]
+}
+set moved_names {}
+if {[env_var_exists_and_non_empty ECO_CLOCK_PIN_SLEW]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set moves {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        lassign [worst_load_slew $net] slew pin
+        if {$slew <= $::env(ECO_CLOCK_PIN_SLEW)} {
+            continue
+        }
+        set drivers [lmap term [$net getITerms] {if {[$term isOutputSignal]} {set term} else continue}]
+        set loads [lmap term [$net getITerms] {if {[$term isInputSignal]} {set term} else continue}]
+        if {[llength $drivers] != 1 || [llength [$net getBTerms]] != 0
+            || ![string match BUF* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+            puts [format "eco: clock net %s reads %.1f ps at %s and has no single buffer to move" \
+                [$net getName] $slew $pin]
+            continue
+        }
+        lappend moves [list $net [[lindex $drivers 0] getInst] $loads $slew $pin]
+    }
+    foreach move $moves {
+        lassign $move net buffer loads slew pin
+        set x 0
+        set y 0
+        foreach term $loads {
+            lassign [$term getAvgXY] valid term_x term_y
+            set x [expr {$x + $term_x}]
+            set y [expr {$y + $term_y}]
+        }
+        lassign [outside_macros [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]] x y
+        lassign [$buffer getLocation] old_x old_y
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        lappend moved_names [$buffer getName]
+        puts [format "eco: %s moved %.1f um to the %d loads of %s (%.1f ps at %s against %.1f ps)" \
+            [$buffer getName] [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}] [llength $loads] \
+            [$net getName] $slew $pin $::env(ECO_CLOCK_PIN_SLEW)]
+    }
+    puts "eco: [llength $moved_names] clock net drivers moved"
+}
+
+# Leave the repairs to the next ECO in a clock-only pass
+# With ECO_CLOCK_ONLY set, only the clock moves above are made and routed, so that the ECO after it repairs
+# on the extraction of the moved clocks rather than on their estimate.
+set repairs [expr {![env_var_equals ECO_CLOCK_ONLY 1]}]
+
 # Split high-fanout nets that break the slew limit
 # The flow's wire estimate reads such long, resistive nets at about half their extracted slew, so repair_design
 # puts a single repeater at the driver that keeps every load. Their loads are split by place into groups of at
@@ -207,7 +300,7 @@ set slew_margin $::env(ECO_SLEW_MARGIN)
 set split_loads $::env(ECO_SPLIT_LOADS)
 set split_nets 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    if {!$repairs || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
         continue
     }
     set loads [lmap term [$net getITerms] {if {[$term isInputSignal]} {set term} else continue}]
@@ -255,7 +348,7 @@ puts "eco: $split_nets nets split"
 # 72 and 87 ps at 237 and 265 ps of slew, under the slew rule's threshold. Setup repair resized the buffer,
 # read +5.9 ps on its estimate of the changed nets and -23.0 ps once routed (run record closure_07_release).
 set setup_wires [dict create]
-if {[env_var_equals ECO_LONG_WIRE_REPEATERS 1] && [env_var_exists_and_non_empty ECO_SETUP_WIRE_DELAY]
+if {$repairs && [env_var_equals ECO_LONG_WIRE_REPEATERS 1] && [env_var_exists_and_non_empty ECO_SETUP_WIRE_DELAY]
     && [env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
     foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 10000 -endpoint_path_count 1 \
         -slack_max $::env(ECO_SETUP_MARGIN)] {
@@ -280,7 +373,7 @@ if {[env_var_equals ECO_LONG_WIRE_REPEATERS 1] && [env_var_exists_and_non_empty 
     puts "eco: [dict size $setup_wires] nets of paths short of $::env(ECO_SETUP_MARGIN) ps of setup with a wire over $::env(ECO_SETUP_WIRE_DELAY) ps"
 }
 set long_wires 0
-if {[env_var_equals ECO_LONG_WIRE_REPEATERS 1]} {
+if {$repairs && [env_var_equals ECO_LONG_WIRE_REPEATERS 1]} {
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
             continue
@@ -329,7 +422,7 @@ puts "eco: $long_wires long nets given a repeater"
 # closure_07_release). With ECO_PORT_SLEW set, each output port whose transition exceeds that limit, less
 # ECO_SLEW_MARGIN, gets an ECO_REPEATER_BUFFER halfway between its driver and its pin.
 set port_repeaters 0
-if {[env_var_exists_and_non_empty ECO_PORT_SLEW]} {
+if {$repairs && [env_var_exists_and_non_empty ECO_PORT_SLEW]} {
     set port_limit [expr {$::env(ECO_PORT_SLEW) * (1 - $slew_margin / 100.0)}]
     foreach port [get_ports -filter "direction == output"] {
         set slew 0
@@ -365,11 +458,13 @@ if {[env_var_exists_and_non_empty ECO_PORT_SLEW]} {
 # Repair slew, capacitance, setup and hold
 # Setup is repaired only with ECO_SETUP_MARGIN set, and without gate cloning, which places copies away from
 # the routed cells.
-log_cmd repair_design -slew_margin $slew_margin -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
-    log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+if {$repairs} {
+    log_cmd repair_design -slew_margin $slew_margin -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+    if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+        log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+    }
+    log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Read the extraction again on the nets that kept their pins
 # repair_timing estimates each net on which it tries a change, and keeps the estimate when it takes the
@@ -462,7 +557,7 @@ proc take_back_delay_cell {name} {
     odb::dbNet_destroy $output
     $term connect $input
 }
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$repairs && $pass <= 3} {incr pass} {
     set short {}
     foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 10000 -endpoint_path_count 1 \
         -slack_max $hold_floor] {
@@ -526,12 +621,14 @@ foreach inst [$block getInsts] {
         lappend added_names $name
     } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
         incr resized
+    } elseif {$name in $moved_names} {
+        continue
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-puts "eco: $added cells added, $resized resized, [llength $locked] locked"
+puts "eco: $added cells added, $resized resized, [llength $moved_names] moved, [llength $locked] locked"
 
 # Keep new cells off their neighbours
 # With ECO_PAD_SITES set, each added cell keeps that many empty sites on both sides, so that it does not
