@@ -738,12 +738,18 @@ top-eco: top-views
 # A first pass (variant clock) only moves the drivers of clock nets whose loads read over 55 ps at the slow
 # corner, 5 ps under the clock-tree rule, and is routed and extracted, so that the repairs see the moved
 # clocks as extracted. Made in one pass with the repairs, the moves read +6.7 ps of setup on their estimate
-# and -12.3 ps once routed (run record closure_11_release_1_3).
-TOP_CLOCK_RESULTS = $(WORK_HOME)/results/asap7/baelo_bsa/clock
+# and -12.3 ps once routed. The repairs then run twice, each on the extraction of the pass before, because
+# the route of the first left one untouched net 58 ps slower, over the slew limit (run record
+# closure_11_release_1_3).
+TOP_ECO_REPAIRS = ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_LONG_WIRE_REPEATERS=1 ECO_SETUP_WIRE_DELAY=40 \
+	ECO_PORT_SLEW=320
+TOP_ECO_RESULTS = $(WORK_HOME)/results/asap7/baelo_bsa
 top-handoff: top-final
 	$(MAKE) top-eco ECO_VARIANT=clock ECO_CLOCK_ONLY=1 ECO_CLOCK_PIN_SLEW=55
-	$(MAKE) top-eco ECO_BASE=clock ECO_PARASITICS=$(TOP_CLOCK_RESULTS)/6_final.spef ECO_VARIANT=$(TOP_HANDOFF) \
-		ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_LONG_WIRE_REPEATERS=1 ECO_SETUP_WIRE_DELAY=40 ECO_PORT_SLEW=320
+	$(MAKE) top-eco ECO_BASE=clock ECO_PARASITICS=$(TOP_ECO_RESULTS)/clock/6_final.spef ECO_VARIANT=repair \
+		$(TOP_ECO_REPAIRS)
+	$(MAKE) top-eco ECO_BASE=repair ECO_PARASITICS=$(TOP_ECO_RESULTS)/repair/6_final.spef \
+		ECO_VARIANT=$(TOP_HANDOFF) $(TOP_ECO_REPAIRS)
 
 # ECO without sign-off's parasitics, which must stop before the database is read
 tile-eco-negative:

@@ -88,3 +88,39 @@ register's bank bit whether or not it holds a slice, so after a BIST hold that d
 preload may go into the bank that the tiles used last. The tiles are idle then and take no slice of the
 old run again, so the choice of bank shows at no port: no bench run failed on the mutant. The tiles' bank
 check would fire, but mutant runs leave assertions out. It stays listed as a survivor.
+
+Clock-tree transition
+---------------------
+
+The 1.3 top's routed base (release run, below) read 67.6 ps at the typical corner on the own check of
+every clock-tree pin, against its 60 ps rule (1.2: 60.2 ps on one SRAM branch)::
+
+    clock_slew: FAIL, 14 pins on 3 nets over 60 ps in the clock trees of baelo_bsa at the typical corner,
+    worst 67.6 ps: clknet_5_8_0_clk_regs_twin, clknet_5_22_0_clk_regs, clknet_5_7_0_clk_regs_twin
+
+Each of the three is a level-5 net of the register tree with five to nine leaf buffers (BUFx24) and a
+BUFx24 driver that stands away from them. ``clkbuf_5_8_0_clk_regs_twin`` stands beside its twin at
+(213.4, 27.8) um, and its six loads lie 25 um to the left and up to 25 um above. So the whole branch wire
+hangs on the driver's output with six large inputs.
+
+The ECO now moves such drivers to the centre of their loads (``ECO_CLOCK_PIN_SLEW``, 55 ps at the slow
+corner, which reads at or above the typical one), or 1 um outside a macro that holds that centre. The
+long wire then ends on the buffer's single input, and no stage is added. On the base it moved six
+drivers, by 6.8 to 46.4 um.
+
+A first trial made the moves in the same ECO as the repairs, which time the moved nets on their
+placement estimate. It read +6.7 ps of setup in the session and -12.3 ps once routed, on a hold delay
+cell in front of ``u_sram_weight5.u_macro/wd_in[58]`` that took 167 ps at the slow corner. So the moves
+now run as a pass of their own (flow variant ``clock``, ``ECO_CLOCK_ONLY``), which is routed and
+extracted, and the repair ECO reads that extraction:
+
+=====================================  ==============  ==============  ==============
+figure (extracted)                     routed base     clock pass      repair pass
+=====================================  ==============  ==============  ==============
+slow setup                             +20.4 ps        +25.2 ps
+fast hold                              -9.5 ps         -9.4 ps
+clock-tree pins at TT (own check)      67.6 ps         49.5 ps
+=====================================  ==============  ==============  ==============
+
+The repair ECO without the clock pass, on the same base, read +22.4 ps of setup and +7.8 ps of hold on
+its extraction.
