@@ -89,10 +89,45 @@ preload may go into the bank that the tiles used last. The tiles are idle then a
 old run again, so the choice of bank shows at no port: no bench run failed on the mutant. The tiles' bank
 check would fire, but mutant runs leave assertions out. It stays listed as a survivor.
 
+Release run
+-----------
+
+The release run is one ``make -k signoff`` from a clean clone of commit c1859ca (the repaired RTL, with
+the top's ECO setup margin at 10 ps) in ``/work/rel13`` with an empty build folder, started at 04:25.
+The tile built byte for byte the committed views (LEF, three Liberty views and chain definitions), as it
+had in a build of the repository's own folder beside it, and read SIGNOFF PASS (28 checks). Its
+``signoff run --release`` also passed. The top's routed base was ready at 05:17, and the own check of
+the clock-tree pins on it failed (next section). The run was stopped during the top's ECO.
+
+Commit 942e5f1 changes only the ECO's script and the top's ECO settings. The tile's ECO swaps threshold
+voltages only and leaves the script before the changed steps, so that commit builds the same tile and
+top base. Its top ECO (clock pass and two repair passes) ran in a clone of 942e5f1
+(``/work/trial13``) on a copy of the release run's tile and top base, and the three variants were copied
+into the release run's build. The first repair pass ran there as variant ``eco`` and was renamed
+``repair`` before the second. The release clone was then moved to 942e5f1, and the top was signed off
+there. While a first trial shared the base's files by hard link, it rewrote the synthesis and floorplan
+outputs in place. A third clone of c1859ca rebuilt the top through placement: its netlist,
+``2_floorplan.odb``, chain definitions and ``3_place.odb`` are equal byte for byte to the release run's,
+and only the order of two derate lines in ``1_synth.sdc``, which no later stage reads, differs.
+
+ECO passes on the release run's base (``eco result`` lines of each pass, on its own extraction)::
+
+    clock   slow setup 25.2 ps, hold -3.3 ps, 2 slew and 0 capacitance violators
+            fast setup 146.8 ps, hold -9.4 ps, 0 slew and 0 capacitance violators
+    repair  slow setup 26.9 ps, hold 17.1 ps, 1 slew and 0 capacitance violators
+            fast setup 149.4 ps, hold 7.5 ps, 0 slew and 0 capacitance violators
+    eco     slow setup 18.3 ps, hold 17.4 ps, 0 slew and 0 capacitance violators
+            fast setup 147.2 ps, hold 10.0 ps, 0 slew and 0 capacitance violators
+
+The first repair pass left ``place5916/A`` at 322.9 ps against the 320 ps slew limit. Its net
+``_02371_`` had no pin changed and read 264.4 ps on the clock pass's extraction, so its new route came
+from the router's repair of the area around the changed nets. The second pass gave it a repeater and
+changed 11 nets.
+
 Clock-tree transition
 ---------------------
 
-The 1.3 top's routed base (release run, below) read 67.6 ps at the typical corner on the own check of
+The 1.3 top's routed base (release run, above) read 67.6 ps at the typical corner on the own check of
 every clock-tree pin, against its 60 ps rule (1.2: 60.2 ps on one SRAM branch)::
 
     clock_slew: FAIL, 14 pins on 3 nets over 60 ps in the clock trees of baelo_bsa at the typical corner,
@@ -115,11 +150,11 @@ now run as a pass of their own (flow variant ``clock``, ``ECO_CLOCK_ONLY``), whi
 extracted, and the repair ECO reads that extraction:
 
 =====================================  ==============  ==============  ==============
-figure (extracted)                     routed base     clock pass      repair pass
+figure (extracted)                     routed base     clock pass      hand-off (eco)
 =====================================  ==============  ==============  ==============
-slow setup                             +20.4 ps        +25.2 ps
-fast hold                              -9.5 ps         -9.4 ps
-clock-tree pins at TT (own check)      67.6 ps         49.5 ps
+slow setup                             +20.4 ps        +25.2 ps        +18.3 ps
+fast hold                              -9.5 ps         -9.4 ps         +10.0 ps
+clock-tree pins at TT (own check)      67.6 ps         49.5 ps         49.5 ps
 =====================================  ==============  ==============  ==============
 
 The repair ECO without the clock pass, on the same base, read +22.4 ps of setup and +7.8 ps of hold on
