@@ -277,7 +277,7 @@ four tck.
 
 The figures come from ``scripts/bist_sim``: ``make netsim-bist`` on the RTL
 (RTL) and ``make netsim-bist-final`` on the final netlist of the top from the
-release run ``closure_07_release`` (final), with clk at 1.06 GHz and tck at 50
+release run ``closure_11_release_1_3`` (final), with clk at 1.06 GHz and tck at 50
 MHz. Only the RTL run can see the sequencer's own state, so the cycle count
 from RUNNING to DONE comes from it alone. The simulation first runs the
 sequence above, then measures the instruction register and every data register
@@ -392,7 +392,7 @@ Chains
 
 The tables below are written from the definition files by ``make
 scan-definitions-table``, here from the final databases of the release run
-``closure_07_release``, which are those of the hand-off set. The 16 boundary
+``closure_11_release_1_3``, which are those of the hand-off set. The 16 boundary
 chains hold 2,750 to 2,753 cells (0.11% apart) and pass 18 lockup latches,
 each listed with its position and the tree that clocks it. A tile chain holds
 1,239 or 1,240 cells and no lockup latch. The shift simulations of both levels
@@ -416,18 +416,18 @@ chain of these databases from the same files.
      - Inverted
    * - 0
      - scan_in[0], scan_out[0]
-     - 2,753
-     - 273 top, then u_tile0 chain 0, u_tile0 chain 1
+     - 2,752
+     - 272 top, then u_tile0 chain 0, u_tile0 chain 1
      - clk, rising
-     - chain0_lockup0 after cell 273 (clk tree)
-     - yes
+     - chain0_lockup0 after cell 126 (clk tree), chain0_lockup1 after cell 189 (register tree), chain0_lockup2 after cell 272 (clk tree)
+     - no
    * - 1
      - scan_in[1], scan_out[1]
-     - 2,750
-     - 272 top, then u_tile0 chain 2, u_tile0 chain 3
+     - 2,751
+     - 273 top, then u_tile0 chain 2, u_tile0 chain 3
      - clk, rising
-     - chain1_lockup0 after cell 272 (clk tree)
-     - no
+     - chain1_lockup0 after cell 273 (clk tree)
+     - yes
    * - 2
      - scan_in[2], scan_out[2]
      - 2,753
@@ -440,29 +440,29 @@ chain of these databases from the same files.
      - 2,750
      - 272 top, then u_tile1 chain 2, u_tile1 chain 3
      - clk, rising
-     - chain3_lockup0 after cell 34 (clk tree), chain3_lockup1 after cell 97 (register tree), chain3_lockup2 after cell 272 (clk tree)
+     - chain3_lockup0 after cell 272 (clk tree)
      - no
    * - 4
      - scan_in[4], scan_out[4]
-     - 2,752
-     - 272 top, then u_tile2 chain 0, u_tile2 chain 1
+     - 2,753
+     - 273 top, then u_tile2 chain 0, u_tile2 chain 1
      - clk, rising
-     - chain4_lockup0 after cell 272 (clk tree)
-     - no
+     - chain4_lockup0 after cell 273 (clk tree)
+     - yes
    * - 5
      - scan_in[5], scan_out[5]
-     - 2,750
-     - 272 top, then u_tile2 chain 2, u_tile2 chain 3
+     - 2,751
+     - 273 top, then u_tile2 chain 2, u_tile2 chain 3
      - clk, rising
-     - chain5_lockup0 after cell 272 (clk tree)
-     - no
+     - chain5_lockup0 after cell 273 (clk tree)
+     - yes
    * - 6
      - scan_in[6], scan_out[6]
-     - 2,752
-     - 272 top, then u_tile3 chain 0, u_tile3 chain 1
+     - 2,753
+     - 273 top, then u_tile3 chain 0, u_tile3 chain 1
      - clk, rising
-     - chain6_lockup0 after cell 272 (clk tree)
-     - no
+     - chain6_lockup0 after cell 273 (clk tree)
+     - yes
    * - 7
      - scan_in[7], scan_out[7]
      - 2,750
@@ -472,25 +472,25 @@ chain of these databases from the same files.
      - no
    * - 8
      - scan_in[8], scan_out[8]
-     - 2,752
-     - 272 top, then u_tile4 chain 0, u_tile4 chain 1
+     - 2,753
+     - 273 top, then u_tile4 chain 0, u_tile4 chain 1
      - clk, rising
-     - chain8_lockup0 after cell 272 (clk tree)
-     - no
+     - chain8_lockup0 after cell 273 (clk tree)
+     - yes
    * - 9
      - scan_in[9], scan_out[9]
-     - 2,750
-     - 272 top, then u_tile4 chain 2, u_tile4 chain 3
+     - 2,751
+     - 273 top, then u_tile4 chain 2, u_tile4 chain 3
      - clk, rising
-     - chain9_lockup0 after cell 272 (clk tree)
-     - no
+     - chain9_lockup0 after cell 273 (clk tree)
+     - yes
    * - 10
      - scan_in[10], scan_out[10]
-     - 2,753
-     - 273 top, then u_tile5 chain 0, u_tile5 chain 1
+     - 2,752
+     - 272 top, then u_tile5 chain 0, u_tile5 chain 1
      - clk, rising
-     - chain10_lockup0 after cell 273 (clk tree)
-     - yes
+     - chain10_lockup0 after cell 272 (clk tree)
+     - no
    * - 11
      - scan_in[11], scan_out[11]
      - 2,750
@@ -500,11 +500,11 @@ chain of these databases from the same files.
      - no
    * - 12
      - scan_in[12], scan_out[12]
-     - 2,753
-     - 273 top, then u_tile6 chain 0, u_tile6 chain 1
+     - 2,752
+     - 272 top, then u_tile6 chain 0, u_tile6 chain 1
      - clk, rising
-     - chain12_lockup0 after cell 273 (clk tree)
-     - yes
+     - chain12_lockup0 after cell 272 (clk tree)
+     - no
    * - 13
      - scan_in[13], scan_out[13]
      - 2,750
@@ -514,11 +514,11 @@ chain of these databases from the same files.
      - no
    * - 14
      - scan_in[14], scan_out[14]
-     - 2,753
-     - 273 top, then u_tile7 chain 0, u_tile7 chain 1
+     - 2,752
+     - 272 top, then u_tile7 chain 0, u_tile7 chain 1
      - clk, rising
-     - chain14_lockup0 after cell 273 (clk tree)
-     - yes
+     - chain14_lockup0 after cell 272 (clk tree)
+     - no
    * - 15
      - scan_in[15], scan_out[15]
      - 2,750
