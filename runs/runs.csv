@@ -57,3 +57,5 @@ closure_09_release_1_1_top_start7,final,17.2,0.0,9.7,0,0,3682.1
 closure_09_release_1_1_tile_start7,final,7.4,0.0,3.0,0,0,4328.3
 closure_10_release_1_2_tile,final,10.5,0.0,5.0,0,0,4328.3
 closure_10_release_1_2_top,final,5.1,0.0,5.2,0,0,3668.0
+closure_11_release_1_3_tile,final,10.5,0.0,5.0,0,0,4328.3
+closure_11_release_1_3_top,final,18.3,0.0,10.0,0,0,3651.1
