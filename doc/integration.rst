@@ -16,11 +16,12 @@ Baelo-BSA test access guide. This guide gives what you need to place, power,
 clock, constrain, reset and test the block.
 
 Every figure below names the run that made it. The figures are those of
-release 1.2, the layout of commit 405f33f, and come from its release run, one
-clean ``make -k signoff`` followed by the hand-off, which is recorded in
-``closure_10_release_1_2``. A figure from an earlier run says so where it is
-given. The misses that are open in release 1.2 are listed under `Open
-misses`_.
+release 1.3, the layout of commit 942e5f1, and come from its release run,
+which is recorded in ``closure_11_release_1_3``. That run built both levels
+from a clean clone up to the top's routed base, gave the top its ECO (a clock
+pass and two repair passes) and then signed off both levels. A figure from an
+earlier run says so where it is given. The misses that are open in release
+1.3 are listed under `Open misses`_.
 
 
 Outline and orientation
@@ -86,7 +87,7 @@ move in a rebuild.
 
 .. Written by openroad -python -no_init scripts/integration_tables.py from build/flow/results/asap7/baelo_bsa/eco/6_final.odb, build/signoff/baelo_bsa/report.json and build/signoff/bsa_tile/report.json.
 
-.. list-table:: Pin groups (routed database of closure_10_release_1_2)
+.. list-table:: Pin groups (routed database of closure_11_release_1_3)
    :header-rows: 1
    :widths: 16 34 9 7 34
 
@@ -99,17 +100,17 @@ move in a rebuild.
      - act_valid, act_ready, act_data[63:0]
      - south
      - M5
-     - x = 128.26 to 150.84
+     - x = 129.70 to 151.13
    * - Weight
      - wgt_valid, wgt_ready, wgt_data[127:0]
      - south
      - M5
-     - x = 192.48 to 219.67
+     - x = 192.48 to 219.10
    * - Result
      - res_valid, res_ready, res_data[95:0]
      - north
      - M5
-     - x = 139.01 to 290.33
+     - x = 135.36 to 289.18
    * - Core clock and reset
      - clk, rst_n
      - south
@@ -124,17 +125,17 @@ move in a rebuild.
      - reg_clk, reg_rst_n
      - west
      - M4
-     - y = 19.49 to 19.61
+     - y = 16.90 to 20.38
    * - TAP
      - tck, trst_n, tms, tdi, tdo
      - west
      - M4
-     - y = 14.40 to 16.15
+     - y = 14.59 to 16.82
    * - Scan
      - scan_en, scan_in[15:0], scan_out[15:0]
      - east
      - M4
-     - y = 15.07 to 287.35
+     - y = 14.98 to 287.35
    * - Supply
      - VDD, VSS
      - over the die
@@ -146,24 +147,24 @@ move in a rebuild.
 Every port that switches has a buffer at its pin, and every constant output
 a tie cell. Every top port net is held to one cell within 20 um of its pin
 (specification, section Top), and ``make own-boundary`` checks that rule on
-the final database. On the release run of ``closure_10_release_1_2`` it reads
-0 of 411 ports over, worst 5.8 um (``wgt_data[53]``). In release 1.0 the
+the final database. On the release run of ``closure_11_release_1_3`` it reads
+0 of 411 ports over, worst 5.9 um (``reg_rdata[22]``). In release 1.0 the
 register port, the TAP and the scan ports had their cells up to 153 um from
 their pins (``scan_in[9]`` at 153.2 um on the 1.0 rebuild). The top's ECO
 puts a repeater halfway along each output whose transition exceeds 288 ps,
-and every output port drives at most 71.7 ps into 10 fF at the slow corner
-(``reg_rdata[4]``, ``make own-port-slew`` on the release run). If you load an
+and every output port drives at most 71.6 ps into 10 fF at the slow corner
+(``reg_rdata[22]``, ``make own-port-slew`` on the release run). If you load an
 output with more than 10 fF, check its transition with your own load and
 wire. The block has no boundary-scan register and none of its ports is meant
 to be a chip pin.
 
 The tile has no such rule. On the tile's final database of the release run
-(``closure_10_release_1_2``), 10 of its 146 port nets reach a cell more than
+(``closure_11_release_1_3``), 10 of its 146 port nets reach a cell more than
 20 um from the pin, measured as Manhattan distance from the pin shape to the
 cell pin (the floorplan check with ``--only boundary``, which only reports
 at the tile):
 
-.. list-table:: Tile pins farthest from their first cell (final database of closure_10_release_1_2)
+.. list-table:: Tile pins farthest from their first cell (final database of closure_11_release_1_3)
    :header-rows: 1
    :widths: 40 20
 
@@ -218,9 +219,9 @@ budgeted by the chip on its own.
 
 .. Written by openroad -python -no_init scripts/integration_tables.py from build/flow/results/asap7/baelo_bsa/eco/6_final.odb, build/signoff/baelo_bsa/report.json and build/signoff/bsa_tile/report.json.
 
-The workload draws 194.6 mW in the block (mode func, typical corner), each tile counted at the 9.07 mW of its own run (sign-off runs of closure_10_release_1_2).
+The workload draws 194.8 mW in the block (mode func, typical corner), each tile counted at the 9.07 mW of its own run (sign-off runs of closure_11_release_1_3).
 
-.. list-table:: Static drop at the workload's power (sign-off runs of closure_10_release_1_2)
+.. list-table:: Static drop at the workload's power (sign-off runs of closure_11_release_1_3)
    :header-rows: 1
    :widths: 18 7 16 8 29 22
 
@@ -235,37 +236,37 @@ The workload draws 194.6 mW in the block (mode func, typical corner), each tile 
      - 0.204% (1.43 mV)
      - 0.3%
      - clkbuf_2_0_0_clk_regs
-     - closure_10_release_1_2
+     - closure_11_release_1_3
    * - bsa_tile
      - VSS
      - 0.198% (1.38 mV)
      - 0.3%
      - clkbuf_3_5__f_u_weights.bank_word[6].u_icg.gated_clk
-     - closure_10_release_1_2
+     - closure_11_release_1_3
    * - baelo_bsa
      - VDD
-     - 1.82% (12.70 mV)
+     - 1.81% (12.70 mV)
      - 2.1%
      - u_sram_bitmap.u_macro
-     - closure_10_release_1_2
+     - closure_11_release_1_3
    * - baelo_bsa
      - VSS
-     - 1.67% (11.70 mV)
+     - 1.21% (8.50 mV)
      - 2.1%
-     - clkbuf_5_7_0_clk_regs
-     - closure_10_release_1_2
+     - u_sram_weight4.u_macro
+     - closure_11_release_1_3
    * - both levels at 1.25 times the power
      - VDD
-     - 2.53%
+     - 2.52%
      - 3%
-     - 0.47% of the limit unused
-     - closure_10_release_1_2
+     - 0.48% of the limit unused
+     - closure_11_release_1_3
    * - both levels at 1.25 times the power
      - VSS
-     - 2.33%
+     - 1.76%
      - 3%
-     - 0.67% of the limit unused
-     - closure_10_release_1_2
+     - 1.24% of the limit unused
+     - closure_11_release_1_3
 
 .. drop table end
 
@@ -324,7 +325,7 @@ includes.
 
 .. Written by openroad -python -no_init scripts/integration_tables.py from build/flow/results/asap7/baelo_bsa/eco/6_final.odb, build/signoff/baelo_bsa/report.json and build/signoff/bsa_tile/report.json.
 
-.. list-table:: Insertion delay in ps (sign-off runs of closure_10_release_1_2)
+.. list-table:: Insertion delay in ps (sign-off runs of closure_11_release_1_3)
    :header-rows: 1
    :widths: 11 9 20 9 9 9 23
 
@@ -338,31 +339,31 @@ includes.
    * - baelo_bsa
      - clk
      - func, bist
-     - 479.2
-     - 380.0
-     - 323.8
-     - 22.4 (at most 47.2)
+     - 485.4
+     - 383.5
+     - 325.8
+     - 34.7 (at most 47.2)
    * - baelo_bsa
      - clk
      - shift, capture
-     - 479.3
-     - 380.0
-     - 323.7
-     - 22.2 (at most 500.0)
+     - 485.5
+     - 383.4
+     - 325.7
+     - 34.6 (at most 500.0)
    * - baelo_bsa
      - reg_clk
      - func, bist
-     - 131.4
-     - 96.6
-     - 77.0
-     - 4.2 (at most 200.0)
+     - 135.3
+     - 98.8
+     - 78.4
+     - 4.7 (at most 200.0)
    * - baelo_bsa
      - tck
      - func, bist, shift, capture
-     - 89.6
-     - 70.0
-     - 59.1
-     - 28.7 (at most 1000.0)
+     - 90.3
+     - 70.4
+     - 59.2
+     - 26.7 (at most 1000.0)
    * - bsa_tile
      - clk
      - func, shift, capture
@@ -394,15 +395,15 @@ inputs, which is about 50 ps at the fast corner. The SRAM inputs need about
 each, and the read paths gain the same time. Each SRAM clock, each lockup
 latch beside a tile's ``scan_in`` pin and the register domain's test clock
 hangs on its tap over a buffered branch with repeaters no more than 60 um
-apart. In the release run of ``closure_10_release_1_2`` every SRAM clock took
-a tap 83.5 to 227.2 ps ahead of the mean arrival at the registers that drive
+apart. In the release run of ``closure_11_release_1_3`` every SRAM clock took
+a tap 83.4 to 240.4 ps ahead of the mean arrival at the registers that drive
 its inputs, before the delay of its own branch (flow log after the clock tree,
-slow corner). ``u_sram_weight4`` has the longest branch, 241.5 um with five
-repeaters, and the two ``u_sram_low`` macros the shortest leads.
+slow corner). ``u_sram_weight4`` has the longest branch, 240.7 um with five
+repeaters, and the longest lead. ``u_sram_low0`` has the shortest lead.
 
-The worst clock-pin slew is 32.8 ps in the top (``chain5_lockup0``) and
+The worst clock-pin slew is 37.4 ps in the top (``chain4_lockup0``) and
 29.6 ps in the tile at the typical corner, against 60 ps (sign-off runs of
-``closure_10_release_1_2``).
+``closure_11_release_1_3``).
 
 
 Port budgets
@@ -473,12 +474,13 @@ Inside the block each reset pin's paths are bounded to one core period
 asynchronously and released through synchronizers. The register port and TAP
 crossings into the clk domain are bounded the same way.
 
-In the top's sign-off run of ``closure_10_release_1_2`` the output budgets
-are met with +149.9 ps at the slow corner (``scan_out[8]`` in func and bist)
-and the input budgets with +5.06 ps (``act_valid`` into the loader), which is
-the worst setup path of the block. Output hold is met with +40.5 ps at the
-fast corner (``act_ready``) and input hold with +5.20 ps (``scan_in[11]``),
-which is the worst hold path of the block.
+In the top's sign-off run of ``closure_11_release_1_3`` the output budgets
+are met with +167.8 ps at the slow corner (``scan_out[9]`` in func and bist)
+and the input budgets with +18.3 ps (``act_data[27]`` into the loader), which
+is the worst setup path of the block. Output hold is met with +38.8 ps at the
+fast corner (``act_ready``) and input hold with +10.2 ps (``wgt_data[0]`` in
+shift and capture). The worst hold path of the block, +10.0 ps at the fast
+corner, ends at an SRAM input (section `Estimates`_).
 
 
 Resets and bring-up
@@ -686,11 +688,11 @@ This choice is kept for two reasons. The paths across the tile boundary are
 checked by flat timing (``make own-flat-timing``), which reads the netlists
 and extractions of both levels with the 5% derates on every cell and net, in
 all four modes at the slow and the fast corner. No abstract of the tile is
-more exact than that. In the release run of ``closure_10_release_1_2`` it
-passes with +5.1 ps of setup at the slow corner and +5.0 ps of hold at the
+more exact than that. In the release run of ``closure_11_release_1_3`` it
+passes with +12.8 ps of setup at the slow corner and +0.8 ps of hold at the
 fast corner, while the top's own sign-off, through the nominal views, reads
-+5.06 ps and +5.20 ps. Reading the hand-off views in the top would also
-change the top's inputs from synthesis on, so the 1.2 top would no longer be
++18.3 ps and +10.0 ps. Reading the hand-off views in the top would also
+change the top's inputs from synthesis on, so the 1.3 top would no longer be
 the design that was signed off.
 
 The nominal views leave out the derates' share of the setup and hold arcs and
@@ -711,7 +713,7 @@ and M9 over the whole die, covering those pins. The hand-off therefore
 rewrites the abstract with ``scripts/handoff_lef.py``, which says so in a
 header line. The script makes every M8 and M9 strap of each supply net a pin
 shape of that net (62 M9 and 34 M8 straps per net on the final database of
-``closure_10_release_1_2``) and leaves M8 and M9 out of the blockages. No
+``closure_11_release_1_3``) and leaves M8 and M9 out of the blockages. No
 signal is routed on M8 or M9, and the script stops if one is. It also checks
 that every source point of the bump array that sign-off uses
 (``signoff/baelo_bsa.bumps.toml``) lies on an M9 pin of its own net.
@@ -1128,22 +1130,24 @@ Some figures rest on models that are not final, and they are estimates:
 
 * The SRAMs have only a typical Liberty view, which every corner uses with a
   10% derate. Every timing figure on a path into or out of an SRAM is an
-  estimate. This includes the BIST address into ``u_sram_weight6``
-  (``addr_in[3]`` from ``u_mbist.bist_hold``), the worst SRAM path at
-  +7.72 ps of setup at the slow corner in func and bist (top's sign-off run
-  of ``closure_10_release_1_2``), and the SRAM clock leads.
+  estimate. This includes the BIST write data into ``u_sram_weight6``
+  (``wd_in[36]`` from ``u_mbist.bist_hold``), the worst SRAM path at
+  +74.2 ps of setup at the slow corner in func and bist, the write data into
+  ``u_sram_weight5`` (``wd_in[58]``), the worst hold path of the block at
+  +10.0 ps at the fast corner (top's sign-off run of
+  ``closure_11_release_1_3``), and the SRAM clock leads.
 * The SRAMs' power is only what their Liberty and the 5 mW per macro of the
-  specification state. The block's power (194.6 mW) and the static drop at the
+  specification state. The block's power (194.8 mW) and the static drop at the
   top and over both levels are therefore estimates.
 * The top's sign-off times each tile through its Liberty view, whose output
   arcs have no separate early value, and counts each tile's power from the
   tile's own run. Timing on paths across the tile boundary (broadcast, weight
   writes, unload, scan into the tiles) is an estimate at the top. Flat timing
   over both levels, which reads both netlists and their extractions, passes
-  on the release run of ``closure_10_release_1_2``: at the fast corner the
-  worst hold is +15.7 ps on the paths out of the tiles, +20.9 ps on those
-  into them and +5.0 ps over all paths, and at the slow corner the worst
-  setup is +5.1 ps.
+  on the release run of ``closure_11_release_1_3``. At the fast corner the
+  worst hold is +0.8 ps on the paths out of the tiles, which is also the
+  worst over all paths, and +9.9 ps on those into them. At the slow corner
+  the worst setup is +12.8 ps.
 * The hand-off Liberty views of the top model the block at the 10 fF or
   other load that you give each output, and the 5% derate as sign-off
   applies it. Their check arcs hold the block's derate from the extraction
@@ -1154,30 +1158,23 @@ Open misses
 ===========
 
 Both levels read SIGNOFF PASS in the release run of
-``closure_10_release_1_2`` (commit 405f33f): the tile with 28 checks passed
-and the top with 31. The tile reads +10.5 ps of setup at the slow
-corner and +5.0 ps of hold at the fast corner, and the top +5.06 ps and
-+5.20 ps. The project's own checks on the same run pass, apart from the
-clock-slew check of the top (see below). Among them are flat timing in four
-modes at both corners (setup +5.1 ps, hold +5.0 ps) and the transition at
-the output ports (at most 71.7 ps into 10 fF at the slow corner).
+``closure_11_release_1_3`` (commit 942e5f1): the tile with 28 checks passed
+and the top with 30. The tile reads +10.5 ps of setup at the slow
+corner and +5.0 ps of hold at the fast corner, and the top +18.3 ps and
++10.0 ps. The project's own checks on the same run pass. Among them are flat
+timing in four modes at both corners (setup +12.8 ps, hold +0.8 ps), the
+transition at the output ports (at most 71.6 ps into 10 fF at the slow
+corner) and the transition at every clock-tree pin, which is at most 49.5 ps
+in the top and 50.7 ps in the tile at the typical corner, against 60 ps.
 
-What is open in release 1.2, and what you must allow for:
+What is open in release 1.3, and what you must allow for:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - State in release 1.2
-   * - SRAM clock pin slew
-     - ``make own-clock-slew`` fails at the top at the typical corner on one
-       pin. ``u_sram_weight5.u_macro/clk`` reads 60.2 ps against 60 ps, at
-       the end of its 31 um branch (``clknet_tap_u_sram_weight5_u_macro_clk_1``).
-       Every other clock-tree pin of the top is within 60 ps (tree buffer
-       inputs 52.3 ps, register clock pins 32.8 ps), and the tile's within
-       50.7 ps. Sign-off holds the SRAM clock pins to the transition limit
-       of their view and passes.
+     - State in release 1.3
    * - Mutant survivors
      - Four mutants survive the top's mutant run: an inverted clock at a
        tile's clock gate (``rtl/bsa_icg.v``), ``u_weight_fetch0.weight_write``
