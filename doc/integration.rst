@@ -19,9 +19,9 @@ Every figure below names the run that made it. The figures are those of
 release 1.3, the layout of commit 942e5f1, and come from its release run,
 which is recorded in ``closure_11_release_1_3``. That run built both levels
 from a clean clone up to the top's routed base, gave the top its ECO (a clock
-pass and two repair passes) and then signed off both levels. A figure from an
-earlier run says so where it is given. The misses that are open in release
-1.3 are listed under `Open misses`_.
+pass and two repair passes), signed off both levels and wrote the hand-off
+set. A figure from an earlier run says so where it is given. The misses that
+are open in release 1.3 are listed under `Open misses`_.
 
 
 Outline and orientation
@@ -614,7 +614,7 @@ example in a flat LVS or in flat timing.
      - Size, SHA-256, sign-off run and verdict of every file, and the commit
        that wrote the set
 
-The set of ``closure_10_release_1_2`` holds 50 files, which ``MANIFEST.json``
+The set of ``closure_11_release_1_3`` holds 50 files, which ``MANIFEST.json``
 lists. The three SPEF files
 contain the same extraction, because the kit has one set of extraction rules.
 
@@ -670,7 +670,7 @@ The hand-off completes each view in the same session
   pin capacitance of 0, so that the tables include the port wire's
   resistance. Another arc of such an output would be moved along the load
   axis by the capacitance that the pin gave up, but neither level has one
-  (hand-off views of ``closure_10_release_1_2``).
+  (hand-off views of ``closure_11_release_1_3``).
 
 Tile views inside the block
 ---------------------------
@@ -804,9 +804,9 @@ from which that condition is removed, as in the mode-file check.
        the fast views with the arcs of ``wgt_ready`` removed at run time
 
 Each session uses one thread, so ``make -j2 handoff-liberty-check`` runs two
-side by side. The figures below come from that command on the release run
-of ``closure_10_release_1_2`` (commit 405f33f), with the tile's hand-off
-views written by ``make handoff`` on the same build. The difference is the
+side by side. The figures below come from that command on release 1.2's
+build, the release run of ``closure_10_release_1_2`` (commit 405f33f), with
+the tile's hand-off views written by ``make handoff`` on the same build. The difference is the
 view minus the routed level, at the worst figure of all ports and modes.
 
 .. list-table:: Liberty views against the routed levels (release run of closure_10_release_1_2)
@@ -1068,9 +1068,9 @@ unconstrained endpoints in the top's shift and capture files.
 The files of release 1.0 named one reference register for both corners, and
 ``mode-sdc-compare`` found five of its 14 pairs of worst slacks farther than
 0.5 ps from their source at the slow corner, up to 3.39 ps (the tile's
-``scan_in[3]``) and 1.25 ps in the top's setup on ``act_data[32]``. The set
-of release 1.2 has one file per mode and corner. In the release run of
-``closure_10_release_1_2`` all 21 files pass ``mode-sdc-check``, and
+``scan_in[3]``) and 1.25 ps in the top's setup on ``act_data[32]``. Since
+release 1.2 the set has one file per mode and corner. On release 1.2's build
+(``closure_10_release_1_2``) all 21 files pass ``mode-sdc-check``, and
 ``mode-sdc-compare`` finds every pair equal to its source at all three
 corners (``make mode-sdc-check mode-sdc-compare`` on the files that ``make
 handoff`` wrote):
@@ -1095,8 +1095,9 @@ handoff`` wrote):
      - 661.496
      - 8.817
 
-If your timer reads the slow corner's func file, the top's worst setup path
-(``act_valid`` into the loader) reads +5.06 ps, as in sign-off.
+In those files of release 1.2's build, the slow corner's func file gave the
+top's worst setup path (``act_valid`` into the loader) as +5.06 ps, as that
+release's sign-off did.
 
 At the typical corner the source is read as sign-off reads it there
 (``TT.spef``, the kit's TT views, the SRAMs' view and the tile's typical
