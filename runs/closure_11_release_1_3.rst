@@ -159,3 +159,41 @@ clock-tree pins at TT (own check)      67.6 ps         49.5 ps         49.5 ps
 
 The repair ECO without the clock pass, on the same base, read +22.4 ps of setup and +7.8 ps of hold on
 its extraction.
+
+Sign-off and own checks
+-----------------------
+
+The top was signed off with ``signoff run signoff/baelo_bsa.toml -D variant=eco -D tile_variant=eco -j 6
+--record`` in the release clone at 942e5f1, which wrote ``runs/signoff.csv``; the tile's sign-off is the
+release run's own. ``make -k own-checks`` and ``make -k netsim-final`` then ran there::
+
+    SIGNOFF PASS bsa_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS baelo_bsa: 30 passed; not applicable: frozen, antenna, faults, record
+
+==============================  ===================  ===================  ===================
+figure                          1.2 release          1.3 release          source
+==============================  ===================  ===================  ===================
+tile setup, SS                  +10.5 ps             +10.5 ps             sign-off
+tile hold, FF                   +5.0 ps              +5.0 ps              sign-off
+top setup, SS                   +5.06 ps             +18.32 ps            sign-off
+top hold, FF                    +5.20 ps             +10.02 ps            sign-off
+flat func setup / hold          +5.1 / +5.0 ps       +12.8 / +0.8 ps      own-flat-timing
+top cell area                   3668.0 um2           3651.1 um2           sign-off
+top power, typical              194.6 mW             194.8 mW             sign-off
+port skew, tile / top           13.1 / 28.7 ps       13.1 / 34.7 ps       own-port-skew
+clock-tree pins at TT, top      60.2 ps (FAIL)       49.5 ps              own-clock-slew
+port boundary, worst            5.8 um               5.9 um               own-boundary
+IR over both levels x1.25       2.53 / 2.33%         2.52 / 1.77%         own-ir-target
+SLVT share, top with tiles      17.9%                18.6%                own-cell-mix
+hold-buffer area, top / all     4.19 / 5.03%         4.22 / 5.04%         own-cell-mix
+mutants caught, all / control   96.7 / 95%           96.7 / 85%           sign-off
+==============================  ===================  ===================  ===================
+
+Every own check passed, and so did the final-netlist simulations: no control output unknown after
+reset, BIST of all 13 SRAMs through the TAP (270 tck and 5,719 clk from step 2 to step 9), and all 4
+tile and 16 top chains load and unload. Flat timing's hold at the fast corner is thin: +0.8 ps on
+``u_tile0``'s unload into ``u_merge.south_unload_q[17]`` (1.2: +5.0 ps), against the top's own +10.0 ps
+on the tile's nominal views.
+
+The tile's ``signoff run --release`` (own ``--out``) read SIGNOFF PASS. ``make release-checksums`` wrote
+the 20 checksums of ``runs/release_checksums.txt``; the tile's nine equal 1.2's.
