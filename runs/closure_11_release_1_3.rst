@@ -195,5 +195,6 @@ tile and 16 top chains load and unload. Flat timing's hold at the fast corner is
 ``u_tile0``'s unload into ``u_merge.south_unload_q[17]`` (1.2: +5.0 ps), against the top's own +10.0 ps
 on the tile's nominal views.
 
-The tile's ``signoff run --release`` (own ``--out``) read SIGNOFF PASS. ``make release-checksums`` wrote
+``signoff run --release`` (own ``--out``) read SIGNOFF PASS at the tile (28 checks) and at the top (31
+checks, the record compared with the committed ``runs/signoff.csv``). ``make release-checksums`` wrote
 the 20 checksums of ``runs/release_checksums.txt``; the tile's nine equal 1.2's.
