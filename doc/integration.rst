@@ -1069,13 +1069,13 @@ The files of release 1.0 named one reference register for both corners, and
 ``mode-sdc-compare`` found five of its 14 pairs of worst slacks farther than
 0.5 ps from their source at the slow corner, up to 3.39 ps (the tile's
 ``scan_in[3]``) and 1.25 ps in the top's setup on ``act_data[32]``. Since
-release 1.2 the set has one file per mode and corner. On release 1.2's build
-(``closure_10_release_1_2``) all 21 files pass ``mode-sdc-check``, and
+release 1.2 the set has one file per mode and corner. On release 1.3's build
+(``closure_11_release_1_3``) all 21 files pass ``mode-sdc-check``, and
 ``mode-sdc-compare`` finds every pair equal to its source at all three
 corners (``make mode-sdc-check mode-sdc-compare`` on the files that ``make
 handoff`` wrote):
 
-.. list-table:: Mode files against their source at the slow corner, closure_10_release_1_2 (ps)
+.. list-table:: Mode files against their source at the slow corner, closure_11_release_1_3 (ps)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -1089,21 +1089,20 @@ handoff`` wrote):
      - 6,610.400
      - 19.537
    * - baelo_bsa func, bist
-     - 5.059
-     - 8.119
+     - 18.324
+     - 16.649
    * - baelo_bsa shift, capture
-     - 661.496
-     - 8.817
+     - 674.679
+     - 16.759
 
-In those files of release 1.2's build, the slow corner's func file gave the
-top's worst setup path (``act_valid`` into the loader) as +5.06 ps, as that
-release's sign-off did.
+In those files the slow corner's func file gives the top's worst setup slack
+as +18.32 ps, as the release's sign-off does.
 
 At the typical corner the source is read as sign-off reads it there
 (``TT.spef``, the kit's TT views, the SRAMs' view and the tile's typical
 view):
 
-.. list-table:: Mode files against their source at the typical corner, closure_10_release_1_2 (ps)
+.. list-table:: Mode files against their source at the typical corner, closure_11_release_1_3 (ps)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -1117,11 +1116,11 @@ view):
      - 6,670.348
      - 13.725
    * - baelo_bsa func, bist
-     - 91.729
-     - 7.005
+     - 102.812
+     - 16.441
    * - baelo_bsa shift, capture
-     - 737.422
-     - 7.646
+     - 751.952
+     - 16.409
 
 
 Estimates
