@@ -804,12 +804,12 @@ from which that condition is removed, as in the mode-file check.
        the fast views with the arcs of ``wgt_ready`` removed at run time
 
 Each session uses one thread, so ``make -j2 handoff-liberty-check`` runs two
-side by side. The figures below come from that command on release 1.2's
-build, the release run of ``closure_10_release_1_2`` (commit 405f33f), with
-the tile's hand-off views written by ``make handoff`` on the same build. The difference is the
+side by side. The figures below come from that command on release 1.3's
+build (``closure_11_release_1_3``, commit 942e5f1), with the tile's hand-off
+views written by ``make handoff`` on the same build. The difference is the
 view minus the routed level, at the worst figure of all ports and modes.
 
-.. list-table:: Liberty views against the routed levels (release run of closure_10_release_1_2)
+.. list-table:: Liberty views against the routed levels (release run of closure_11_release_1_3)
    :header-rows: 1
    :widths: 14 10 12 12 14 38
 
@@ -842,19 +842,19 @@ view minus the routed level, at the worst figure of all ports and modes.
      - 411
      - 394
      - 17
-     - -0.03 ps, ``reg_rdata[14]`` latest clock to output, func
+     - -0.03 ps, ``tdo`` latest clock to output, func
    * - baelo_bsa
      - TT
      - 411
      - 394
      - 17
-     - +0.03 ps, ``res_valid`` latest clock to output, func
+     - +0.03 ps, ``scan_out[2]`` latest clock to output, func
    * - baelo_bsa
      - FF
      - 411
      - 394
      - 17
-     - -0.03 ps, ``reg_rdata[4]`` latest clock to output, func
+     - +0.03 ps, ``scan_out[10]`` latest clock to output, func
 
 Every compared port is compared in every mode of its level, except the top's
 75 register-port ports, which are compared in func and bist only.

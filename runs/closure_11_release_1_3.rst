@@ -198,3 +198,20 @@ on the tile's nominal views.
 ``signoff run --release`` (own ``--out``) read SIGNOFF PASS at the tile (28 checks) and at the top (31
 checks, the record compared with the committed ``runs/signoff.csv``). ``make release-checksums`` wrote
 the 20 checksums of ``runs/release_checksums.txt``; the tile's nine equal 1.2's.
+
+Hand-off
+--------
+
+On the release build, ``make handoff`` wrote the 50 files with their manifest (status "signed off",
+commit 7f91618, a records-only commit on 942e5f1). ``make mode-sdc-check`` read each of the 21 mode files
+alone and passed, and ``make mode-sdc-compare`` passed 21 of 21, every worst slack equal to its source's
+(for example the top's func file at the slow corner, setup 18.324 ps and hold 16.649 ps). ``make
+handoff-liberty-check`` passed at both levels and all three corners::
+
+    liberty_check: bsa_tile slow, modes func,shift,capture: 146 ports, 143 checked, 3 listed without arcs, worst difference -0.13 ps (unload_data[12] out_max fall, mode func)
+    liberty_check: baelo_bsa slow, modes func,bist,shift,capture: 411 ports, 394 checked, 17 listed without arcs, worst difference -0.03 ps (tdo out_max rise, mode func)
+    liberty_check: baelo_bsa fast, modes func,bist,shift,capture: 411 ports, 394 checked, 17 listed without arcs, worst difference +0.03 ps (scan_out[10] out_max fall, mode func)
+
+CI passed at 942e5f1 (1128 s) and again at e242069 (1310 s), on four cores from a clean clone with an
+empty HOME, beside the release's checks. 1.3 was not rebuilt in a second clone, so ``make
+release-compare`` has not been run against a rebuild of it.
