@@ -265,17 +265,17 @@ ci-model:
 	python3 model/bsa_model.py --selftest
 	@echo "ci-model: PASS"
 
-# BIST sequencer across TAP resets whose mode and toggle changes reach clk apart (Icarus)
+# BIST sequencer across TAP resets whose mode and request changes reach clk apart (Icarus)
 UNIT_HOME = build/unit
 
 unit-mbist:
-	@echo "unit-mbist: bsa_mbist with tests/unit/mbist_toggle_tb.sv"
+	@echo "unit-mbist: bsa_mbist with tests/unit/mbist_tap_reset_tb.sv"
 	@mkdir -p $(UNIT_HOME)
-	iverilog -g2012 -o $(UNIT_HOME)/mbist_toggle.vvp -I rtl -s mbist_toggle_tb rtl/bsa_sync.v rtl/bsa_mbist.v \
-		tests/unit/mbist_toggle_tb.sv
-	vvp -n $(UNIT_HOME)/mbist_toggle.vvp | tee $(UNIT_HOME)/mbist_toggle.log
-	@grep -q '^UNIT PASS' $(UNIT_HOME)/mbist_toggle.log && ! grep -q '^UNIT FAIL' $(UNIT_HOME)/mbist_toggle.log \
-		|| { echo "unit-mbist: FAIL, see $(UNIT_HOME)/mbist_toggle.log"; exit 1; }
+	iverilog -g2012 -o $(UNIT_HOME)/mbist_tap_reset.vvp -I rtl -s mbist_tap_reset_tb rtl/bsa_sync.v rtl/bsa_mbist.v \
+		tests/unit/mbist_tap_reset_tb.sv
+	vvp -n $(UNIT_HOME)/mbist_tap_reset.vvp | tee $(UNIT_HOME)/mbist_tap_reset.log
+	@grep -q '^UNIT PASS' $(UNIT_HOME)/mbist_tap_reset.log && ! grep -q '^UNIT FAIL' $(UNIT_HOME)/mbist_tap_reset.log \
+		|| { echo "unit-mbist: FAIL, see $(UNIT_HOME)/mbist_tap_reset.log"; exit 1; }
 	@echo "unit-mbist: PASS"
 
 # Testbench on both levels

@@ -173,7 +173,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # TAP crossing
 # Bound the BIST requests and the status read-back to one core period and drop their hold checks. The
-# requests are toggles that a two-flop synchronizer takes, and the status is read only after it has settled.
+# requests are levels that a two-flop synchronizer takes, and the status is read only after it has settled.
 set_max_delay 943.4 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 943.4 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]

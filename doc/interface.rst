@@ -704,6 +704,12 @@ follows.
        dropped. A beat already presented stays on res_data until it is taken,
        and it does not count in BLOCKS_DONE. DONE is not set. The next run
        starts from empty slots, and its first group loads the accumulators.
+   * - CTRL.CLEAR and a result beat at one clk edge
+     - The CLEAR takes effect at one edge, at which RUNNING and act_ready
+       fall. A result beat taken at that edge is taken within the run: it
+       counts in BLOCKS_DONE, and if it is the run's last, the run ends with
+       DONE set. The next beat presented, if any, is the one held at CLEAR,
+       and no beat follows it.
    * - CTRL with RUN and CLEAR together
      - CLEAR wins and no run starts.
    * - A flag event and its W1C clear in the same cycle
@@ -728,6 +734,11 @@ follows.
      - The run ends without DONE. act_ready and wgt_ready fall, a presented
        result beat is withdrawn, and the slots are emptied. BLOCKS_DONE reads
        0.
+   * - MODE set to BIST and a result beat at one clk edge
+     - The hold takes effect at one edge, at which RUNNING, act_ready and
+       res_valid fall. A result beat taken at that edge is taken within the
+       run, so if it is the run's last, the run ends with DONE set, and DONE
+       stays in BIST mode. A beat not taken by then is withdrawn.
    * - CTRL.RUN in BIST mode
      - Ignored and flagged.
    * - START outside BIST mode

@@ -136,7 +136,11 @@ CTRL.CLEAR ends a run at once. The loader drops its slots, filled or still
 filling, the issue unit and the fetch units stop, and the merge unit drops
 pending unloads and the result beats that it has not yet presented. A beat
 already presented on the result port stays there until it is taken, and it
-counts toward no run. Register values stay and DONE is not set. The tiles are
+counts toward no run. Register values stay and DONE is not set. The CLEAR
+takes effect at one clk edge, at which RUNNING and act_ready fall. A result
+beat taken at that edge is taken within the run: it counts in BLOCKS_DONE one
+edge later and, if it is the run's last, sets DONE. The beat that the port
+presents after that edge is the one held at CLEAR. The tiles are
 not cleared, because the next run's first group loads the accumulators instead
 of adding to them, so no partial sum of the cleared run can reach a result.
 
@@ -552,7 +556,10 @@ func, shift and capture. In bist they sit idle in their functional state.
 While MODE is BIST the loader, issue unit, fetch units, weight port, merge unit
 and run state are held in synchronous reset with act_ready, wgt_ready and
 res_valid low, and STATUS.BIST reads 1. A run in progress ends without DONE,
-its slots are emptied and a presented result beat is withdrawn. CTRL.RUN is
+its slots are emptied and a presented result beat is withdrawn. The hold
+takes effect at one clk edge, at which RUNNING, act_ready, wgt_ready and
+res_valid fall. A result beat taken at that edge is taken within the run, so
+a run whose last beat it is ends with DONE set. CTRL.RUN is
 ignored and flagged. The march test overwrites all SRAMs, so you must load
 the weights again after BIST.
 

@@ -47,7 +47,7 @@ module baelo_bsa (
   // Test control
   wire        test_mode;
   wire        bist_mode;
-  wire        bist_start_toggle;
+  wire [1:0]  bist_start_request;
   wire        bist_abort_toggle;
   wire        bist_hold;
   wire        bist_started;
@@ -70,6 +70,7 @@ module baelo_bsa (
   wire        running;
   wire        run_start;
   wire        clear;
+  wire        clear_request;
   wire [5:0]  groups;
   wire [15:0] blocks;
   wire [7:0]  wgt_base;
@@ -273,16 +274,17 @@ module baelo_bsa (
 
   // Launch each port handshake from one register
   // Each holds its unit's handshake register gated by the BIST hold, so it falls at the edge at which the
-  // hold rises, one edge before the unit enters reset. rst_n clears it at once, without the reset tree. Its
-  // release needs no synchronizer, because the units stay in reset for two edges after it and hold every
-  // next value low.
+  // hold rises, one edge before the unit enters reset. act_ready also falls at the edge at which the register
+  // file performs a CLEAR, with RUNNING, one edge before the loader sees the registered clear. rst_n clears
+  // each at once, without the reset tree. Its release needs no synchronizer, because the units stay in reset
+  // for two edges after it and hold every next value low.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       act_ready_port <= 1'b0;
       wgt_ready_port <= 1'b0;
       res_valid_port <= 1'b0;
     end else begin
-      act_ready_port <= act_ready_next & ~hold_next;
+      act_ready_port <= act_ready_next & ~hold_next & ~clear_request;
       wgt_ready_port <= wgt_ready_next & ~hold_next;
       res_valid_port <= res_valid_next & ~hold_next;
     end
@@ -299,41 +301,41 @@ module baelo_bsa (
   // test_mode is used without synchronizer flops. It only changes between modes, and
   // synchronizer flops on a scan chain would make it toggle during shift.
   bsa_tap u_tap (
-    .tck               (tck),
-    .trst_n            (trst_n),
-    .tms               (tms),
-    .tdi               (tdi),
-    .tdo               (tdo),
-    .bist_mode         (bist_mode),
-    .test_mode         (test_mode),
-    .bist_start_toggle (bist_start_toggle),
-    .bist_abort_toggle (bist_abort_toggle),
-    .bist_started      (bist_started),
-    .bist_done         (bist_done),
-    .bist_pass         (bist_pass),
-    .bist_fail_memory  (bist_fail_memory),
-    .bist_fail_address (bist_fail_address)
+    .tck                (tck),
+    .trst_n             (trst_n),
+    .tms                (tms),
+    .tdi                (tdi),
+    .tdo                (tdo),
+    .bist_mode          (bist_mode),
+    .test_mode          (test_mode),
+    .bist_start_request (bist_start_request),
+    .bist_abort_toggle  (bist_abort_toggle),
+    .bist_started       (bist_started),
+    .bist_done          (bist_done),
+    .bist_pass          (bist_pass),
+    .bist_fail_memory   (bist_fail_memory),
+    .bist_fail_address  (bist_fail_address)
   );
 
   // Memory BIST sequencer
   bsa_mbist u_mbist (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .bist_mode         (bist_mode),
-    .bist_start_toggle (bist_start_toggle),
-    .bist_abort_toggle (bist_abort_toggle),
-    .bist_hold         (bist_hold),
-    .hold_next         (hold_next),
-    .test_enable       (test_enable),
-    .test_write        (test_write),
-    .test_addr         (test_addr),
-    .test_data         (test_data),
-    .collar_fail       (collar_fail),
-    .bist_started      (bist_started),
-    .bist_done         (bist_done),
-    .bist_pass         (bist_pass),
-    .bist_fail_memory  (bist_fail_memory),
-    .bist_fail_address (bist_fail_address)
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .bist_mode          (bist_mode),
+    .bist_start_request (bist_start_request),
+    .bist_abort_toggle  (bist_abort_toggle),
+    .bist_hold          (bist_hold),
+    .hold_next          (hold_next),
+    .test_enable        (test_enable),
+    .test_write         (test_write),
+    .test_addr          (test_addr),
+    .test_data          (test_data),
+    .collar_fail        (collar_fail),
+    .bist_started       (bist_started),
+    .bist_done          (bist_done),
+    .bist_pass          (bist_pass),
+    .bist_fail_memory   (bist_fail_memory),
+    .bist_fail_address  (bist_fail_address)
   );
 
   // Activation stores
@@ -1351,6 +1353,7 @@ module baelo_bsa (
     .read_data      (read_data),
     .running        (running),
     .run_start      (run_start),
+    .clear_request  (clear_request),
     .clear          (clear),
     .groups         (groups),
     .blocks         (blocks),

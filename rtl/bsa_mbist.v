@@ -4,7 +4,7 @@ module bsa_mbist (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        bist_mode,
-  input  wire        bist_start_toggle,
+  input  wire [1:0]  bist_start_request,
   input  wire        bist_abort_toggle,
   output reg         bist_hold,
   output wire        hold_next,
@@ -29,9 +29,9 @@ module bsa_mbist (
   localparam [2:0] READ_ZERO = 3'd5;
 
   wire       mode_synced;
-  wire       start_synced;
+  wire [1:0] start_synced;
   wire       abort_synced;
-  reg        start_previous;
+  reg  [1:0] start_previous;
   reg        abort_previous;
   reg        start_pending;
   reg        running;
@@ -49,10 +49,10 @@ module bsa_mbist (
 
   // Synchronize the TAP controls
   bsa_sync #(
-    .WIDTH (3)
+    .WIDTH (4)
   ) u_tap_sync (
     .clk (clk),
-    .d   ({bist_mode, bist_start_toggle, bist_abort_toggle}),
+    .d   ({bist_mode, bist_start_request, bist_abort_toggle}),
     .q   ({mode_synced, start_synced, abort_synced})
   );
 
@@ -61,12 +61,12 @@ module bsa_mbist (
     abort_previous <= abort_synced;
   end
 
-  wire start_request = start_synced ^ start_previous;
+  // Start on a rising request line only. A TAP reset lowers the lines and the mode together,
+  // and a falling line starts nothing, whichever of them resolves first.
+  wire start_request = |(start_synced & ~start_previous);
   wire abort_request = abort_synced ^ abort_previous;
 
-  // Take a START one edge after its toggle changes and only if the mode is still high.
-  // trst_n clears the mode and the toggles at once, and their synchronizers may resolve
-  // one edge apart, so a toggle that a TAP reset clears then meets the mode low.
+  // Take a START one edge after its line rises, and only while the mode is high.
   always @(posedge clk) begin
     start_pending <= start_request;
   end

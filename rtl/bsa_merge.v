@@ -209,16 +209,16 @@ module bsa_merge #(
 
   // Block and run count
   // Count a block in the cycle after its last beat is taken, so that res_ready meets only a flop.
-  // The count, the run end and DONE take effect together at that edge, and only while the run is on,
-  // so that a CLEAR or BIST entry comes either before all three or after them.
+  // The beat counts if the run is on at the edge that takes it, as the ports see it: a CLEAR or BIST
+  // entry at that same edge comes after the beat, and the count, the run end and DONE follow one edge later.
   always @(posedge clk) begin
     if (!rst_n)
       last_taken <= 1'b0;
     else
-      last_taken <= take & res_last;
+      last_taken <= take & res_last & running;
   end
 
-  assign block_end = last_taken & running;
+  assign block_end = last_taken;
 
   always @(posedge clk) begin
     if (!rst_n | run_start)

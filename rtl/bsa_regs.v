@@ -12,6 +12,7 @@ module bsa_regs (
   output reg  [31:0] read_data,
   output reg         running,
   output wire        run_start,
+  output wire        clear_request,
   output reg         clear,
   output reg  [5:0]  groups,
   output reg  [15:0] blocks,
@@ -39,7 +40,6 @@ module bsa_regs (
   wire write_wgt_base;
   wire write_read_only;
   wire run_request;
-  wire clear_request;
   wire run_accepted;
   wire groups_in_range;
   wire blocks_in_range;

@@ -8,7 +8,7 @@ module bsa_tap (
   output reg        tdo,
   output reg        bist_mode,
   output reg        test_mode,
-  output reg        bist_start_toggle,
+  output reg  [1:0] bist_start_request,
   output reg        bist_abort_toggle,
   input  wire       bist_started,
   input  wire       bist_done,
@@ -177,18 +177,27 @@ module bsa_tap (
     end
   end
 
-  // Toggle the BIST requests, ABORT ahead of START
+  // Pass the BIST requests, ABORT ahead of START
+  // ABORT toggles. Each START raises one of two request lines in turn and lowers the other, and only a rising
+  // line starts a test, so trst_n and Test-Logic-Reset, which lower both lines together with the mode, never
+  // start one.
   wire control_update = state == UPDATE_DR && instruction == MBIST_CTRL;
+  wire start_update = control_update && !data_shift[1] && data_shift[0] && bist_mode;
 
   always @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      bist_start_toggle <= 1'b0;
+    if (!trst_n)
       bist_abort_toggle <= 1'b0;
-    end else if (control_update && data_shift[1]) begin
+    else if (control_update && data_shift[1])
       bist_abort_toggle <= ~bist_abort_toggle;
-    end else if (control_update && data_shift[0] && bist_mode) begin
-      bist_start_toggle <= ~bist_start_toggle;
-    end
+  end
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      bist_start_request <= 2'b00;
+    else if (next_state == TEST_LOGIC_RESET)
+      bist_start_request <= 2'b00;
+    else if (start_update)
+      bist_start_request <= bist_start_request[0] ? 2'b10 : 2'b01;
   end
 
   // Drive TDO from the falling edge

@@ -147,12 +147,12 @@ scheme = "qualified"
 from = ["u_reg_cdc.write_in", "u_reg_cdc.addr_in", "u_reg_cdc.wdata_in", "u_regs.*"]
 reason = "the command is held while the request is high, and the read data while the acknowledge is high"
 
-# BIST mode from the TAP passes the same synchronizer as the toggles, but case analysis holds it in every
+# BIST mode from the TAP passes the same synchronizer as the requests, but case analysis holds it in every
 # mode, so no timed crossing starts from it.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_start_toggle", "u_tap.bist_abort_toggle"]
-reason = "BIST start and abort toggles from the TAP, each through a two-flop synchronizer. Only trst_n changes them together with the BIST mode. u_mbist takes a start one clk edge after its toggle changes and only while the mode is still high, so the mode and the start toggle may resolve one edge apart without starting a test. An abort only stops a test, which keeps a finished status."
+from = ["u_tap.bist_start_request", "u_tap.bist_abort_toggle"]
+reason = "BIST start request lines and abort toggle from the TAP, each bit through a two-flop synchronizer. Each START raises one of the two start lines in turn and lowers the other, and u_mbist starts a test only on a rising line. trst_n and Test-Logic-Reset only lower the lines, so a TAP reset starts no test, whenever the mode's change reaches clk. An abort only stops a test, which keeps a finished status."
 
 [[crossing]]
 scheme = "static"

@@ -1457,6 +1457,205 @@ module bsa_tb;
     clear_while_issuing();
     play_file("tests/cases/clear.txt");
     clear_at_run_end();
+    clear_at_block_end();
+    clear_with_activations();
+  endtask
+
+  // Note the cycle of each result beat taken, with its block and beat, until the port has been quiet for 40 cycles.
+  longint watch_cycle[$];
+  int     watch_block[$];
+  int     watch_beat[$];
+  bit     watch_on = 1'b0;
+  longint act_last_cycle = -1;
+
+  initial begin : beat_watch
+    forever begin
+      @(posedge clk);
+      #(clk_period * 0.5);
+      if (watch_on && res_valid && res_ready && expect_queue.size() > 0) begin
+        watch_cycle.push_back(cycle);
+        watch_block.push_back(expect_block[0]);
+        watch_beat.push_back(expect_beat[0]);
+      end
+      if (watch_on && act_valid && act_ready) begin
+        act_last_cycle = cycle;
+      end
+    end
+  end
+
+  task automatic watch_until_quiet(longint start);
+    longint last;
+    last = start;
+    while (cycle < last + 40) begin
+      @(posedge clk);
+      if (watch_cycle.size() > 0 && watch_cycle[$] > last) begin
+        last = watch_cycle[$];
+      end
+    end
+  endtask
+
+  task automatic forget_run();
+    act_allowed = 0;
+    act_flush = 1'b1;
+    engine_running = 1'b0;
+    weights_locked = 1'b0;
+    expect_queue.delete();
+    expect_run.delete();
+    expect_block.delete();
+    expect_beat.delete();
+  endtask
+
+  // Sweep CTRL.CLEAR across the take of the last result beat of a run's first block, with the next block's
+  // first beats waiting behind it. Either that beat is taken in the run, so it counts and the beat after it
+  // is the one held at CLEAR, or the CLEAR comes first, so it is the held beat and no beat follows it. The
+  // held beat is always taken at the same edge after the write, because res_ready is high by then.
+  task automatic clear_at_block_end();
+    logic [31:0] status;
+    logic [31:0] count;
+    int first;
+    int taken;
+    int counted;
+    int held;
+    longint write_cycle;
+    longint block_end;
+    longint last_take;
+    longint held_offset;
+    first = commands.size();
+    add_load(8, 0);
+    call_service(SERVICE_PLAY, first);
+    step_name = "CLEAR at the last result beat of a block";
+    counted = 0;
+    held = 0;
+    held_offset = -1;
+    for (int delay = 4; delay < 24; delay++) begin
+      first = commands.size();
+      add_run(1, 3, 100);
+      taken = res_taken;
+      call_service(SERVICE_LAUNCH, first);
+
+      // hold the last beat of block 0 on the port while block 1's first beats arrive behind it
+      while (res_taken < taken + BEATS_PER_BLOCK - 1) begin
+        @(posedge clk);
+      end
+      res_hold = 1'b1;
+      while (!res_valid) begin
+        @(posedge clk);
+      end
+      wait_cycles(400);
+
+      // raise res_ready a swept number of cycles into the CLEAR write
+      weights_locked = 1'b0;
+      watch_cycle.delete();
+      watch_block.delete();
+      watch_beat.delete();
+      watch_on = 1'b1;
+      wait_clock_phase();
+      write_cycle = cycle;
+      fork
+        register_write_raw(ADDR_CTRL, 32'h2);
+        begin
+          wait_cycles(delay);
+          res_hold = 1'b0;
+        end
+      join
+      watch_until_quiet(cycle);
+      watch_on = 1'b0;
+      forget_run();
+      wait_cycles(4);
+
+      // find the take of block 0's last beat and the last take
+      block_end = -1;
+      foreach (watch_cycle[index]) begin
+        if (watch_block[index] == 0 && watch_beat[index] == BEATS_PER_BLOCK - 1) begin
+          block_end = watch_cycle[index];
+        end
+      end
+      last_take = watch_cycle.size() > 0 ? watch_cycle[$] : -1;
+      register_read(ADDR_STATUS, status);
+      register_read(ADDR_BLOCKS_DONE, count);
+      expect_equal(status[4:0], 5'h02, $sformatf("STATUS[4:0] with res_ready raised %0d cycles into the CLEAR write", delay));
+      checks++;
+      if (block_end < 0) begin
+        fail($sformatf("res_ready raised %0d cycles into the CLEAR write: the held last beat of block 0 was not taken", delay));
+      end else if (count[15:0] == 0) begin
+        held++;
+        if (last_take != block_end) begin
+          fail($sformatf("res_ready raised %0d cycles into the CLEAR write: BLOCKS_DONE 0, but a beat was taken %0d cycles %s",
+                         delay, last_take - block_end, "after block 0's last"));
+        end
+      end else if (count[15:0] == 1) begin
+        counted++;
+        if (last_take == block_end) begin
+          fail($sformatf("res_ready raised %0d cycles into the CLEAR write: BLOCKS_DONE 1, but no beat was held at CLEAR", delay));
+        end else if (held_offset < 0) begin
+          held_offset = last_take - write_cycle;
+        end else if (last_take - write_cycle != held_offset) begin
+          fail($sformatf("res_ready raised %0d cycles into the CLEAR write: the last beat taken %0d cycles after the write, %s %0d",
+                         delay, last_take - write_cycle, "where the held beat went at", held_offset));
+        end
+      end else begin
+        fail($sformatf("res_ready raised %0d cycles into the CLEAR write: BLOCKS_DONE %0d", delay, count[15:0]));
+      end
+    end
+    checks++;
+    if (counted == 0 || held == 0) begin
+      fail($sformatf("the sweep missed the CLEAR: block 0 counted %0d times, held %0d times", counted, held));
+    end
+    progress($sformatf("CLEAR swept across a block's last result beat: counted %0d times, held %0d times", counted, held));
+  endtask
+
+  // Clear runs with activations offered in about 30% of cycles, while res_ready rises across the CLEAR write
+  // after a hold in the middle of block 0. The beat held at CLEAR is taken at the edge after it at the
+  // earliest, and act_ready has fallen by then, so no activation beat is taken at or after that edge.
+  task automatic clear_with_activations();
+    int first;
+    int taken;
+    longint last_take;
+    first = commands.size();
+    add_load(256, 0);
+    call_service(SERVICE_PLAY, first);
+    step_name = "CLEAR with activations offered";
+    act_gap_percent = 70;
+    for (int delay = 4; delay < 16; delay++) begin
+      first = commands.size();
+      add_run(32, 2, 50);
+      taken = res_taken;
+      call_service(SERVICE_LAUNCH, first);
+      while (res_taken < taken + 40) begin
+        @(posedge clk);
+      end
+      res_hold = 1'b1;
+      wait_cycles(40);
+      weights_locked = 1'b0;
+      watch_cycle.delete();
+      watch_block.delete();
+      watch_beat.delete();
+      act_last_cycle = -1;
+      watch_on = 1'b1;
+      wait_clock_phase();
+      fork
+        register_write_raw(ADDR_CTRL, 32'h2);
+        begin
+          wait_cycles(delay);
+          res_hold = 1'b0;
+        end
+      join
+      watch_until_quiet(cycle);
+      watch_on = 1'b0;
+      forget_run();
+      wait_cycles(4);
+      last_take = watch_cycle.size() > 0 ? watch_cycle[$] : -1;
+      checks++;
+      if (last_take < 0) begin
+        fail($sformatf("res_ready raised %0d cycles into the CLEAR write: no result beat was taken", delay));
+      end else if (act_last_cycle >= last_take) begin
+        fail($sformatf("res_ready raised %0d cycles into the CLEAR write: an activation beat taken %0d cycles after %s",
+                       delay, act_last_cycle - last_take, "the take of the beat held at CLEAR"));
+      end
+      register_expect(ADDR_STATUS, 32'h2, 32'h7, "STATUS after CLEAR with activations offered");
+    end
+    act_gap_percent = 0;
+    progress("12 runs cleared with activations offered: none taken after the beat held at CLEAR");
   endtask
 
   // Sweep CTRL.CLEAR across the take of a run's last result beat.
@@ -2186,7 +2385,7 @@ module bsa_tb;
     wgt_flush = 1'b1;
     progress($sformatf("BIST passed, status 0x%04h", status));
 
-    // reset the TAP after the finished test, with the start toggle at 1
+    // reset the TAP after the finished test, with a START request line high
     step_name = "trst_n after a finished BIST";
     ports_blocked = 1'b0;
     tap_pulse_trst(21.7);
@@ -2227,6 +2426,7 @@ module bsa_tb;
     progress($sformatf("BIST stopped by trst_n, status 0x%04h", status));
 
     bist_while_issuing();
+    bist_at_run_end();
 
     // reload the weights and run
     step_name = "run after BIST";
@@ -2279,6 +2479,80 @@ module bsa_tb;
       register_write_raw(ADDR_CTRL, 32'h2);
     end
     progress("24 sparse G = 4 runs ended by MODE = BIST, one cycle apart");
+  endtask
+
+  // Enter BIST mode across the take of a run's last result beat, with res_ready raised a swept number of cycles
+  // after the MODE update. Either the beat is taken in the run, which then ends with it and sets DONE, or the
+  // hold comes first and the beat is withdrawn.
+  task automatic bist_at_run_end();
+    logic [31:0] status;
+    int first;
+    int taken;
+    int ended;
+    int withdrawn;
+    step_name = "BIST entry at the last result beat";
+    ended = 0;
+    withdrawn = 0;
+    for (int delay = 0; delay < 8; delay++) begin
+      first = commands.size();
+      add_load(8, 0);
+      call_service(SERVICE_PLAY, first);
+      step_name = "BIST entry at the last result beat";
+      set_mode_pending(2'b01);
+      first = commands.size();
+      add_run(1, 1, 100);
+      taken = res_taken;
+      call_service(SERVICE_LAUNCH, first);
+
+      // hold the last result beat on the port, then update MODE and raise res_ready
+      while (res_taken < taken + BEATS_PER_BLOCK - 1) begin
+        @(posedge clk);
+      end
+      res_hold = 1'b1;
+      while (!res_valid) begin
+        @(posedge clk);
+      end
+      wait_cycles(4);
+      #(0.3);
+      mode_changing = 1'b1;
+      fork
+        tap_update();
+        begin
+          wait_cycles(delay);
+          res_hold = 1'b0;
+        end
+      join
+      wait_cycles(30);
+      ports_blocked = 1'b1;
+      forget_run();
+      wait_cycles(2);
+      mode_changing = 1'b0;
+
+      // check that DONE follows the port
+      register_read(ADDR_STATUS, status);
+      checks++;
+      if (res_taken == taken + BEATS_PER_BLOCK) begin
+        ended++;
+        if (status[4:0] != 5'h16) begin
+          fail($sformatf("res_ready raised %0d cycles after the MODE update: last beat taken, but STATUS 0x%08h, expected 0x16",
+                         delay, status));
+        end
+      end else begin
+        withdrawn++;
+        if (status[4:0] != 5'h12) begin
+          fail($sformatf("res_ready raised %0d cycles after the MODE update: last beat withdrawn, but STATUS 0x%08h, expected 0x12",
+                         delay, status));
+        end
+      end
+      register_write(ADDR_STATUS, 32'h4);
+      bist_leave();
+    end
+    checks++;
+    if (ended == 0 || withdrawn == 0) begin
+      fail($sformatf("the sweep missed the hold: %0d runs ended with their beat, %0d beats withdrawn", ended, withdrawn));
+    end
+    progress($sformatf("BIST entry swept across the last result beat: %0d runs ended with it, %0d beats withdrawn", ended,
+                       withdrawn));
   endtask
 
   task automatic bist_expect_fault(int memory, int address, int bit_index, bit value);

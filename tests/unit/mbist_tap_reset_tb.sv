@@ -1,7 +1,7 @@
 // BIST sequencer against a TAP reset
 `timescale 1ns/1ps
 
-module mbist_toggle_tb;
+module mbist_tap_reset_tb;
 
   localparam real CLK_PERIOD = 0.944;
   localparam [15:0] STATUS_PASSED = 16'h6000;
@@ -10,7 +10,7 @@ module mbist_toggle_tb;
   reg         clk = 1'b0;
   reg         rst_n = 1'b0;
   reg         bist_mode = 1'b0;
-  reg         bist_start_toggle = 1'b0;
+  reg  [1:0]  bist_start_request = 2'b00;
   reg         bist_abort_toggle = 1'b0;
   wire        bist_hold;
   wire        hold_next;
@@ -28,7 +28,7 @@ module mbist_toggle_tb;
     .clk               (clk),
     .rst_n             (rst_n),
     .bist_mode         (bist_mode),
-    .bist_start_toggle (bist_start_toggle),
+    .bist_start_request (bist_start_request),
     .bist_abort_toggle (bist_abort_toggle),
     .bist_hold         (bist_hold),
     .hold_next         (hold_next),
@@ -61,14 +61,15 @@ module mbist_toggle_tb;
     end
   endtask
 
-  // Enter BIST mode and start a test, as the TAP's Update-DR edges do
+  // Enter BIST mode and start a test, as the TAP's Update-DR edges do: each START raises
+  // one request line in turn and lowers the other.
   task automatic start_test();
     @(posedge clk);
     #(CLK_PERIOD / 3.0);
     bist_mode = 1'b1;
     repeat (20) @(posedge clk);
     #(CLK_PERIOD / 3.0);
-    bist_start_toggle = ~bist_start_toggle;
+    bist_start_request = bist_start_request[0] ? 2'b10 : 2'b01;
     repeat (10) @(posedge clk);
   endtask
 
@@ -85,21 +86,21 @@ module mbist_toggle_tb;
     expect_status(STATUS_PASSED, "test finished");
   endtask
 
-  // Apply a TAP reset as the clk domain sees it: the toggles that are at 1 and the mode
-  // fall at their own times, given in ns from a clk edge.
-  task automatic tap_reset(input real toggle_time, input real mode_time, input bit with_abort);
+  // Apply a TAP reset as the clk domain sees it: the request line and the abort toggle that
+  // are at 1 and the mode fall at their own times, given in ns from a clk edge.
+  task automatic tap_reset(input real request_time, input real mode_time, input bit with_abort);
     @(posedge clk);
-    if (toggle_time <= mode_time) begin
-      #(CLK_PERIOD + toggle_time);
-      bist_start_toggle = 1'b0;
+    if (request_time <= mode_time) begin
+      #(CLK_PERIOD + request_time);
+      bist_start_request = 2'b00;
       bist_abort_toggle = bist_abort_toggle & ~with_abort;
-      #(mode_time - toggle_time);
+      #(mode_time - request_time);
       bist_mode = 1'b0;
     end else begin
       #(CLK_PERIOD + mode_time);
       bist_mode = 1'b0;
-      #(toggle_time - mode_time);
-      bist_start_toggle = 1'b0;
+      #(request_time - mode_time);
+      bist_start_request = 2'b00;
       bist_abort_toggle = bist_abort_toggle & ~with_abort;
     end
     repeat (10) @(posedge clk);
@@ -114,16 +115,16 @@ module mbist_toggle_tb;
   endtask
 
   // Finish a test, then reset the TAP
-  task automatic reset_after_test(input real toggle_time, input real mode_time, input bit with_abort, input string name);
+  task automatic reset_after_test(input real request_time, input real mode_time, input bit with_abort, input string name);
     finish_test();
-    tap_reset(toggle_time, mode_time, with_abort);
+    tap_reset(request_time, mode_time, with_abort);
     expect_status(STATUS_PASSED, name);
-    $display("[mbist_toggle] %0.1f ns: %0s: MBIST_STATUS 0x%04h (%0d checks, %0d errors)", $realtime, name, status,
+    $display("[mbist_tap_reset] %0.1f ns: %0s: MBIST_STATUS 0x%04h (%0d checks, %0d errors)", $realtime, name, status,
              checks, errors);
   endtask
 
   initial begin
-    $display("[mbist_toggle] BIST status across a TAP reset whose mode and toggle changes reach clk apart");
+    $display("[mbist_tap_reset] BIST status across a TAP reset whose mode and request changes reach clk apart");
 
     // Release the core reset
     repeat (8) @(posedge clk);
@@ -131,36 +132,39 @@ module mbist_toggle_tb;
     rst_n = 1'b1;
     repeat (8) @(posedge clk);
 
-    // Reset the TAP after a finished test, the start toggle one edge ahead of the mode
-    reset_after_test(-0.010, 0.010, 1'b0, "toggle 10 ps before an edge, mode 10 ps after it");
-    reset_after_test(-0.040, 0.040, 1'b0, "toggle 40 ps before an edge, mode 40 ps after it");
-    reset_after_test(-0.010, CLK_PERIOD - 0.010, 1'b0, "toggle 10 ps before an edge, mode 10 ps before the next");
+    // Reset the TAP after a finished test, the request line one or more edges ahead of the mode
+    reset_after_test(-0.010, 0.010, 1'b0, "request 10 ps before an edge, mode 10 ps after it");
+    reset_after_test(-0.040, 0.040, 1'b0, "request 40 ps before an edge, mode 40 ps after it");
+    reset_after_test(-0.010, CLK_PERIOD - 0.010, 1'b0, "request 10 ps before an edge, mode 10 ps before the next");
+    reset_after_test(-0.010, CLK_PERIOD + 0.010, 1'b0, "request 10 ps before an edge, mode two edges behind it");
+    reset_after_test(-0.010, 4.0 * CLK_PERIOD + 0.010, 1'b0, "request 10 ps before an edge, mode five edges behind it");
+    reset_after_test(-0.010, 40.0 * CLK_PERIOD, 1'b0, "request 40 clk periods ahead of the mode");
 
-    // Set the abort toggle outside BIST mode and reset the TAP with both toggles at 1
+    // Set the abort toggle outside BIST mode and reset the TAP with it and a request line at 1
     bist_abort_toggle = 1'b1;
-    reset_after_test(-0.010, 0.010, 1'b1, "start and abort toggles one edge before the mode");
+    reset_after_test(-0.010, 0.010, 1'b1, "request and abort toggle one edge before the mode");
 
-    // Reset it with the abort toggle alone at 1, after a second START
+    // Reset it with the abort toggle at 1 after a second START, which raised the other line
     bist_abort_toggle = 1'b1;
     finish_test();
-    reset_after_test(-0.010, 0.010, 1'b1, "abort toggle alone one edge before the mode");
+    reset_after_test(-0.010, 0.010, 1'b1, "abort toggle and the other request line one edge before the mode");
 
     // Reset it with the changes together and with the mode ahead
-    reset_after_test(0.200, 0.200, 1'b0, "toggle and mode together");
-    reset_after_test(0.010, -0.010, 1'b0, "mode one edge before the toggle");
+    reset_after_test(0.200, 0.200, 1'b0, "request and mode together");
+    reset_after_test(0.010, -0.010, 1'b0, "mode one edge before the request");
 
-    // Stop a running test by a TAP reset, the toggle one edge ahead of the mode
+    // Stop a running test by a TAP reset, the request one edge ahead of the mode
     start_test();
     repeat (300) @(posedge clk);
     expect_status(16'h8000, "test running before a TAP reset");
     tap_reset(-0.010, 0.010, 1'b0);
     expect_status(STATUS_STOPPED, "running test stopped by a TAP reset");
-    $display("[mbist_toggle] %0.1f ns: running test stopped by a TAP reset: MBIST_STATUS 0x%04h (%0d checks, %0d errors)",
+    $display("[mbist_tap_reset] %0.1f ns: running test stopped by a TAP reset: MBIST_STATUS 0x%04h (%0d checks, %0d errors)",
              $realtime, status, checks, errors);
 
     // Start again after the TAP resets
     finish_test();
-    $display("[mbist_toggle] %0.1f ns: test after the TAP resets: MBIST_STATUS 0x%04h (%0d checks, %0d errors)", $realtime,
+    $display("[mbist_tap_reset] %0.1f ns: test after the TAP resets: MBIST_STATUS 0x%04h (%0d checks, %0d errors)", $realtime,
              status, checks, errors);
 
     // Report the verdict
