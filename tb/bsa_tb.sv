@@ -2305,6 +2305,7 @@ module bsa_tb;
     int first;
     int transfers;
     int taken;
+    longint withdraw_cycle;
 
     // load weights, then lose them to BIST
     first = commands.size();
@@ -2312,7 +2313,8 @@ module bsa_tb;
     add_run(8, 1, 50);
     call_service(SERVICE_PLAY, first);
 
-    // enter BIST in the middle of a run, with a result beat held and beats waiting at both inputs
+    // enter BIST in the middle of a run, with a result beat held, activations still taken and weight beats
+    // waiting, the MODE update shifted in beforehand
     step_name = "BIST entry during a run";
     taken = res_taken;
     first = commands.size();
@@ -2324,18 +2326,41 @@ module bsa_tb;
     for (int beat = 0; beat < 4; beat++) begin
       wgt_queue.push_back(128'h1);
     end
+    set_mode_pending(2'b01);
+    pick_busy_cycle(1'b1, 20000);
     res_hold = 1'b1;
-    wait_cycles(20);
     if (!res_valid || !act_valid || !wgt_valid) begin
       give_up("no result beat presented or no beat waiting before MODE = BIST");
     end
     mode_changing = 1'b1;
-    set_mode(2'b01);
+    act_last_cycle = -1;
+    withdraw_cycle = -1;
+    watch_on = 1'b1;
+    fork
+      tap_update();
+      begin
+        @(posedge clk);
+        #(clk_period * 0.5);
+        while (res_valid) begin
+          @(posedge clk);
+          #(clk_period * 0.5);
+        end
+        withdraw_cycle = cycle;
+      end
+    join
     checks++;
     if (expect_queue.size() == 0 || act_queue.size() == 0) begin
       fail("run over before MODE = BIST took effect");
     end
     wait_cycles(30);
+    watch_on = 1'b0;
+
+    // The hold withdraws the held beat at one edge, and act_ready falls at that edge too.
+    checks++;
+    if (act_last_cycle >= withdraw_cycle) begin
+      fail($sformatf("an activation beat taken %0d cycles after the edge that withdrew the result beat",
+                     act_last_cycle + 1 - withdraw_cycle));
+    end
     ports_blocked = 1'b1;
     act_flush = 1'b1;
     wgt_flush = 1'b1;
@@ -2359,7 +2384,8 @@ module bsa_tb;
     wgt_flush = 1'b1;
     register_expect(ADDR_STATUS, 32'h12, 32'h17, "STATUS after MODE = BIST in a run");
     register_expect(ADDR_BLOCKS_DONE, 0, 32'hFFFF, "BLOCKS_DONE after MODE = BIST in a run");
-    progress("BIST entry in a run: ports low, result withdrawn, run ended without DONE");
+    progress($sformatf("BIST entry in a run: last activation beat %0d edges before the result beat was withdrawn, run ended without DONE",
+                       withdraw_cycle - act_last_cycle - 1));
 
     // run a clean BIST with both ports offered
     step_name = "BIST pass";
