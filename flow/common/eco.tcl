@@ -190,7 +190,7 @@ est::set_parasitics_src placement
 # twin, 25 um right of its six loads and up to 25 um below them. With ECO_CLOCK_PIN_SLEW set, the buffer that
 # drives a clock net alone is moved to its loads' centre, or 1 um outside the macro that holds that centre,
 # wherever a load's transition at the slow corner, which is never below the typical one, exceeds that figure.
-# The long wire then ends on the buffer's single input, and no stage is added to the tree.
+# The long wire then ends on the buffer's single input, which is repeated where it grows too long (below).
 proc outside_macros {x y} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -229,6 +229,7 @@ proc worst_load_slew {net} {
     return [list $worst $worst_pin]
 }
 set moved_names {}
+set repeat_inputs {}
 if {[env_var_exists_and_non_empty ECO_CLOCK_PIN_SLEW]} {
     set dbu [$block getDbUnitsPerMicron]
     set moves {}
@@ -267,8 +268,50 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_PIN_SLEW]} {
         puts [format "eco: %s moved %.1f um to the %d loads of %s (%.1f ps at %s against %.1f ps)" \
             [$buffer getName] [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}] [llength $loads] \
             [$net getName] $slew $pin $::env(ECO_CLOCK_PIN_SLEW)]
+        lappend repeat_inputs [list $buffer $x $y]
     }
     puts "eco: [llength $moved_names] clock net drivers moved"
+
+    # Repeat the long input wires of the moved buffers
+    # A move lengthens the buffer's input wire by as much as it shortens the wire to its loads. On the 1.4
+    # base a repeater moved 61 um to the six loads of its branch was left at the end of a 96 um input wire,
+    # which read 78.1 ps at the typical corner. So where the line from the input net's driver to the moved
+    # buffer is longer than ECO_CLOCK_REACH, the 60 um at which the post-CTS stage repeats the tree's wires,
+    # buffers of the moved buffer's cell go in at even steps along it, the last one driving the moved buffer.
+    set reach [expr {$::env(ECO_CLOCK_REACH) * $dbu}]
+    set clock_repeaters 0
+    foreach repeat $repeat_inputs {
+        lassign $repeat buffer x y
+        set input [lindex [lmap term [$buffer getITerms] {if {[$term isInputSignal]} {set term} else continue}] 0]
+        set sources [lmap term [[$input getNet] getITerms] {if {[$term isOutputSignal]} {set term} else continue}]
+        if {[llength $sources] != 1} {
+            puts "eco: FAIL, the input net of moved clock buffer [$buffer getName] has no single driver"
+            exit 1
+        }
+        lassign [[lindex $sources 0] getAvgXY] valid source_x source_y
+        set length [expr {abs($x - $source_x) + abs($y - $source_y)}]
+        set count [expr {int(ceil(double($length) / $reach)) - 1}]
+        set load $input
+        for {set step $count} {$step >= 1} {incr step -1} {
+            set fraction [expr {double($step) / ($count + 1)}]
+            lassign [outside_macros [expr {$source_x + $fraction * ($x - $source_x)}] \
+                [expr {$source_y + $fraction * ($y - $source_y)}]] step_x step_y
+            insert_buffer -buffer_cell [[$buffer getMaster] getName] \
+                -load_pins [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]] \
+                -location [list [ord::dbu_to_microns [expr {int($step_x)}]] [ord::dbu_to_microns [expr {int($step_y)}]]] \
+                -buffer_name eco_clock_repeater -net_name eco_clock_net
+            [$load getNet] setSigType CLOCK
+            set repeater [[lindex [lmap term [[$load getNet] getITerms] \
+                {if {[$term isOutputSignal]} {set term} else continue}] 0] getInst]
+            set load [lindex [lmap term [$repeater getITerms] {if {[$term isInputSignal]} {set term} else continue}] 0]
+            incr clock_repeaters
+        }
+        if {$count > 0} {
+            puts [format "eco: %d repeaters on the %.1f um input wire of %s" $count [expr {double($length) / $dbu}] \
+                [$buffer getName]]
+        }
+    }
+    puts "eco: $clock_repeaters clock repeaters added"
 }
 
 # Leave the repairs to the next ECO in a clock-only pass
