@@ -294,8 +294,8 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_PIN_SLEW]} {
         set load $input
         for {set step $count} {$step >= 1} {incr step -1} {
             set fraction [expr {double($step) / ($count + 1)}]
-            lassign [outside_macros [expr {$source_x + $fraction * ($x - $source_x)}] \
-                [expr {$source_y + $fraction * ($y - $source_y)}]] step_x step_y
+            lassign [outside_macros [expr {int($source_x + $fraction * ($x - $source_x))}] \
+                [expr {int($source_y + $fraction * ($y - $source_y))}]] step_x step_y
             insert_buffer -buffer_cell [[$buffer getMaster] getName] \
                 -load_pins [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]] \
                 -location [list [ord::dbu_to_microns [expr {int($step_x)}]] [ord::dbu_to_microns [expr {int($step_y)}]]] \
