@@ -59,3 +59,5 @@ closure_10_release_1_2_tile,final,10.5,0.0,5.0,0,0,4328.3
 closure_10_release_1_2_top,final,5.1,0.0,5.2,0,0,3668.0
 closure_11_release_1_3_tile,final,10.5,0.0,5.0,0,0,4328.3
 closure_11_release_1_3_top,final,18.3,0.0,10.0,0,0,3651.1
+closure_12_release_1_4_tile,final,10.5,0.0,5.0,0,0,4328.3
+closure_12_release_1_4_top,final,18.8,0.0,7.4,0,0,3755.3

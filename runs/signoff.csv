@@ -5,19 +5,19 @@ baelo_bsa,bench_block_cycles_to_ns,4472.7
 baelo_bsa,bench_sparse_block_cycles,256
 baelo_bsa,bench_sparse_block_cycles_from_ns,2058
 baelo_bsa,bench_sparse_block_cycles_to_ns,3024.6
-baelo_bsa,cell_area_um2,3651.09
+baelo_bsa,cell_area_um2,3755.25
 baelo_bsa,core_area_um2,115491
 baelo_bsa,die_area_um2,118458
-baelo_bsa,excepted_endpoints,996
+baelo_bsa,excepted_endpoints,1012
 baelo_bsa,exceptions,24
-baelo_bsa,hold_slack_ns,0.010022
+baelo_bsa,hold_slack_ns,0.007412
 baelo_bsa,max_delays_ns,0.9434
 baelo_bsa,period_ns,0.9434
-baelo_bsa,power_mw,194.782
-baelo_bsa,setup_slack_ns,0.018324
-baelo_bsa,synth_cells,20504
-baelo_bsa,timed_endpoints,43424
-baelo_bsa,wire_length_um,356992
+baelo_bsa,power_mw,195.295
+baelo_bsa,setup_slack_ns,0.018755
+baelo_bsa,synth_cells,20490
+baelo_bsa,timed_endpoints,43454
+baelo_bsa,wire_length_um,365132
 bsa_tile,bench_block_cycles,512
 bsa_tile,bench_block_cycles_from_ns,2539.4
 bsa_tile,bench_block_cycles_to_ns,4472.7
