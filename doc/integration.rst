@@ -17,7 +17,12 @@ clock, constrain, reset and test the block.
 
 Every figure below names the run that made it. The figures are those of
 release 1.3, the layout of commit 942e5f1, and come from its release run,
-which is recorded in ``closure_11_release_1_3``. That run built both levels
+which is recorded in ``closure_11_release_1_3``. Release 1.4 repairs two
+faults of 1.3's RTL at the ports and registers (Baelo-BSA interface
+document, section Requests that meet), and its layout (run record
+``closure_12_release_1_4``) is not signed off: the top misses the port-skew
+limit at the weight port by 6.5 ps. Until 1.4 is signed off, the hand-off
+set and the figures of this guide are release 1.3's. That run built both levels
 from a clean clone up to the top's routed base, gave the top its ECO (a clock
 pass and two repair passes), signed off both levels and wrote the hand-off
 set. A figure from an earlier run says so where it is given. The misses that

@@ -392,7 +392,9 @@ Chains
 
 The tables below are written from the definition files by ``make
 scan-definitions-table``, here from the final databases of the release run
-``closure_11_release_1_3``, which are those of the hand-off set. The 16 boundary
+``closure_12_release_1_4``. Release 1.4 is not signed off, and the hand-off
+set of release 1.3 holds chains of the same lengths with the same number of
+lockup latches, in another order of cells. The 16 boundary
 chains hold 2,750 to 2,753 cells (0.11% apart) and pass 18 lockup latches,
 each listed with its position and the tree that clocks it. A tile chain holds
 1,239 or 1,240 cells and no lockup latch. The shift simulations of both levels
@@ -416,18 +418,18 @@ chain of these databases from the same files.
      - Inverted
    * - 0
      - scan_in[0], scan_out[0]
-     - 2,752
-     - 272 top, then u_tile0 chain 0, u_tile0 chain 1
+     - 2,753
+     - 273 top, then u_tile0 chain 0, u_tile0 chain 1
      - clk, rising
-     - chain0_lockup0 after cell 126 (clk tree), chain0_lockup1 after cell 189 (register tree), chain0_lockup2 after cell 272 (clk tree)
-     - no
+     - chain0_lockup0 after cell 273 (clk tree)
+     - yes
    * - 1
      - scan_in[1], scan_out[1]
-     - 2,751
-     - 273 top, then u_tile0 chain 2, u_tile0 chain 3
+     - 2,750
+     - 272 top, then u_tile0 chain 2, u_tile0 chain 3
      - clk, rising
-     - chain1_lockup0 after cell 273 (clk tree)
-     - yes
+     - chain1_lockup0 after cell 272 (clk tree)
+     - no
    * - 2
      - scan_in[2], scan_out[2]
      - 2,753
@@ -437,11 +439,11 @@ chain of these databases from the same files.
      - yes
    * - 3
      - scan_in[3], scan_out[3]
-     - 2,750
-     - 272 top, then u_tile1 chain 2, u_tile1 chain 3
+     - 2,751
+     - 273 top, then u_tile1 chain 2, u_tile1 chain 3
      - clk, rising
-     - chain3_lockup0 after cell 272 (clk tree)
-     - no
+     - chain3_lockup0 after cell 273 (clk tree)
+     - yes
    * - 4
      - scan_in[4], scan_out[4]
      - 2,753
@@ -458,25 +460,25 @@ chain of these databases from the same files.
      - yes
    * - 6
      - scan_in[6], scan_out[6]
-     - 2,753
-     - 273 top, then u_tile3 chain 0, u_tile3 chain 1
+     - 2,752
+     - 272 top, then u_tile3 chain 0, u_tile3 chain 1
      - clk, rising
-     - chain6_lockup0 after cell 273 (clk tree)
-     - yes
+     - chain6_lockup0 after cell 272 (clk tree)
+     - no
    * - 7
      - scan_in[7], scan_out[7]
-     - 2,750
-     - 272 top, then u_tile3 chain 2, u_tile3 chain 3
+     - 2,751
+     - 273 top, then u_tile3 chain 2, u_tile3 chain 3
      - clk, rising
-     - chain7_lockup0 after cell 272 (clk tree)
-     - no
+     - chain7_lockup0 after cell 273 (clk tree)
+     - yes
    * - 8
      - scan_in[8], scan_out[8]
-     - 2,753
-     - 273 top, then u_tile4 chain 0, u_tile4 chain 1
+     - 2,752
+     - 272 top, then u_tile4 chain 0, u_tile4 chain 1
      - clk, rising
-     - chain8_lockup0 after cell 273 (clk tree)
-     - yes
+     - chain8_lockup0 after cell 272 (clk tree)
+     - no
    * - 9
      - scan_in[9], scan_out[9]
      - 2,751
@@ -493,18 +495,18 @@ chain of these databases from the same files.
      - no
    * - 11
      - scan_in[11], scan_out[11]
-     - 2,750
-     - 272 top, then u_tile5 chain 2, u_tile5 chain 3
+     - 2,751
+     - 273 top, then u_tile5 chain 2, u_tile5 chain 3
      - clk, rising
-     - chain11_lockup0 after cell 272 (clk tree)
-     - no
+     - chain11_lockup0 after cell 273 (clk tree)
+     - yes
    * - 12
      - scan_in[12], scan_out[12]
-     - 2,752
-     - 272 top, then u_tile6 chain 0, u_tile6 chain 1
+     - 2,753
+     - 273 top, then u_tile6 chain 0, u_tile6 chain 1
      - clk, rising
-     - chain12_lockup0 after cell 272 (clk tree)
-     - no
+     - chain12_lockup0 after cell 273 (clk tree)
+     - yes
    * - 13
      - scan_in[13], scan_out[13]
      - 2,750
@@ -514,11 +516,11 @@ chain of these databases from the same files.
      - no
    * - 14
      - scan_in[14], scan_out[14]
-     - 2,752
-     - 272 top, then u_tile7 chain 0, u_tile7 chain 1
+     - 2,753
+     - 273 top, then u_tile7 chain 0, u_tile7 chain 1
      - clk, rising
-     - chain14_lockup0 after cell 272 (clk tree)
-     - no
+     - chain14_lockup0 after cell 84 (clk tree), chain14_lockup1 after cell 147 (register tree), chain14_lockup2 after cell 273 (clk tree)
+     - yes
    * - 15
      - scan_in[15], scan_out[15]
      - 2,750
