@@ -199,12 +199,16 @@ at the slow corner, over the 47.17 ps limit (5% of the period); the activation a
     eco     weight  late 53.7 ps   FAIL
 
 So the miss comes with the routed base, before the ECO, whose clock moves and repeaters lie on other
-branches. ``u_wgt_port.beat_data[94]`` is clocked through ``clkbuf_leaf_165_clk_regs``,
-``clknet_5_11_0_clk_regs`` and ``clknet_4_5_0_clk_regs`` from ``clkbuf_3_2_0_clk_regs``, which hangs on
-``net6559`` behind the repair buffer ``wire6581`` and the post-CTS tap buffer ``clkbuf_tap_wire6581_A_1``:
-two stages more than its siblings. The post-CTS stage had moved 11 of the 76 input-port leaves up a level on
-its own estimate (``FLW-0965``), among them weight leaves 194, 166 and 162, and kept 18. No repair was
-tried in this session. The miss stands in ``signoff/pending``, so release 1.4 is not signed off; 1.3
+branches. ``u_wgt_port.beat_data[94]`` is clocked from ``clknet_2_1_1_clk_regs`` through the post-CTS tap
+buffer ``clkbuf_tap_wire6581_A_1``, the repair buffer ``wire6581`` (``net6559``, 96 um),
+``clkbuf_3_2_0_clk_regs``, a second tap buffer, ``clkbuf_4_5_0_clk_regs``, ``clkbuf_5_11_0_clk_regs`` and
+``clkbuf_leaf_165_clk_regs``. A copy of the port-skew script that groups the registers more than 40 ps
+late by their leaf net (scratch, not committed) found 36 of them on ten leaves under
+``clknet_4_5_0_clk_regs`` (159 to 161, 163 to 165, 167 to 169 and 194), at 45.2 to 53.7 ps. The post-CTS stage had moved 11 of the 76
+input-port leaves up a level on its own estimate (``FLW-0965``), among them weight leaves 194, 166 and
+162, onto ``clknet_4_5_0_clk_regs``, which then held its limit of three moves. Leaf 194, moved, still reads
+45.2 ps late, so the whole branch below ``clkbuf_3_2_0_clk_regs`` comes late, and moving more single leaves
+up would not close it. No repair was tried in this session. The miss stands in ``signoff/pending``, so release 1.4 is not signed off; 1.3
 remains the last release signed off at both levels.
 
 Not run for 1.4
