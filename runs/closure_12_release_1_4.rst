@@ -182,7 +182,9 @@ mutants caught, all / control   96.7 / 85%           96.7 / 90%           sign-o
 
 Every other own check passed. One port-skew session of the parallel run (``bist`` at the fast corner) read
 a Liberty file that another session was still writing into the shared scratch folder and stopped with a
-syntax error; run again alone it passed. The own checks share that folder, so run them without ``-j``.
+syntax error; run again alone it passed. The own checks share that folder, so run them without ``-j``. A
+second ``make -k own-checks`` without ``-j`` then read the same verdicts: every check passes but the top's
+port skew in func and bist at the slow corner.
 The final-netlist simulations passed: no control output unknown after reset, BIST of all 13 SRAMs through
 the TAP (270 tck and 5,719 clk from the first TAP step to the last, as in 1.3), and all 4 tile and 16 top
 chains load and unload.
