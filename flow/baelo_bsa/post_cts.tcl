@@ -462,18 +462,21 @@ utl::info FLW 965 [format "post-CTS: %d leaf nets clock the input port registers
 
 # Collect the register tree taps
 # Every load pin of an ungated net of the clk register tree is a tap, with its place and slow arrival, taken
-# after the leaf moves above.
-set ::tree_taps {}
-foreach net [$block getNets] {
-    if {![string match clknet_*_clk_regs [$net getName]] && [$net getName] ne "clk_regs"} {
-        continue
-    }
-    foreach term [$net getITerms] {
-        if {[$term isInputSignal] && [[[$term getInst] getMaster] getType] eq "CORE"} {
-            lappend ::tree_taps [list $net {*}[term_centre $term] [get_property [sta_pin $term] arrival_max_rise]]
+# after the leaf moves above. Nets in skip give none.
+proc collect_tree_taps {{skip {}}} {
+    set ::tree_taps {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match clknet_*_clk_regs [$net getName]] && [$net getName] ne "clk_regs" || $net in $skip} {
+            continue
+        }
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && [[[$term getInst] getMaster] getType] eq "CORE"} {
+                lappend ::tree_taps [list $net {*}[term_centre $term] [get_property [sta_pin $term] arrival_max_rise]]
+            }
         }
     }
 }
+collect_tree_taps
 
 # Tap the SRAM clocks
 # Each SRAM clock pin joins the register tree 100 ps (slow) before the mean arrival at the flops that drive
@@ -541,28 +544,32 @@ foreach inst [$block getInsts] {
 }
 
 # Remove the tree buffers that drive nothing now
-set removed 0
-while 1 {
-    set idle {}
-    foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            continue
+proc remove_idle_clock_buffers {} {
+    set removed 0
+    while 1 {
+        set idle {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1
+                && [llength [$net getBTerms]] == 0} {
+                lappend idle $inst $net
+            }
         }
-        set net [[$inst findITerm Y] getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1
-            && [llength [$net getBTerms]] == 0} {
-            lappend idle $inst $net
+        if {![llength $idle]} {
+            break
+        }
+        foreach {inst net} $idle {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
         }
     }
-    if {![llength $idle]} {
-        break
-    }
-    foreach {inst net} $idle {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        incr removed
-    }
+    return $removed
 }
+set removed [remove_idle_clock_buffers]
 utl::info FLW 959 "post-CTS: $removed clock buffers without loads removed"
 
 # Buffer the tree builder's long wires
@@ -713,6 +720,14 @@ utl::info FLW 956 [format "post-CTS: register domain at %.1f ps in scan, test cl
     $domain_mean $tap [mean_arrival $register_domain]]
 unset ::env(SIGNOFF_MODE)
 read_sdc $::env(BSA_SDC)
+
+# Balance the port registers on the finished tree
+# Sign-off's port skew limit is 47.17 ps at the slow corner (5% of the period). The target leaves room for
+# the estimate, which read the latest and earliest port registers of the routed base of release 1.4 within
+# 4 ps, and for the ECO.
+source [file join [file dirname $::env(POST_CTS_TCL)] balance_port_clocks.tcl]
+set port_target 32.0
+balance_port_registers $clock_terms $port_target $::tree_reach $split_slew
 
 # Keep the repairs off the port nets
 # Hold repair put its buffers between an input pin and the port buffer, which then stood behind them and no

@@ -273,11 +273,11 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_PIN_SLEW]} {
     puts "eco: [llength $moved_names] clock net drivers moved"
 
     # Repeat the long input wires of the moved buffers
-    # A move lengthens the buffer's input wire by as much as it shortens the wire to its loads. On the 1.4
-    # base a repeater moved 61 um to the six loads of its branch was left at the end of a 96 um input wire,
-    # which read 78.1 ps at the typical corner. So where the line from the input net's driver to the moved
-    # buffer is longer than ECO_CLOCK_REACH, the 60 um at which the post-CTS stage repeats the tree's wires,
-    # buffers of the moved buffer's cell go in at even steps along it, the last one driving the moved buffer.
+    # A move lengthens the buffer's input wire by as much as it shortens the wire to its loads, and an input
+    # wire of about 100 um breaks the clock slew rule. So where the line from the input net's driver to the
+    # moved buffer is longer than ECO_CLOCK_REACH, the 60 um at which the post-CTS stage repeats the tree's
+    # wires, buffers of the moved buffer's cell go in at even steps along it, the last one driving the moved
+    # buffer.
     set reach [expr {$::env(ECO_CLOCK_REACH) * $dbu}]
     set clock_repeaters 0
     foreach repeat $repeat_inputs {
