@@ -5,19 +5,19 @@ baelo_bsa,bench_block_cycles_to_ns,4472.7
 baelo_bsa,bench_sparse_block_cycles,256
 baelo_bsa,bench_sparse_block_cycles_from_ns,2058
 baelo_bsa,bench_sparse_block_cycles_to_ns,3024.6
-baelo_bsa,cell_area_um2,3755.25
+baelo_bsa,cell_area_um2,3743.23
 baelo_bsa,core_area_um2,115491
 baelo_bsa,die_area_um2,118458
 baelo_bsa,excepted_endpoints,1012
 baelo_bsa,exceptions,24
-baelo_bsa,hold_slack_ns,0.007412
+baelo_bsa,hold_slack_ns,0.009177
 baelo_bsa,max_delays_ns,0.9434
 baelo_bsa,period_ns,0.9434
-baelo_bsa,power_mw,195.295
-baelo_bsa,setup_slack_ns,0.018755
+baelo_bsa,power_mw,194.913
+baelo_bsa,setup_slack_ns,0.012124
 baelo_bsa,synth_cells,20490
 baelo_bsa,timed_endpoints,43454
-baelo_bsa,wire_length_um,365132
+baelo_bsa,wire_length_um,364298
 bsa_tile,bench_block_cycles,512
 bsa_tile,bench_block_cycles_from_ns,2539.4
 bsa_tile,bench_block_cycles_to_ns,4472.7
