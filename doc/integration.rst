@@ -16,17 +16,12 @@ Baelo-BSA test access guide. This guide gives what you need to place, power,
 clock, constrain, reset and test the block.
 
 Every figure below names the run that made it. The figures are those of
-release 1.3, the layout of commit 942e5f1, and come from its release run,
-which is recorded in ``closure_11_release_1_3``. Release 1.4 repairs two
-faults of 1.3's RTL at the ports and registers (Baelo-BSA interface
-document, section Requests that meet), and its layout (run record
-``closure_12_release_1_4``) is not signed off: the top misses the port-skew
-limit at the weight port by 6.5 ps. Until 1.4 is signed off, the hand-off
-set and the figures of this guide are release 1.3's. That run built both levels
-from a clean clone up to the top's routed base, gave the top its ECO (a clock
-pass and two repair passes), signed off both levels and wrote the hand-off
-set. A figure from an earlier run says so where it is given. The misses that
-are open in release 1.3 are listed under `Open misses`_.
+release 1.4, the layout of commit 7398c1a, and come from its release run,
+which is recorded in ``closure_13_port_skew``. That run built both levels
+from a clean clone, gave the top its ECO (a clock pass and two repair
+passes), signed off both levels and wrote the hand-off set. A figure from an
+earlier run says so where it is given. The misses that are open in release
+1.4 are listed under `Open misses`_.
 
 
 Outline and orientation
@@ -92,7 +87,7 @@ move in a rebuild.
 
 .. Written by openroad -python -no_init scripts/integration_tables.py from build/flow/results/asap7/baelo_bsa/eco/6_final.odb, build/signoff/baelo_bsa/report.json and build/signoff/bsa_tile/report.json.
 
-.. list-table:: Pin groups (routed database of closure_11_release_1_3)
+.. list-table:: Pin groups (routed database of closure_13_port_skew)
    :header-rows: 1
    :widths: 16 34 9 7 34
 
@@ -105,17 +100,17 @@ move in a rebuild.
      - act_valid, act_ready, act_data[63:0]
      - south
      - M5
-     - x = 129.70 to 151.13
+     - x = 64.32 to 154.01
    * - Weight
      - wgt_valid, wgt_ready, wgt_data[127:0]
      - south
      - M5
-     - x = 192.48 to 219.10
+     - x = 192.48 to 221.40
    * - Result
      - res_valid, res_ready, res_data[95:0]
      - north
      - M5
-     - x = 135.36 to 289.18
+     - x = 144.96 to 290.33
    * - Core clock and reset
      - clk, rst_n
      - south
@@ -125,22 +120,22 @@ move in a rebuild.
      - reg_req, reg_write, reg_addr[7:0], reg_wdata[31:0], reg_ack, reg_rdata[31:0]
      - west
      - M4
-     - y = 14.30 to 22.10
+     - y = 14.40 to 22.10
    * - Register clock and reset
      - reg_clk, reg_rst_n
      - west
      - M4
-     - y = 16.90 to 20.38
+     - y = 17.86 to 19.99
    * - TAP
      - tck, trst_n, tms, tdi, tdo
      - west
      - M4
-     - y = 14.59 to 16.82
+     - y = 14.30 to 16.25
    * - Scan
      - scan_en, scan_in[15:0], scan_out[15:0]
      - east
      - M4
-     - y = 14.98 to 287.35
+     - y = 19.97 to 287.35
    * - Supply
      - VDD, VSS
      - over the die
@@ -152,24 +147,24 @@ move in a rebuild.
 Every port that switches has a buffer at its pin, and every constant output
 a tie cell. Every top port net is held to one cell within 20 um of its pin
 (specification, section Top), and ``make own-boundary`` checks that rule on
-the final database. On the release run of ``closure_11_release_1_3`` it reads
-0 of 411 ports over, worst 5.9 um (``reg_rdata[22]``). In release 1.0 the
+the final database. On the release run of ``closure_13_port_skew`` it reads
+0 of 411 ports over, worst 6.0 um (on ``reg_rdata``). In release 1.0 the
 register port, the TAP and the scan ports had their cells up to 153 um from
 their pins (``scan_in[9]`` at 153.2 um on the 1.0 rebuild). The top's ECO
 puts a repeater halfway along each output whose transition exceeds 288 ps,
-and every output port drives at most 71.6 ps into 10 fF at the slow corner
-(``reg_rdata[22]``, ``make own-port-slew`` on the release run). If you load an
+and every output port drives at most 72.4 ps into 10 fF at the slow corner
+(``reg_rdata[16]``, ``make own-port-slew`` on the release run). If you load an
 output with more than 10 fF, check its transition with your own load and
 wire. The block has no boundary-scan register and none of its ports is meant
 to be a chip pin.
 
 The tile has no such rule. On the tile's final database of the release run
-(``closure_11_release_1_3``), 10 of its 146 port nets reach a cell more than
+(``closure_13_port_skew``), 10 of its 146 port nets reach a cell more than
 20 um from the pin, measured as Manhattan distance from the pin shape to the
 cell pin (the floorplan check with ``--only boundary``, which only reports
 at the tile):
 
-.. list-table:: Tile pins farthest from their first cell (final database of closure_11_release_1_3)
+.. list-table:: Tile pins farthest from their first cell (final database of closure_13_port_skew)
    :header-rows: 1
    :widths: 40 20
 
@@ -224,9 +219,9 @@ budgeted by the chip on its own.
 
 .. Written by openroad -python -no_init scripts/integration_tables.py from build/flow/results/asap7/baelo_bsa/eco/6_final.odb, build/signoff/baelo_bsa/report.json and build/signoff/bsa_tile/report.json.
 
-The workload draws 194.8 mW in the block (mode func, typical corner), each tile counted at the 9.07 mW of its own run (sign-off runs of closure_11_release_1_3).
+The workload draws 194.9 mW in the block (mode func, typical corner), each tile counted at the 9.07 mW of its own run (sign-off runs of closure_13_port_skew).
 
-.. list-table:: Static drop at the workload's power (sign-off runs of closure_11_release_1_3)
+.. list-table:: Static drop at the workload's power (sign-off runs of closure_13_port_skew)
    :header-rows: 1
    :widths: 18 7 16 8 29 22
 
@@ -241,37 +236,37 @@ The workload draws 194.8 mW in the block (mode func, typical corner), each tile 
      - 0.204% (1.43 mV)
      - 0.3%
      - clkbuf_2_0_0_clk_regs
-     - closure_11_release_1_3
+     - closure_13_port_skew
    * - bsa_tile
      - VSS
      - 0.198% (1.38 mV)
      - 0.3%
      - clkbuf_3_5__f_u_weights.bank_word[6].u_icg.gated_clk
-     - closure_11_release_1_3
+     - closure_13_port_skew
    * - baelo_bsa
      - VDD
      - 1.81% (12.70 mV)
      - 2.1%
      - u_sram_bitmap.u_macro
-     - closure_11_release_1_3
+     - closure_13_port_skew
    * - baelo_bsa
      - VSS
-     - 1.21% (8.50 mV)
+     - 1.43% (10.00 mV)
      - 2.1%
-     - u_sram_weight4.u_macro
-     - closure_11_release_1_3
+     - clkbuf_3_2_0_clk_regs
+     - closure_13_port_skew
    * - both levels at 1.25 times the power
      - VDD
      - 2.52%
      - 3%
      - 0.48% of the limit unused
-     - closure_11_release_1_3
+     - closure_13_port_skew
    * - both levels at 1.25 times the power
      - VSS
-     - 1.76%
+     - 2.03%
      - 3%
-     - 1.24% of the limit unused
-     - closure_11_release_1_3
+     - 0.97% of the limit unused
+     - closure_13_port_skew
 
 .. drop table end
 
@@ -330,7 +325,7 @@ includes.
 
 .. Written by openroad -python -no_init scripts/integration_tables.py from build/flow/results/asap7/baelo_bsa/eco/6_final.odb, build/signoff/baelo_bsa/report.json and build/signoff/bsa_tile/report.json.
 
-.. list-table:: Insertion delay in ps (sign-off runs of closure_11_release_1_3)
+.. list-table:: Insertion delay in ps (sign-off runs of closure_13_port_skew)
    :header-rows: 1
    :widths: 11 9 20 9 9 9 23
 
@@ -344,31 +339,31 @@ includes.
    * - baelo_bsa
      - clk
      - func, bist
-     - 485.4
-     - 383.5
-     - 325.8
-     - 34.7 (at most 47.2)
+     - 467.4
+     - 371.7
+     - 317.2
+     - 29.3 (at most 47.2)
    * - baelo_bsa
      - clk
      - shift, capture
-     - 485.5
-     - 383.4
-     - 325.7
-     - 34.6 (at most 500.0)
+     - 468.0
+     - 372.1
+     - 317.4
+     - 42.0 (at most 500.0)
    * - baelo_bsa
      - reg_clk
      - func, bist
-     - 135.3
-     - 98.8
-     - 78.4
-     - 4.7 (at most 200.0)
+     - 132.1
+     - 97.0
+     - 77.3
+     - 4.9 (at most 200.0)
    * - baelo_bsa
      - tck
      - func, bist, shift, capture
-     - 90.3
-     - 70.4
-     - 59.2
-     - 26.7 (at most 1000.0)
+     - 89.6
+     - 70.3
+     - 59.5
+     - 27.4 (at most 1000.0)
    * - bsa_tile
      - clk
      - func, shift, capture
@@ -400,15 +395,16 @@ inputs, which is about 50 ps at the fast corner. The SRAM inputs need about
 each, and the read paths gain the same time. Each SRAM clock, each lockup
 latch beside a tile's ``scan_in`` pin and the register domain's test clock
 hangs on its tap over a buffered branch with repeaters no more than 60 um
-apart. In the release run of ``closure_11_release_1_3`` every SRAM clock took
-a tap 83.4 to 240.4 ps ahead of the mean arrival at the registers that drive
+apart. In the release run of ``closure_13_port_skew`` every SRAM clock took
+a tap 68.3 to 254.3 ps ahead of the mean arrival at the registers that drive
 its inputs, before the delay of its own branch (flow log after the clock tree,
-slow corner). ``u_sram_weight4`` has the longest branch, 240.7 um with five
-repeaters, and the longest lead. ``u_sram_low0`` has the shortest lead.
+slow corner). ``u_sram_weight4`` has the longest branch, to a tap 212.6 um
+away with five repeaters, and the longest lead. ``u_sram_weight6`` has the
+shortest lead.
 
-The worst clock-pin slew is 37.4 ps in the top (``chain4_lockup0``) and
+The worst clock-pin slew is 30.9 ps in the top (``u_merge.sample_last``) and
 29.6 ps in the tile at the typical corner, against 60 ps (sign-off runs of
-``closure_11_release_1_3``).
+``closure_13_port_skew``).
 
 
 Port budgets
@@ -479,13 +475,15 @@ Inside the block each reset pin's paths are bounded to one core period
 asynchronously and released through synchronizers. The register port and TAP
 crossings into the clk domain are bounded the same way.
 
-In the top's sign-off run of ``closure_11_release_1_3`` the output budgets
-are met with +167.8 ps at the slow corner (``scan_out[9]`` in func and bist)
-and the input budgets with +18.3 ps (``act_data[27]`` into the loader), which
-is the worst setup path of the block. Output hold is met with +38.8 ps at the
-fast corner (``act_ready``) and input hold with +10.2 ps (``wgt_data[0]`` in
-shift and capture). The worst hold path of the block, +10.0 ps at the fast
-corner, ends at an SRAM input (section `Estimates`_).
+In the top's sign-off run of ``closure_13_port_skew`` the output budgets
+are met with +159.9 ps at the slow corner (``scan_out[8]`` in func and bist)
+and the input budgets with +12.1 ps (``act_data[55]`` into the loader), which
+is the worst setup path of the block. Output hold is met with +49.0 ps at the
+fast corner (``act_ready``) and input hold with +11.0 ps (``act_data[2]`` in
+func and bist). The worst hold path of the block, +9.2 ps at the fast corner,
+is a scan hop inside the merge unit (``u_merge.res_data[0]`` to
+``u_merge.fifo_data[1][96]``), and the worst into an SRAM input is +10.4 ps
+(section `Estimates`_).
 
 
 Resets and bring-up
@@ -619,7 +617,7 @@ example in a flat LVS or in flat timing.
      - Size, SHA-256, sign-off run and verdict of every file, and the commit
        that wrote the set
 
-The set of ``closure_11_release_1_3`` holds 50 files, which ``MANIFEST.json``
+The set of ``closure_13_port_skew`` holds 50 files, which ``MANIFEST.json``
 lists. The three SPEF files
 contain the same extraction, because the kit has one set of extraction rules.
 
@@ -675,7 +673,7 @@ The hand-off completes each view in the same session
   pin capacitance of 0, so that the tables include the port wire's
   resistance. Another arc of such an output would be moved along the load
   axis by the capacitance that the pin gave up, but neither level has one
-  (hand-off views of ``closure_11_release_1_3``).
+  (hand-off views of ``closure_13_port_skew``).
 
 Tile views inside the block
 ---------------------------
@@ -693,11 +691,11 @@ This choice is kept for two reasons. The paths across the tile boundary are
 checked by flat timing (``make own-flat-timing``), which reads the netlists
 and extractions of both levels with the 5% derates on every cell and net, in
 all four modes at the slow and the fast corner. No abstract of the tile is
-more exact than that. In the release run of ``closure_11_release_1_3`` it
-passes with +12.8 ps of setup at the slow corner and +0.8 ps of hold at the
-fast corner, while the top's own sign-off, through the nominal views, reads
-+18.3 ps and +10.0 ps. Reading the hand-off views in the top would also
-change the top's inputs from synthesis on, so the 1.3 top would no longer be
+more exact than that. In the release run of ``closure_13_port_skew`` it
+passes in func with +11.6 ps of setup at the slow corner and +4.7 ps of hold
+at the fast corner, while the top's own sign-off, through the nominal views,
+reads +12.1 ps and +9.2 ps. Reading the hand-off views in the top would also
+change the top's inputs from synthesis on, so the 1.4 top would no longer be
 the design that was signed off.
 
 The nominal views leave out the derates' share of the setup and hold arcs and
@@ -718,7 +716,7 @@ and M9 over the whole die, covering those pins. The hand-off therefore
 rewrites the abstract with ``scripts/handoff_lef.py``, which says so in a
 header line. The script makes every M8 and M9 strap of each supply net a pin
 shape of that net (62 M9 and 34 M8 straps per net on the final database of
-``closure_11_release_1_3``) and leaves M8 and M9 out of the blockages. No
+``closure_13_port_skew``) and leaves M8 and M9 out of the blockages. No
 signal is routed on M8 or M9, and the script stops if one is. It also checks
 that every source point of the bump array that sign-off uses
 (``signoff/baelo_bsa.bumps.toml``) lies on an M9 pin of its own net.
@@ -809,12 +807,12 @@ from which that condition is removed, as in the mode-file check.
        the fast views with the arcs of ``wgt_ready`` removed at run time
 
 Each session uses one thread, so ``make -j2 handoff-liberty-check`` runs two
-side by side. The figures below come from that command on release 1.3's
-build (``closure_11_release_1_3``, commit 942e5f1), with the tile's hand-off
+side by side. The figures below come from that command on release 1.4's
+build (``closure_13_port_skew``, commit 7398c1a), with the tile's hand-off
 views written by ``make handoff`` on the same build. The difference is the
 view minus the routed level, at the worst figure of all ports and modes.
 
-.. list-table:: Liberty views against the routed levels (release run of closure_11_release_1_3)
+.. list-table:: Liberty views against the routed levels (release run of closure_13_port_skew)
    :header-rows: 1
    :widths: 14 10 12 12 14 38
 
@@ -847,19 +845,19 @@ view minus the routed level, at the worst figure of all ports and modes.
      - 411
      - 394
      - 17
-     - -0.03 ps, ``tdo`` latest clock to output, func
+     - -0.17 ps, ``tms`` setup, bist
    * - baelo_bsa
      - TT
      - 411
      - 394
      - 17
-     - +0.03 ps, ``scan_out[2]`` latest clock to output, func
+     - -0.40 ps, ``tms`` setup, bist
    * - baelo_bsa
      - FF
      - 411
      - 394
      - 17
-     - +0.03 ps, ``scan_out[10]`` latest clock to output, func
+     - +0.03 ps, ``scan_out[11]`` latest clock to output, func
 
 Every compared port is compared in every mode of its level, except the top's
 75 register-port ports, which are compared in func and bist only.
@@ -1074,13 +1072,13 @@ The files of release 1.0 named one reference register for both corners, and
 ``mode-sdc-compare`` found five of its 14 pairs of worst slacks farther than
 0.5 ps from their source at the slow corner, up to 3.39 ps (the tile's
 ``scan_in[3]``) and 1.25 ps in the top's setup on ``act_data[32]``. Since
-release 1.2 the set has one file per mode and corner. On release 1.3's build
-(``closure_11_release_1_3``) all 21 files pass ``mode-sdc-check``, and
+release 1.2 the set has one file per mode and corner. On release 1.4's build
+(``closure_13_port_skew``) all 21 files pass ``mode-sdc-check``, and
 ``mode-sdc-compare`` finds every pair equal to its source at all three
 corners (``make mode-sdc-check mode-sdc-compare`` on the files that ``make
 handoff`` wrote):
 
-.. list-table:: Mode files against their source at the slow corner, closure_11_release_1_3 (ps)
+.. list-table:: Mode files against their source at the slow corner, closure_13_port_skew (ps)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -1094,20 +1092,20 @@ handoff`` wrote):
      - 6,610.400
      - 19.537
    * - baelo_bsa func, bist
-     - 18.324
-     - 16.649
+     - 12.124
+     - 23.576
    * - baelo_bsa shift, capture
-     - 674.679
-     - 16.759
+     - 643.584
+     - 23.576
 
 In those files the slow corner's func file gives the top's worst setup slack
-as +18.32 ps, as the release's sign-off does.
+as +12.12 ps, as the release's sign-off does.
 
 At the typical corner the source is read as sign-off reads it there
 (``TT.spef``, the kit's TT views, the SRAMs' view and the tile's typical
 view):
 
-.. list-table:: Mode files against their source at the typical corner, closure_11_release_1_3 (ps)
+.. list-table:: Mode files against their source at the typical corner, closure_13_port_skew (ps)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -1121,11 +1119,11 @@ view):
      - 6,670.348
      - 13.725
    * - baelo_bsa func, bist
-     - 102.812
-     - 16.441
+     - 95.841
+     - 13.811
    * - baelo_bsa shift, capture
-     - 751.952
-     - 16.409
+     - 734.500
+     - 13.811
 
 
 Estimates
@@ -1135,24 +1133,24 @@ Some figures rest on models that are not final, and they are estimates:
 
 * The SRAMs have only a typical Liberty view, which every corner uses with a
   10% derate. Every timing figure on a path into or out of an SRAM is an
-  estimate. This includes the BIST write data into ``u_sram_weight6``
-  (``wd_in[36]`` from ``u_mbist.bist_hold``), the worst SRAM path at
-  +74.2 ps of setup at the slow corner in func and bist, the write data into
-  ``u_sram_weight5`` (``wd_in[58]``), the worst hold path of the block at
-  +10.0 ps at the fast corner (top's sign-off run of
-  ``closure_11_release_1_3``), and the SRAM clock leads.
+  estimate. This includes the BIST address into ``u_sram_weight7``
+  (``addr_in[1]`` from ``u_mbist.bist_hold``), the worst SRAM path at
+  +59.4 ps of setup at the slow corner in func and bist, the write data into
+  ``u_sram_weight5`` (``wd_in[57]``), the worst SRAM path at +10.4 ps of hold
+  at the fast corner (top's sign-off run of ``closure_13_port_skew``), and
+  the SRAM clock leads.
 * The SRAMs' power is only what their Liberty and the 5 mW per macro of the
-  specification state. The block's power (194.8 mW) and the static drop at the
+  specification state. The block's power (194.9 mW) and the static drop at the
   top and over both levels are therefore estimates.
 * The top's sign-off times each tile through its Liberty view, whose output
   arcs have no separate early value, and counts each tile's power from the
   tile's own run. Timing on paths across the tile boundary (broadcast, weight
   writes, unload, scan into the tiles) is an estimate at the top. Flat timing
   over both levels, which reads both netlists and their extractions, passes
-  on the release run of ``closure_11_release_1_3``. At the fast corner the
-  worst hold is +0.8 ps on the paths out of the tiles, which is also the
-  worst over all paths, and +9.9 ps on those into them. At the slow corner
-  the worst setup is +12.8 ps.
+  on the release run of ``closure_13_port_skew``. In func at the fast corner
+  the worst hold is +4.7 ps over all paths, +7.7 ps on the paths out of the
+  tiles and +10.1 ps on those into them. At the slow corner the worst setup
+  is +11.6 ps.
 * The hand-off Liberty views of the top model the block at the 10 fF or
   other load that you give each output, and the 5% derate as sign-off
   applies it. Their check arcs hold the block's derate from the extraction
@@ -1163,32 +1161,32 @@ Open misses
 ===========
 
 Both levels read SIGNOFF PASS in the release run of
-``closure_11_release_1_3`` (commit 942e5f1): the tile with 28 checks passed
+``closure_13_port_skew`` (commit 7398c1a): the tile with 28 checks passed
 and the top with 30. The tile reads +10.5 ps of setup at the slow
-corner and +5.0 ps of hold at the fast corner, and the top +18.3 ps and
-+10.0 ps. The project's own checks on the same run pass. Among them are flat
-timing in four modes at both corners (setup +12.8 ps, hold +0.8 ps), the
-transition at the output ports (at most 71.6 ps into 10 fF at the slow
-corner) and the transition at every clock-tree pin, which is at most 49.5 ps
-in the top and 50.7 ps in the tile at the typical corner, against 60 ps.
+corner and +5.0 ps of hold at the fast corner, and the top +12.1 ps and
++9.2 ps. The project's own checks on the same run pass. Among them are flat
+timing in four modes at both corners (func: setup +11.6 ps, hold +4.7 ps),
+the transition at the output ports (at most 72.4 ps into 10 fF at the
+slow corner) and the transition at every clock-tree pin, which is at most
+51.9 ps in the top and 50.7 ps in the tile at the typical corner,
+against 60 ps.
 
-What is open in release 1.3, and what you must allow for:
+What is open in release 1.4, and what you must allow for:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - State in release 1.3
+     - State in release 1.4
    * - Mutant survivors
-     - Four mutants survive the top's mutant run: an inverted clock at a
+     - Three mutants survive the top's mutant run: an inverted clock at a
        tile's clock gate (``rtl/bsa_icg.v``), ``u_weight_fetch0.weight_write``
-       stuck at 1, ``u_issue.spine_valid`` stuck at 1, and
-       ``u_mbist.hold_next`` stuck at 0 in the logic of ``act_ready``. None
-       of them changes an output of the block that the specification fixes,
-       but none was proved equivalent either (run records
-       ``bench_01_function``, section Survivors, and
-       ``closure_11_release_1_3``).
+       stuck at 1 and ``u_issue.spine_valid`` stuck at 1. None of them
+       changes an output of the block that the specification fixes, but none
+       was proved equivalent either (run records ``bench_01_function``,
+       section Survivors, ``closure_11_release_1_3`` and
+       ``closure_12_release_1_4``).
    * - SRAM views
      - The SRAMs have only a typical Liberty view, which every corner reads
        with a 10% derate. Timing on every path into or out of an SRAM, the

@@ -277,7 +277,7 @@ four tck.
 
 The figures come from ``scripts/bist_sim``: ``make netsim-bist`` on the RTL
 (RTL) and ``make netsim-bist-final`` on the final netlist of the top from the
-release run ``closure_11_release_1_3`` (final), with clk at 1.06 GHz and tck at 50
+release run ``closure_13_port_skew`` (final), with clk at 1.06 GHz and tck at 50
 MHz. Only the RTL run can see the sequencer's own state, so the cycle count
 from RUNNING to DONE comes from it alone. The simulation first runs the
 sequence above, then measures the instruction register and every data register
@@ -391,10 +391,9 @@ Chains
 ------
 
 The tables below are written from the definition files by ``make
-scan-definitions-table``, here from the final databases of the release run
-``closure_12_release_1_4``. Release 1.4 is not signed off, and the hand-off
-set of release 1.3 holds chains of the same lengths with the same number of
-lockup latches, in another order of cells. The 16 boundary
+scan-definitions-table``, here from the final databases of release 1.4
+(release run ``closure_13_port_skew``), and they are the chains of its
+hand-off set. The 16 boundary
 chains hold 2,750 to 2,753 cells (0.11% apart) and pass 18 lockup latches,
 each listed with its position and the tree that clocks it. A tile chain holds
 1,239 or 1,240 cells and no lockup latch. The shift simulations of both levels

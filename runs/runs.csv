@@ -61,3 +61,5 @@ closure_11_release_1_3_tile,final,10.5,0.0,5.0,0,0,4328.3
 closure_11_release_1_3_top,final,18.3,0.0,10.0,0,0,3651.1
 closure_12_release_1_4_tile,final,10.5,0.0,5.0,0,0,4328.3
 closure_12_release_1_4_top,final,18.8,0.0,7.4,0,0,3755.3
+closure_13_port_skew_tile,final,10.5,0.0,5.0,0,0,4328.3
+closure_13_port_skew_top,final,12.1,0.0,9.2,0,0,3743.2
